@@ -1,0 +1,20 @@
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n_async,
+  output logic reset
+);
+
+  logic rst_n_sync;
+
+  sync_bit u_sync (
+    .clk      (clk),
+    .async_in (rst_n_async),
+    .sync_out (rst_n_sync)
+  );
+
+  // registered so that the reset tree starts from one flop
+  always_ff @(posedge clk) begin
+    reset <= ~rst_n_sync;
+  end
+
+endmodule
