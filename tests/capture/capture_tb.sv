@@ -1,0 +1,389 @@
+`timescale 1ns / 1ps
+
+module capture_tb;
+
+  logic            clk = 1'b0;
+  logic            reset = 1'b1;
+  logic            scan_en = 1'b0;
+  logic [511:0]    snap_data = '0;
+  logic [1:0]      snap_clip = '0;
+  logic            snap_last = 1'b0;
+  logic            snap_valid = 1'b0;
+  logic            snap_ready;
+  logic            cfg_received = 1'b0;
+  logic            fft_busy = 1'b0;
+  logic            grid_active;
+  logic [6:0]      grid_phase;
+  logic            pair_mark;
+  logic [1:0][7:0] pair_x_i;
+  logic [1:0][7:0] pair_x_q;
+  logic [1:0][7:0] pair_y_i;
+  logic [1:0][7:0] pair_y_q;
+
+  capture dut (.*);
+
+  always #0.5 clk = ~clk;
+
+  typedef logic [511:0] beat_t;
+  typedef logic [16 * 512 - 1:0] snapshot_t;
+
+  // stimulus
+  beat_t  source_beats[$];
+  logic   source_lasts[$];
+  int     valid_percent = 100;
+  int     flush_cycles = 300;
+
+  // reference of the write side
+  snapshot_t expected[$];
+  snapshot_t partial;
+  int        model_count = 0;
+  bit        model_discard = 0;
+  int        write_bank_count = 0;
+  int        read_bank_pending = 0;
+  bit        previous_handshake = 0;
+  bit        previous_cfg = 0;
+  bit        previous_reset = 1;
+
+  // output monitor
+  bit        in_snapshot = 0;
+  int        current_pair = 0;
+  snapshot_t current;
+  bit        previous_active = 0;
+  int        previous_phase = 0;
+  int        busy_left = 0;
+
+  longint    cycle = 0;
+  int        errors = 0;
+  int        committed = 0;
+  int        presented = 0;
+  int        swaps = 0;
+  longint    last_times[$];
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors > 20) begin
+      $display("capture_tb FAIL");
+      $finish;
+    end
+  endtask
+
+  function automatic beat_t random_beat();
+    beat_t value;
+    for (int i = 0; i < 16; i++) begin
+      value[32 * i +: 32] = $urandom;
+    end
+    return value;
+  endfunction
+
+  // kinds: 0 good, 1 short, 2 long without last, 3 good of random length check
+  task automatic queue_snapshot(int kind);
+    int length;
+    length = 16;
+    if (kind == 1) begin
+      length = 1 + $urandom_range(0, 14);
+    end else if (kind == 2) begin
+      length = 17 + $urandom_range(0, 20);
+    end
+    for (int b = 0; b < length; b++) begin
+      source_beats.push_back(random_beat());
+      source_lasts.push_back(b == length - 1);
+    end
+  endtask
+
+  task automatic clear_model();
+    expected.delete();
+    model_count = 0;
+    model_discard = 0;
+    write_bank_count = 0;
+    read_bank_pending = 0;
+    in_snapshot = 0;
+    busy_left = 0;
+    previous_handshake = 0;
+  endtask
+
+  // one cycle: drive at the falling edge, then check the registered outputs
+  always @(negedge clk) begin
+    bit handshake;
+    bit commit;
+    bit swap_now;
+    bit expected_ready;
+
+    cycle++;
+
+    fft_busy = (busy_left != 0);
+
+    if (!reset && source_beats.size() != 0 && ($urandom_range(0, 99) < valid_percent)) begin
+      snap_valid = 1'b1;
+      snap_data = source_beats[0];
+      snap_last = source_lasts[0];
+    end else begin
+      snap_valid = 1'b0;
+      snap_data = random_beat();
+      snap_last = $urandom_range(0, 1);
+    end
+    #0.1;
+
+    // snap_ready
+    expected_ready = !previous_reset && previous_cfg && (write_bank_count != 4);
+    if (snap_ready !== expected_ready) begin
+      fail($sformatf("snap_ready %b, expected %b (write bank holds %0d)", snap_ready, expected_ready, write_bank_count));
+    end
+
+    // grid
+    if (!grid_active && grid_phase != 0) begin
+      fail("grid_phase not 0 while inactive");
+    end
+    if (grid_active && previous_active && grid_phase != 7'(previous_phase + 1)) begin
+      fail($sformatf("grid_phase %0d after %0d", grid_phase, previous_phase));
+    end
+    if (grid_active && !previous_active && grid_phase != 0) begin
+      fail("grid_phase not 0 when the grid starts");
+    end
+    if (grid_active !== (pair_mark | fft_busy)) begin
+      fail("grid_active is not presenting or fft_busy");
+    end
+
+    // pairs
+    if (pair_mark) begin
+      if (in_snapshot && current_pair < 127) begin
+        current_pair++;
+      end else begin
+        if (expected.size() == 0) begin
+          fail("snapshot presented that was never committed");
+        end else begin
+          current = expected.pop_front();
+        end
+        if (read_bank_pending == 0) begin
+          fail("snapshot presented from an empty read bank");
+        end
+        read_bank_pending--;
+        in_snapshot = 1;
+        current_pair = 0;
+        presented++;
+      end
+      if (grid_phase != current_pair) begin
+        fail($sformatf("pair %0d presented at grid_phase %0d", current_pair, grid_phase));
+      end
+      for (int lane = 0; lane < 2; lane++) begin
+        int sample;
+        beat_t word;
+        sample = 2 * current_pair + lane;
+        word = current[512 * (sample / 16) +: 512];
+        if (pair_x_i[lane] != word[16 * (sample % 16) +: 8] || pair_x_q[lane] != word[16 * (sample % 16) + 8 +: 8]
+            || pair_y_i[lane] != word[256 + 16 * (sample % 16) +: 8] || pair_y_q[lane] != word[256 + 16 * (sample % 16) + 8 +: 8]) begin
+          fail($sformatf("pair %0d lane %0d data", current_pair, lane));
+        end
+      end
+      busy_left = flush_cycles;
+    end else begin
+      if (in_snapshot && current_pair < 127) begin
+        fail($sformatf("snapshot cut after pair %0d", current_pair));
+      end
+      in_snapshot = 0;
+      if (busy_left != 0) begin
+        busy_left--;
+      end
+    end
+
+    // swap rule, seen from the ports
+    swap_now = dut.swap;
+    if (swap_now != (write_bank_count != 0 && model_count == 0 && !previous_handshake
+                     && read_bank_pending == 0 && (!in_snapshot || current_pair >= 118))) begin
+      fail($sformatf("swap %b against the swap rule", swap_now));
+    end
+    if (swap_now) begin
+      swaps++;
+      if (write_bank_count == 0) begin
+        fail("swap with an empty write bank");
+      end
+      if (model_count != 0 || previous_handshake) begin
+        fail("swap while a snapshot is partly written");
+      end
+      if (read_bank_pending != 0 || (in_snapshot && current_pair < 118)) begin
+        fail("swap before the read bank is read out");
+      end
+      read_bank_pending = write_bank_count;
+      write_bank_count = 0;
+    end
+
+    // write side
+    handshake = snap_valid && snap_ready;
+    commit = 0;
+    if (handshake) begin
+      source_beats.pop_front();
+      source_lasts.pop_front();
+      if (!model_discard) begin
+        partial[512 * model_count +: 512] = snap_data;
+      end
+      if (snap_last) begin
+        last_times.push_back(cycle);
+        if (!model_discard && model_count == 15) begin
+          commit = 1;
+          expected.push_back(partial);
+          committed++;
+        end
+        model_count = 0;
+        model_discard = 0;
+      end else if (model_discard) begin
+        model_count = 0;
+      end else if (model_count == 15) begin
+        model_count = 0;
+        model_discard = 1;
+      end else begin
+        model_count++;
+      end
+    end
+    if (commit) begin
+      write_bank_count++;
+      if (write_bank_count > 4) begin
+        fail("beat accepted into a full bank");
+      end
+    end
+
+    previous_handshake = handshake;
+    previous_active = grid_active;
+    previous_phase = grid_phase;
+    previous_cfg = cfg_received;
+    previous_reset = reset;
+
+    if (reset) begin
+      clear_model();
+      source_beats.delete();
+      source_lasts.delete();
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic drain();
+    int guard;
+    guard = 0;
+    while ((source_beats.size() != 0 || expected.size() != 0 || in_snapshot || busy_left != 0) && guard < 200000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 200000) begin
+      fail("drain timed out");
+    end
+  endtask
+
+  task automatic apply_reset(int length);
+    @(negedge clk);
+    #0.05;
+    reset = 1'b1;
+    cfg_received = 1'b0;
+    wait_cycles(length);
+    @(negedge clk);
+    #0.05;
+    reset = 1'b0;
+  endtask
+
+  initial begin
+    int seed;
+    int kind;
+
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+
+    // ready stays low until the configuration has arrived
+    wait_cycles(5);
+    @(negedge clk);
+    #0.05;
+    reset = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      queue_snapshot(0);
+    end
+    wait_cycles(40);
+    if (source_beats.size() != 48) begin
+      fail("beats accepted before cfg_received");
+    end
+    @(negedge clk);
+    #0.05;
+    cfg_received = 1'b1;
+    drain();
+    $display("cfg gate: committed %0d presented %0d", committed, presented);
+
+    // malformed snapshots and back-pressure
+    for (int round = 0; round < 6; round++) begin
+      valid_percent = (round % 3 == 0) ? 100 : 30 + 20 * round;
+      flush_cycles = (round % 2 == 0) ? 300 : 37 + 50 * round;
+      for (int i = 0; i < 60; i++) begin
+        kind = $urandom_range(0, 9);
+        queue_snapshot(kind < 6 ? 0 : (kind < 8 ? 1 : 2));
+      end
+      drain();
+      $display("round %0d: committed %0d presented %0d swaps %0d", round, committed, presented, swaps);
+    end
+
+    // trickle: single snapshots arriving during the flush
+    valid_percent = 100;
+    flush_cycles = 300;
+    for (int i = 0; i < 40; i++) begin
+      queue_snapshot(0);
+      wait_cycles($urandom_range(20, 400));
+    end
+    drain();
+    $display("trickle: committed %0d presented %0d swaps %0d", committed, presented, swaps);
+
+    // reset in mid-traffic, then traffic again
+    for (int i = 0; i < 20; i++) begin
+      queue_snapshot(0);
+    end
+    wait_cycles(700 + $urandom_range(0, 300));
+    apply_reset(4);
+    if (snap_ready !== 1'b0 || pair_mark !== 1'b0) begin
+      fail("outputs active after reset");
+    end
+    wait_cycles(10);
+    @(negedge clk);
+    #0.05;
+    cfg_received = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      queue_snapshot($urandom_range(0, 3) == 0 ? 1 : 0);
+    end
+    drain();
+    $display("after reset: committed %0d presented %0d swaps %0d", committed, presented, swaps);
+
+    // sustained rate with a continuous source
+    last_times.delete();
+    for (int i = 0; i < 60; i++) begin
+      queue_snapshot(0);
+    end
+    drain();
+    begin
+      longint span;
+      // first 8 snapshots fill the first two banks
+      span = last_times[8 + 32] - last_times[8];
+      $display("FIGURE snapshot_cycles %0d", span / 32);
+      if (span != 32 * 128) begin
+        fail($sformatf("sustained rate %0d cycles over 32 snapshots", span));
+      end
+      for (int i = 8; i < 48; i++) begin
+        longint gap;
+        gap = last_times[i + 1] - last_times[i];
+        if (gap != ((i % 4 == 3) ? 464 : 16)) begin
+          fail($sformatf("gap %0d after snapshot %0d", gap, i));
+        end
+      end
+    end
+
+    if (errors == 0) begin
+      $display("capture_tb PASS (%0d committed, %0d presented, %0d swaps)", committed, presented, swaps);
+    end else begin
+      $display("capture_tb FAIL");
+    end
+    $finish;
+  end
+
+  initial begin
+    #5000000;
+    $display("capture_tb FAIL watchdog");
+    $finish;
+  end
+
+endmodule
