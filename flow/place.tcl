@@ -1,0 +1,46 @@
+source $::env(FLOW_DIR)/settings.tcl
+set_thread_count $threads
+
+foreach lib $slow_libs { read_liberty $lib }
+read_db $build/2_floorplan.odb
+read_sdc $func_sdc
+
+# sign-off holds scan_en by case analysis in each mode. The flow leaves it free, so that the shift
+# paths through the scan inputs are timed and repaired as well.
+unset_case_analysis [get_ports scan_en]
+
+# scan_en itself only changes while the tester waits, and both modes hold it, so its own setup is
+# left out here. Repair still buffers its fan-out for slew.
+set_false_path -setup -from [get_ports scan_en]
+
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# first placement, then the scan chains by location
+global_placement -density $place_density -skip_io
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# timing-driven placement, repair and legalization
+global_placement -density $place_density -timing_driven -incremental
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -digits 1
+report_wns
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_design_area
+write_db $build/3_place.odb
+write_def $build/placed.def

@@ -1,0 +1,60 @@
+# platform
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_cells {fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46}
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+foreach macro $macro_cells { lappend slow_libs $platform/lib/NLDM/$macro.lib }
+set func_sdc $::env(SDC_DIR)/func.sdc
+set threads $::env(NUM_THREADS)
+
+# floorplan
+set utilization 0.62
+set aspect 1.5
+set core_margin 2.16
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 2.16
+set edge_keepout 14.0
+set capture_height 14.04
+set capture_channel 25.0
+set fft_gap 12.15
+set fft_channel 12.0
+set accumulator_channel 10.0
+set back_gap_blockage 16.0
+set signal_layers M1-M7
+set clock_layers M4-M7
+
+# pins
+set south_pin_layer M5
+set north_pin_layer M5
+set pin_length 0.4
+set north_pin_pitch 0.96
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 10.8
+set macro_strap_pitch 2.16
+set macro_grid_halo 1.08
+set m6_strap_width 0.288
+set m6_strap_pitch 10.8
+set mesh_width 1.6
+set mesh_pitch 30.0
+
+# scan
+set scan_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set core_chains 16
+set sync_first_stage {*stage1$*}
+
+# placement
+set place_density 0.68
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
