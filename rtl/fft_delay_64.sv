@@ -1,0 +1,23 @@
+module fft_delay_64 (
+  input  logic        clk,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  fakeregfile_64x64 u_macro (
+    .rdata_out (rdata),
+    .raddr_in  (raddr),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .wen_in    (wen),
+    .ren_in    (ren),
+    .wclk      (clk),
+    .rclk      (clk)
+  );
+
+endmodule

@@ -1,0 +1,67 @@
+module fft_stage_32 #(
+  parameter int OFFSET = 0
+) (
+  input  logic        clk,
+  input  logic        gated_clk,
+  input  logic        active,
+  input  logic [6:0]  phase,
+  input  logic [23:0] sample_in,
+  output logic [23:0] sample_out
+);
+
+  // stage control, registered one cycle ahead of its sample
+  logic [6:0] index_next;
+  logic       second_half;
+
+  assign index_next = phase - 7'((OFFSET - 2) % 128);
+
+  always_ff @(posedge gated_clk) begin
+    second_half <= index_next[5];
+  end
+
+  // the write of an item and its read 29 cycles later make the 32-cycle loop
+  // with the write register and the read register, and the read address
+  // stays 3 ahead of the write address, so the two never meet
+  logic [4:0] write_address;
+  logic [4:0] read_address;
+
+  always_ff @(posedge gated_clk) begin
+    write_address <= 5'(phase - 7'((OFFSET - 1) % 128));
+    read_address <= 5'(phase - 7'((OFFSET - 4) % 128));
+  end
+
+  logic [45:0] read_word;
+  logic [23:0] read_data;
+  logic [23:0] write_data;
+  logic [23:0] result;
+  logic [23:0] feedback;
+
+  fft_delay_32 u_delay (
+    .clk   (clk),
+    .wen   (active),
+    .waddr (write_address),
+    .wdata ({22'd0, write_data}),
+    .ren   (active),
+    .raddr (read_address),
+    .rdata (read_word)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    read_data <= read_word[23:0];
+  end
+
+  fft_butterfly u_butterfly (
+    .second_half (second_half),
+    .rotate      (1'b0),
+    .delayed     (read_data),
+    .current     (sample_in),
+    .result      (result),
+    .feedback    (feedback)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    write_data <= feedback;
+    sample_out <= result;
+  end
+
+endmodule
