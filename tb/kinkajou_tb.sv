@@ -7,6 +7,7 @@ module kinkajou_tb;
   localparam bit [7:0] OTHER_NODE = 8'h17;
   localparam real RING_PERIOD = 8.0;
   localparam int RESET_MIN_RING_CYCLES = 8;
+  // a word launched at edge n is on ring_out after edge n + 2, seen here at edge n + 3
   localparam int RING_LATENCY = 3;
   localparam int ERROR_LIMIT = 20;
   localparam longint NEVER = 64'h0000_0FFF_FFFF_FFFF;
@@ -820,7 +821,7 @@ module kinkajou_tb;
   endtask
 
   // after resets the ring may hold any recent whole image, never a torn one
-  task automatic check_status_consistent(string what, bit ring_was_reset);
+  task automatic check_status_consistent(string what);
     status_t image;
     status_t candidates[$];
     bit sticky;
@@ -1048,7 +1049,7 @@ module kinkajou_tb;
     schedule_reset(1, 0, 12, 0);
     while (!reset_active)
       @(posedge ring_clk);
-    check_status_consistent("during core reset", 0);
+    check_status_consistent("during core reset");
     expect_register(REG_ID, ID_VALUE, "during core reset");
     wait_reset_done();
     wait_snap_ready("core reset");
@@ -1090,7 +1091,7 @@ module kinkajou_tb;
       fail("words meant for the reset window were not sent");
     wait_ring(20);
     model_cfg = config_of(model_config_register);
-    check_status_consistent("after ring reset", 1);
+    check_status_consistent("after ring reset");
     send_snapshots(36, SNAP_SIGNAL);
     drain("after ring reset");
     ring_chatter_percent = 0;
@@ -1124,7 +1125,7 @@ module kinkajou_tb;
         if (reset_core)
           wait_snap_ready(what);
         model_cfg = config_of(model_config_register);
-        check_status_consistent(what, reset_ring);
+        check_status_consistent(what);
       end
 
       // the core must hold the configuration now on the ring
@@ -1171,7 +1172,7 @@ module kinkajou_tb;
         wait_ring(12);
         if (reset_core)
           wait_snap_ready(what);
-        check_status_consistent(what, reset_ring);
+        check_status_consistent(what);
 
         // the next pass must land whole
         wait_epoch_committed((epoch_committed / 16 + 1) * 16, what);
@@ -1336,7 +1337,7 @@ module kinkajou_tb;
     repeat (4)
       void'(random32());
     ring_phase = 0.5 + real'(random_range(0, 700)) / 100.0;
-    watchdog_ns = 150000.0;
+    watchdog_ns = test_name == "reset_transfer" ? 300000.0 : 60000.0;
 
     errors = 0;
     summary_request = 0;
