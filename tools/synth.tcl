@@ -43,7 +43,8 @@ read_rtl -top kinkajou {*}$sources
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+# inner stages beside the netlist guide the equivalence check
+synthesize -stages [file dirname $netlist]/synth_stages
 report_results
 report_cell_usage
 report_design_area

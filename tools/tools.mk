@@ -11,7 +11,7 @@ $(BUILD_DIR)/synth.v: $(RTL_LIST) $(RTL_SOURCES) constraints/func.sdc tools/synt
 	grep -E 'FLOW-040|Chip area' $(BUILD_DIR)/logs/1_synth.log
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(abspath $(BUILD_DIR)) FLOW_DIR=$(CURDIR)/flow \
-  SDC_DIR=$(CURDIR)/constraints NUM_THREADS=$(NUM_THREADS)
+  SDC_DIR=$(CURDIR)/constraints SCRIPTS_DIR=$(CURDIR)/scripts NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/synth.v $(FLOORPLAN_SCRIPTS) | $(BUILD_DIR)/logs
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/floorplan.tcl > $(BUILD_DIR)/logs/2_floorplan.log 2>&1 \
@@ -21,5 +21,93 @@ $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/placed.def &: $(BUILD_DIR)/2_floorplan.odb
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/place.tcl > $(BUILD_DIR)/logs/3_place.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/logs/3_place.log; exit 1; }
 
+$(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(CTS_SCRIPTS) | $(BUILD_DIR)/logs
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/cts.tcl > $(BUILD_DIR)/logs/4_cts.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/logs/4_cts.log; exit 1; }
+
+$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/4_cts.odb $(ROUTE_SCRIPTS) | $(BUILD_DIR)/logs
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/logs/5_route.log; exit 1; }
+
+$(BUILD_DIR)/views/kinkajou_%.lib $(BUILD_DIR)/views/kinkajou_%.spef &: $(BUILD_DIR)/5_route.odb $(VIEW_SCRIPTS) | $(BUILD_DIR)/logs
+	mkdir -p $(BUILD_DIR)/views
+	$(LAYOUT_ENV) VIEW_CORNER=$* $(LAYOUT_TOOL) -exit flow/views.tcl > $(BUILD_DIR)/logs/7_views_$*.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/logs/7_views_$*.log; exit 1; }
+
 $(BUILD_DIR)/logs:
 	mkdir -p $@
+
+# scan shift and four-state simulations run poppy, equivalence runs eqcheck against gatesyn's reference
+
+SIMULATOR ?= poppy
+EQUIVALENCE_TOOL ?= eqcheck
+
+CELL_LIBS = $(foreach vt,LVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+MACRO_LIBS = $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46,\
+  $(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+MODELS = $(wildcard models/*.v)
+
+# the newest layout database, written out as a netlist
+LAST_DB ?= $(or $(lastword $(sort $(wildcard $(BUILD_DIR)/[3-9]_*.odb))),$(BUILD_DIR)/3_place.odb)
+NETLIST_DIR = $(BUILD_DIR)/netlists
+LAST_NETLIST ?= $(NETLIST_DIR)/$(notdir $(LAST_DB:.odb=.v))
+
+$(NETLIST_DIR)/%.v: $(BUILD_DIR)/%.odb scripts/write_netlist.tcl | $(BUILD_DIR)/logs
+	mkdir -p $(@D)
+	NETLIST_DB=$(abspath $<) NETLIST_OUT=$(abspath $@).tmp $(LAYOUT_TOOL) -exit scripts/write_netlist.tcl \
+	  > $(BUILD_DIR)/logs/netlist_$*.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/netlist_$*.log; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: scan-sim xprop-sim eqcheck
+
+# scan shift through every chain
+SCAN_NETLIST ?= $(LAST_NETLIST)
+SCAN_CHAINS = 17
+SCAN_DIR = $(BUILD_DIR)/scan_sim
+
+$(SCAN_DIR)/cells.v: scripts/cell_models.sh
+	mkdir -p $(@D)
+	scripts/cell_models.sh $@ $(CELL_LIBS)
+
+scan-sim: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v scripts/scan_chains.py tests/scan/scan_tb.sv $(MODELS)
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) $(SCAN_DIR)/cells.v $(MODELS) --chains $(SCAN_CHAINS) \
+	  --output $(SCAN_DIR)/scan_chains.svh > $(SCAN_DIR)/chains.txt
+	$(SIMULATOR) sim --top scan_tb --timescale 1ps/1ps -nospecify --threads $(NUM_THREADS) -I $(SCAN_DIR) \
+	  tests/scan/scan_tb.sv $(SCAN_NETLIST) -v $(SCAN_DIR)/cells.v $(addprefix -v ,$(MODELS)) \
+	  > $(SCAN_DIR)/scan_sim.log 2>&1 || { grep -E 'chain|ERROR|rror' $(SCAN_DIR)/scan_sim.log | head -40; exit 1; }
+	grep 'scan shift: all $(SCAN_CHAINS) chains passed' $(SCAN_DIR)/scan_sim.log
+
+# four-state run of the RTL from an unknown start
+XPROP_SOURCES ?= $(RTL_SOURCES)
+XPROP_DIR = $(BUILD_DIR)/xprop_sim
+
+xprop-sim: $(XPROP_SOURCES) $(MODELS) tests/xprop/xprop_tb.sv
+	mkdir -p $(XPROP_DIR)
+	$(SIMULATOR) sim --top xprop_tb --timescale 1ps/1ps --threads $(NUM_THREADS) --seed 1 \
+	  $(XPROP_SOURCES) $(MODELS) tests/xprop/xprop_tb.sv \
+	  > $(XPROP_DIR)/xprop_sim.log 2>&1 || { tail -20 $(XPROP_DIR)/xprop_sim.log; exit 1; }
+	grep 'four-state run' $(XPROP_DIR)/xprop_sim.log
+
+# equivalence of the last netlist with the RTL. eqcheck refuses paths through the build link and
+# inputs in its own folder, so it runs in the resolved folder with the inputs in in/.
+EQUIVALENCE_NETLIST ?= $(LAST_NETLIST)
+EQUIVALENCE_DIR = $(BUILD_DIR)/eqcheck
+EQUIVALENCE_WALL = 3600
+
+eqcheck: $(EQUIVALENCE_NETLIST) $(BUILD_DIR)/synth.v $(RTL_SOURCES) tools/equivalence.yaml
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+	  --findings $(EQUIVALENCE_DIR)/in/reference.findings -o $(EQUIVALENCE_DIR)/in/reference.v $(RTL_SOURCES) \
+	  > $(BUILD_DIR)/logs/reference.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/reference.log; exit 1; }
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \(\[[0-9:]*\] \)\{0,1\}scan_out;/ wire \1scan_out;/' \
+	  $(EQUIVALENCE_NETLIST) > $(EQUIVALENCE_DIR)/in/netlist.v
+	! grep -q 'output.*scan_out' $(EQUIVALENCE_DIR)/in/netlist.v
+	cp -r $(BUILD_DIR)/synth_stages $(EQUIVALENCE_DIR)/in/stages
+	libraries=$$(printf "'%s', " $(CELL_LIBS) $(MACRO_LIBS)); \
+	  sed -e "s|@LIBERTY@|[$${libraries%, }]|" -e 's|@TOP@|$(DESIGN)|' -e 's|@THREADS@|$(NUM_THREADS)|' \
+	  -e 's|@WALL@|$(EQUIVALENCE_WALL)|' tools/equivalence.yaml > $(EQUIVALENCE_DIR)/job.yaml
+	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1 \
+	  || { status=$$?; tail -20 equivalence.log; echo "equivalence: exit $$status" >&2; exit 1; }
+	tail -3 $(EQUIVALENCE_DIR)/equivalence.log
