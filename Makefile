@@ -9,16 +9,48 @@ RTL_LIST ?= $(BUILD_DIR)/rtl.f
 FLOORPLAN_SCRIPTS = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   flow/scan_swap.tcl
 PLACE_SCRIPTS = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc
+ROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/route.tcl scripts/clock_report.tcl constraints/func.sdc
+VIEW_SCRIPTS = flow/settings.tcl flow/views.tcl constraints/func.sdc
+CTS_SCRIPTS = flow/settings.tcl flow/report.tcl flow/cts.tcl scripts/clock_report.tcl constraints/func.sdc
 
-.PHONY: synth floorplan place cts route early check ci clean
+.PHONY: synth floorplan place cts route final views picture early check ci clean
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
 
-cts route:
-	@echo "$@: not written yet" >&2; exit 1
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/final.gds
+picture: runs/kinkajou_routed.png
+
+MACROS = fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# the memories' views are abstracts without a layout, so their cells stay empty in the stream
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/stream_gds.py
+	klayout -zz -rd design=$(DESIGN) -rd def_file=$< -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS)" \
+	  -rd gds_files="$(CELL_GDS)" -rd allow_empty='fake.*' -r flow/stream_gds.py \
+	  > $(BUILD_DIR)/logs/6_stream.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_stream.log; exit 1; }
+
+runs/kinkajou_routed.png: $(BUILD_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) $(LAYOUT_ENV) \
+	  openroad -exit flow/picture.tcl > $(BUILD_DIR)/logs/6_picture.log 2>&1
+
+VIEWS = $(addprefix $(BUILD_DIR)/views/,kinkajou.lef kinkajou.v kinkajou_slow.lib kinkajou_fast.lib \
+  kinkajou_slow.spef kinkajou_fast.spef func.sdc shift.sdc)
+views: $(VIEWS)
+
+$(BUILD_DIR)/views/kinkajou.lef: $(BUILD_DIR)/views/kinkajou_slow.lib
+$(BUILD_DIR)/views/kinkajou.v: $(BUILD_DIR)/final.v
+	mkdir -p $(@D) && cp $< $@
+$(BUILD_DIR)/views/%.sdc: constraints/%.sdc
+	mkdir -p $(@D) && cp $< $@
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 

@@ -10,7 +10,18 @@ foreach vt {LVT SLVT} {
     lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
   }
 }
-foreach macro $macro_cells { lappend slow_libs $platform/lib/NLDM/$macro.lib }
+set fast_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    lappend fast_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_*.lib*]
+  }
+}
+
+# the memories have a typical view only, which serves both corners
+foreach macro $macro_cells {
+  lappend slow_libs $platform/lib/NLDM/$macro.lib
+  lappend fast_libs $platform/lib/NLDM/$macro.lib
+}
 set func_sdc $::env(SDC_DIR)/func.sdc
 set threads $::env(NUM_THREADS)
 
@@ -58,3 +69,36 @@ set sync_first_stage {*stage1$*}
 # placement
 set place_density 0.68
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_max_slew 50
+
+# the memories are clocked this far ahead of the registers' mean, to cover their input hold
+set memory_clock_lead 50
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+set memory_buffer_delay 35
+set memory_tap_window 40
+
+# timing repair after the tree
+set setup_margin 10
+set hold_margin 10
+set route_hold_margin 5
+set repair_dont_use {CKINV*}
+set slvt_cells {*_ASAP7_75t_SL}
+set slvt_share_limit 0.25
+
+# routing
+set route_layers M2-M7
+set route_layer_adjustment 0.25
+set route_time_limit 3000
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set rc_rules $platform/rcx_patterns.rules
+
+# layout stream
+set klayout_tech $platform/KLayout/asap7.lyt
+set cell_gds [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+set empty_cells {fake.*}

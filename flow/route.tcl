@@ -1,0 +1,64 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/report.tcl
+set started [clock seconds]
+set_thread_count $threads
+
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+
+# scan_en is left free as in placement, so that the shift paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+# scan_en changes only while the tester waits, so its own setup is left out here.
+set_false_path -setup -from [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use [concat $dont_use $repair_dont_use]
+set_routing_layers -signal $route_layers -clock $clock_layers
+set_global_routing_layer_adjustment $route_layers $route_layer_adjustment
+
+# global route
+global_route -congestion_report_file $build/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage "global route" $started
+
+# repair on routed estimates, then the changed nets again
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $route_hold_margin
+detailed_placement
+check_placement
+global_route -congestion_report_file $build/congestion.rpt
+estimate_parasitics -global_routing
+report_stage "global route, repaired" $started
+
+# antennas
+repair_antennas
+check_antennas
+
+# detailed route
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+  -droute_time_limit $route_time_limit -verbose 1
+
+# fill and supplies
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $build/5_route.odb
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
+
+# timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $rc_rules
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+source $::env(SCRIPTS_DIR)/clock_report.tcl
+report_stage "detailed route" $started
