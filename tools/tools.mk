@@ -59,7 +59,7 @@ $(NETLIST_DIR)/%.v: $(BUILD_DIR)/%.odb scripts/write_netlist.tcl | $(BUILD_DIR)/
 	  > $(BUILD_DIR)/logs/netlist_$*.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/netlist_$*.log; exit 1; }
 	mv $@.tmp $@
 
-.PHONY: scan-sim xprop-sim eqcheck
+.PHONY: scan-sim xprop-sim equivalence
 
 # scan shift through every chain
 SCAN_NETLIST ?= $(LAST_NETLIST)
@@ -95,7 +95,7 @@ EQUIVALENCE_NETLIST ?= $(LAST_NETLIST)
 EQUIVALENCE_DIR = $(BUILD_DIR)/eqcheck
 EQUIVALENCE_WALL = 3600
 
-eqcheck: $(EQUIVALENCE_NETLIST) $(BUILD_DIR)/synth.v $(RTL_SOURCES) tools/equivalence.yaml
+equivalence: $(EQUIVALENCE_NETLIST) $(BUILD_DIR)/synth.v $(RTL_SOURCES) tools/equivalence.yaml
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/in
 	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
