@@ -35,7 +35,7 @@ Bench runs are named by their ``+test`` argument.
      - The eigen pass runs every period and always updates the sums, ratio
        and period count. Only the writes to the result macro are skipped, and
        counted as overruns.
-     - ``+test=backpressure``
+     - ``+test=stall``
    * - R3
      - The cell ceiling of 164,000 lets synthesis grow to 246,000 cells, more
        than sign-off fits on this machine, and the 128-cycle goal fails at
@@ -52,7 +52,7 @@ Bench runs are named by their ``+test`` argument.
      - minor
      - The limits are signed bin numbers (-128 to 127), and a lower limit
        above the upper gives an empty band.
-     - ``+test=band``
+     - ``+test=bands``
    * - R5
      - The FFT holds about one snapshot. If the source pauses after exactly
        2^k snapshots and the FFT is gated, the last snapshot stays in the
@@ -61,7 +61,7 @@ Bench runs are named by their ``+test`` argument.
      - The FFT keeps its clock, fed with unmarked pairs, until the last
        marked bin pair has left. A per-snapshot mark keeps the flush out of
        the accumulators.
-     - ``+test=flush``
+     - ``+test=exact``
    * - R6
      - A synchronous reset behind a closed clock gate never acts, so from a
        random start ``res_valid`` stays high through reset and a random beat
@@ -69,7 +69,7 @@ Bench runs are named by their ``+test`` argument.
      - serious
      - Every clock gate opens while its domain's reset is asserted, and the
        minimum reset length counts the gate's latch cycle.
-     - ``+test=resets`` from a random start state, and the four-state
+     - ``+test=reset_core``, ``reset_ring`` and ``reset_min`` from a random start state, and the four-state
        simulation after reset
    * - R7
      - A core reset while a status word crosses to the ring cleared the held
@@ -80,7 +80,7 @@ Bench runs are named by their ``+test`` argument.
        synchronized into the other domain and clears that side's handshake.
        The ring resends the configuration after a core reset, and the
        minimum reset length covers the handshakes.
-     - ``+test=resets`` at minimum length, alone and together, in each cycle
+     - ``+test=reset_min`` and ``+test=reset_transfer`` at minimum length, alone and together, in each cycle
        of a transfer
    * - R8
      - X = Y gives a zero determinant, zero noise and a division by zero.
@@ -100,7 +100,7 @@ Bench runs are named by their ``+test`` argument.
      - serious
      - The configuration loads only at a period start, and a finished set
        carries its own k and limits to the eigen unit.
-     - ``+test=midconfig``
+     - ``+test=config``
    * - R10
      - A snapshot can have 16 flagged beats. A 4-bit count wraps to 0 or
        stops at 15, so threshold 15 accepts it.
@@ -166,11 +166,11 @@ Bench runs are named by their ``+test`` argument.
      - serious
      - The FFT runs until the last marked pair has left, and snapshots start
        only on the 128-cycle grid.
-     - ``+test=flush`` (exactly 2^k snapshots, then a pause)
+     - ``+test=exact`` (exactly 2^k snapshots, then a pause)
    * - R18
      - A core reset could reload a held status word while the ring side
        samples it.
      - serious
      - Held-data registers sit outside the reset-opened clock gates and load
        only while idle and out of reset.
-     - ``+test=resets``
+     - ``+test=reset_transfer``

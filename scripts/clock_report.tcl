@@ -24,7 +24,7 @@ proc clock_pins {cells} {
   return $pins
 }
 
-# laypnr names the cone walks get_fanout and get_fanin
+# the cone walks go by two names, get_fanout and all_fanout
 proc port_registers {direction ports} {
   if {[info commands all_fanout] ne ""} {
     if {$direction eq "from"} { return [all_fanout -from $ports -endpoints_only -only_cells] }
