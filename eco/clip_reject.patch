@@ -1,7 +1,7 @@
 diff -ruN a/rtl/capture.sv b/rtl/capture.sv
---- a/rtl/capture.sv	2026-12-22 21:05:57.388698586 +0000
-+++ b/rtl/capture.sv	2026-12-22 21:05:57.686736785 +0000
-@@ -8,6 +8,8 @@
+--- a/rtl/capture.sv
++++ b/rtl/capture.sv
+@@ -9,6 +9,8 @@
    input  logic            snap_valid,
    output logic            snap_ready,
    input  logic            cfg_received,
@@ -10,7 +10,7 @@ diff -ruN a/rtl/capture.sv b/rtl/capture.sv
    input  logic            fft_busy,
    output logic            grid_active,
    output logic [6:0]      grid_phase,
-@@ -22,6 +24,7 @@
+@@ -23,6 +25,7 @@
    logic         input_valid;
    logic         input_ready;
    logic         beat_last;
@@ -18,7 +18,7 @@ diff -ruN a/rtl/capture.sv b/rtl/capture.sv
    logic [511:0] beat_data;
    logic         beat_valid;
  
-@@ -30,6 +33,8 @@
+@@ -31,6 +34,8 @@
    logic [3:0]   beat_count;
    logic         discarding;
    logic [1:0][3:0] slot_mark;
@@ -27,7 +27,7 @@ diff -ruN a/rtl/capture.sv b/rtl/capture.sv
  
    logic         beat_write;
    logic         beat_commit;
-@@ -85,6 +90,7 @@
+@@ -86,6 +91,7 @@
    always_ff @(posedge input_clk) begin
      beat_data <= snap_data;
      beat_last <= snap_last;
@@ -35,7 +35,7 @@ diff -ruN a/rtl/capture.sv b/rtl/capture.sv
    end
  
    always_ff @(posedge clk) begin
-@@ -149,12 +155,29 @@
+@@ -150,12 +156,29 @@
      end
    end
  
@@ -68,8 +68,8 @@ diff -ruN a/rtl/capture.sv b/rtl/capture.sv
    end
  
 diff -ruN a/rtl/cfg_receiver.sv b/rtl/cfg_receiver.sv
---- a/rtl/cfg_receiver.sv	2026-12-22 21:05:57.388656209 +0000
-+++ b/rtl/cfg_receiver.sv	2026-12-22 21:05:57.688600334 +0000
+--- a/rtl/cfg_receiver.sv
++++ b/rtl/cfg_receiver.sv
 @@ -6,11 +6,13 @@
    input  logic [4:0] cfg_hold_k,
    input  logic [7:0] cfg_hold_lo,
@@ -94,8 +94,8 @@ diff -ruN a/rtl/cfg_receiver.sv b/rtl/cfg_receiver.sv
    end
  
 diff -ruN a/rtl/cfg_sender.sv b/rtl/cfg_sender.sv
---- a/rtl/cfg_sender.sv	2026-12-22 21:05:57.388615191 +0000
-+++ b/rtl/cfg_sender.sv	2026-12-22 21:05:57.687813334 +0000
+--- a/rtl/cfg_sender.sv
++++ b/rtl/cfg_sender.sv
 @@ -6,11 +6,13 @@
    input  logic [4:0] config_k,
    input  logic [7:0] config_lo,
@@ -120,9 +120,9 @@ diff -ruN a/rtl/cfg_sender.sv b/rtl/cfg_sender.sv
    end
  
 diff -ruN a/rtl/kinkajou.sv b/rtl/kinkajou.sv
---- a/rtl/kinkajou.sv	2026-12-22 21:05:57.389011933 +0000
-+++ b/rtl/kinkajou.sv	2026-12-22 21:06:37.551733832 +0000
-@@ -38,6 +38,8 @@
+--- a/rtl/kinkajou.sv
++++ b/rtl/kinkajou.sv
+@@ -39,6 +39,8 @@
    logic [4:0]      cfg_k;
    logic [7:0]      cfg_lo;
    logic [7:0]      cfg_hi;
@@ -131,7 +131,7 @@ diff -ruN a/rtl/kinkajou.sv b/rtl/kinkajou.sv
  
    logic            fft_busy;
    logic            grid_active;
-@@ -120,6 +122,8 @@
+@@ -126,6 +128,8 @@
      .snap_valid   (snap_valid),
      .snap_ready   (snap_ready),
      .cfg_received (cfg_received),
@@ -140,7 +140,7 @@ diff -ruN a/rtl/kinkajou.sv b/rtl/kinkajou.sv
      .fft_busy     (fft_busy),
      .grid_active  (grid_active),
      .grid_phase   (grid_phase),
-@@ -239,7 +243,9 @@
+@@ -245,7 +249,9 @@
      .cfg_k                (cfg_k),
      .cfg_lo               (cfg_lo),
      .cfg_hi               (cfg_hi),
@@ -151,8 +151,8 @@ diff -ruN a/rtl/kinkajou.sv b/rtl/kinkajou.sv
      .status_overrun_count (status_overrun_count),
      .status_overrun       (status_overrun),
 diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
---- a/rtl/ring_regs.sv	2026-12-22 21:05:57.388564695 +0000
-+++ b/rtl/ring_regs.sv	2026-12-22 21:06:19.844647063 +0000
+--- a/rtl/ring_regs.sv
++++ b/rtl/ring_regs.sv
 @@ -13,11 +13,13 @@
    output logic [4:0]  config_k,
    output logic [7:0]  config_lo,
@@ -228,8 +228,8 @@ diff -ruN a/rtl/ring_regs.sv b/rtl/ring_regs.sv
        OverrunCountAddress: read_data = overrun_count;
        SignalSumLoAddress:  read_data = sig_sum[31:0];
 diff -ruN a/rtl/ring_stop.sv b/rtl/ring_stop.sv
---- a/rtl/ring_stop.sv	2026-12-22 21:05:57.388874189 +0000
-+++ b/rtl/ring_stop.sv	2026-12-22 21:06:19.843301590 +0000
+--- a/rtl/ring_stop.sv
++++ b/rtl/ring_stop.sv
 @@ -17,8 +17,10 @@
    output logic [4:0]  cfg_k,
    output logic [7:0]  cfg_lo,
@@ -323,8 +323,8 @@ diff -ruN a/rtl/ring_stop.sv b/rtl/ring_stop.sv
  
    status_receiver u_status_receiver (
 diff -ruN a/rtl/status_sender.sv b/rtl/status_sender.sv
---- a/rtl/status_sender.sv	2026-12-22 21:05:57.388789555 +0000
-+++ b/rtl/status_sender.sv	2026-12-22 21:06:19.846468705 +0000
+--- a/rtl/status_sender.sv
++++ b/rtl/status_sender.sv
 @@ -5,10 +5,13 @@
    input  logic             reset,
    input  logic             ring_reset_in_core,

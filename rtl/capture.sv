@@ -1,6 +1,7 @@
 module capture (
   input  logic            clk,
   input  logic            reset,
+  input  logic            reset_early,
   input  logic            scan_en,
   input  logic [511:0]    snap_data,
   input  logic [1:0]      snap_clip,
@@ -164,8 +165,9 @@ module capture (
   assign port_commit = snap_valid & snap_last & snap_ready & ~discarding_next & (beat_count_next == 4'd15);
   assign ready_next = cfg_received & (write_count_next != 3'd4) & ~((write_count_next == 3'd3) & port_commit);
 
+  // the port closes at the first edge at which capture is in reset
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || reset_early) begin
       snap_ready <= 1'b0;
     end else begin
       snap_ready <= ready_next;

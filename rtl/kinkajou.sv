@@ -30,6 +30,7 @@ module kinkajou #(
   end
 
   logic core_reset;
+  logic core_reset_early;
   logic ring_reset;
   logic core_reset_in_ring;
   logic ring_reset_in_core;
@@ -88,31 +89,36 @@ module kinkajou #(
   reset_sync u_core_reset (
     .clk         (core_clk),
     .rst_n_async (core_rst_n),
-    .reset       (core_reset)
+    .reset       (core_reset),
+    .reset_early (core_reset_early)
   );
 
   reset_sync u_ring_reset (
     .clk         (ring_clk),
     .rst_n_async (ring_rst_n),
-    .reset       (ring_reset)
+    .reset       (ring_reset),
+    .reset_early ()
   );
 
   reset_sync u_core_reset_in_ring (
     .clk         (ring_clk),
     .rst_n_async (core_rst_n),
-    .reset       (core_reset_in_ring)
+    .reset       (core_reset_in_ring),
+    .reset_early ()
   );
 
   reset_sync u_ring_reset_in_core (
     .clk         (core_clk),
     .rst_n_async (ring_rst_n),
-    .reset       (ring_reset_in_core)
+    .reset       (ring_reset_in_core),
+    .reset_early ()
   );
 
   // data path
   capture u_capture (
     .clk          (core_clk),
     .reset        (core_reset),
+    .reset_early  (core_reset_early),
     .scan_en      (scan_en),
     .snap_data    (snap_data),
     .snap_clip    (snap_clip),

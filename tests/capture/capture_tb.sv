@@ -4,6 +4,7 @@ module capture_tb;
 
   logic            clk = 1'b0;
   logic            reset = 1'b1;
+  logic            reset_early = 1'b0;
   logic            scan_en = 1'b0;
   logic [511:0]    snap_data = '0;
   logic [1:0]      snap_clip = '0;
