@@ -10,6 +10,9 @@ module kinkajou_tb;
   // a word launched at edge n is on ring_out after edge n + 2, seen here at edge n + 3
   localparam int RING_LATENCY = 3;
   localparam int ERROR_LIMIT = 20;
+  // release times in core cycles after a snapshot is taken, see run_exact and run_config
+  localparam int FLUSH_RELEASE = 202;
+  localparam int WRITE_PAIR_DELAY = 78;
   localparam longint NEVER = 64'h0000_0FFF_FFFF_FFFF;
 
   // run selection
@@ -230,6 +233,7 @@ module kinkajou_tb;
   int sink_beat;
   int frames_received;
   int frames_started;
+  longint frame_times[$];
   bit previous_valid;
   bit previous_ready;
   bit [127:0] previous_data;
@@ -384,8 +388,10 @@ module kinkajou_tb;
           fail("result beat changed before it was taken");
       end
       if (res_valid && res_ready) begin
-        if (sink_beat == 0)
+        if (sink_beat == 0) begin
           frames_started++;
+          frame_times.push_back(core_cycle);
+        end
         if (expected_frames.size() == 0) begin
           fail($sformatf("result beat %0d with no frame expected", sink_beat));
         end else begin
@@ -1027,11 +1033,31 @@ module kinkajou_tb;
       fail("empty band did not give NO_POWER in the model");
   endtask
 
+  // The first period ends with a lone snapshot. The second period's first four snapshots are
+  // taken so that they are ready in the last cycles of the flush that follows, after its last
+  // grid slot (256 cycles after the lone one's). The grid runs 145 cycles past the last pair
+  // and the read starts 4 cycles ahead of pair 0, so the first starts exactly 20 cycles after
+  // that slot, and the rest of the period follows without gaps.
   task automatic run_exact();
+    longint lone_commit;
     start_run(100.0);
+    send_snapshots(15, SNAP_SIGNAL);
+    wait_committed(15, "before the lone snapshot");
+    repeat (1200)
+      @(posedge core_clk);
+    send_snapshots(1, SNAP_SIGNAL);
+    wait_committed(16, "lone snapshot");
+    lone_commit = last_times[$];
+    while (core_cycle < lone_commit + FLUSH_RELEASE)
+      @(posedge core_clk);
     send_snapshots(16, SNAP_SIGNAL);
-    drain("exactly 16 snapshots");
-    wait_status_latest("exactly 16 snapshots");
+    drain("two periods across a flush");
+    wait_status_latest("two periods across a flush");
+    $display("frames %0d cycles apart across the flush", frame_times[1] - frame_times[0]);
+    if (frame_times[1] - frame_times[0] != 17 * 128 + 20)
+      fail($sformatf("frames %0d cycles apart across the flush, expected %0d",
+                     frame_times[1] - frame_times[0], 17 * 128 + 20));
+
     set_config(5, -100, 100);
     source_gap_percent = 20;
     send_snapshots(32, SNAP_SIGNAL);
@@ -1207,6 +1233,8 @@ module kinkajou_tb;
   task automatic run_config();
     longint commit_cycle;
     longint frame_delay;
+    int first_tag;
+    int second_tag;
     start_run(100.0);
     set_config(4, -30, 30);
 
@@ -1239,6 +1267,31 @@ module kinkajou_tb;
     send_snapshots(16, SNAP_SIGNAL);
     drain("config");
     wait_status_latest("config");
+
+    // Two writes on consecutive ring edges, timed so that the next period starts about three
+    // ring cycles after the first reaches the core. The second is sent only when the first's
+    // handshake has completed, six ring cycles after the first, so that period has the first.
+    model_cfg = config_of(config_write(config_value(4, -60, 20)));
+    send_snapshots(1, SNAP_SIGNAL);
+    wait_committed(committed + 1, "config");
+    commit_cycle = last_times[$];
+    while (core_cycle < commit_cycle + WRITE_PAIR_DELAY)
+      @(posedge core_clk);
+    first_tag = new_tag();
+    second_tag = new_tag();
+    ring_queue.push_back(ring_word(NODE_ID, CMD_WRITE, 6'(first_tag), REG_CONFIG,
+                                   config_value(4, -60, 20)));
+    ring_queue.push_back(ring_word(NODE_ID, CMD_WRITE, 6'(second_tag), REG_CONFIG,
+                                   config_value(4, -20, 60)));
+    wait_response(first_tag, "first of two writes");
+    wait_response(second_tag, "second of two writes");
+    model_cfg = config_of(model_config_register);
+    send_snapshots(15, SNAP_SIGNAL);
+    drain("period between two writes");
+    wait_status_latest("period between two writes");
+    send_snapshots(16, SNAP_SIGNAL);
+    drain("period after two writes");
+    wait_status_latest("period after two writes");
 
     // register rules while idle
     ring_write(REG_CONFIG, 32'hFFFF_FF03);
