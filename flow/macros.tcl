@@ -73,7 +73,46 @@ proc write_sources {inst} {
   dict keys $found
 }
 
+# the signal pins of a macro are 24 nm squares on M4 along one edge, and the fakeregfiles' M4 supply
+# rails stop one spacing behind them. An access via on an M5 track that crosses a pin reaches past
+# it towards those rails, so each macro is shifted, by less than one track, until its pin edge lies
+# on an M5 track: the via then sits on the edge and its M4 end keeps the spacing. A macro flush
+# with the core edge moves inwards, by less than a site.
+proc pin_edge {master} {
+  set edges {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend edges [$box xMin]
+        set layer [$box getTechLayer]
+      }
+    }
+  }
+  list [tcl::mathfunc::min {*}$edges] $layer
+}
+
 proc put_macro {inst x y orientation} {
+  global block dbu core_x core_right
+  set master [$inst getMaster]
+  lassign [pin_edge $master] edge pin_layer
+  set tracks [$block findTrackGrid [[$pin_layer getUpperLayer] getUpperLayer]]
+  lassign [$tracks getGridX] origin second
+  set step [expr {$second - $origin}]
+  set width [$master getWidth]
+  set left [expr {round($x * $dbu)}]
+  set pin_x [expr {$orientation eq "MY" ? $left + $width - $edge : $left + $edge}]
+  set offset [expr {($pin_x - $origin) % $step}]
+  if {$offset == 0} {
+    set shift 0
+  } elseif {$left == round($core_x * $dbu)} {
+    set shift [expr {$step - $offset}]
+  } elseif {$left + $width == round($core_right * $dbu)} {
+    set shift [expr {-$offset}]
+  } else {
+    set shift [expr {2 * $offset < $step ? -$offset : $step - $offset}]
+  }
+  set x [expr {double($left + $shift) / $dbu}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }

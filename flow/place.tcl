@@ -24,6 +24,28 @@ set block [ord::get_db_block]
 global_placement -density $place_density -skip_io
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
+# port buffers
+buffer_ports
+
+# buffer_ports passes over ports under case analysis and some constant ones, so every port that still
+# meets other cells gets its buffer by hand.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+set port_buffer BUFx4_ASAP7_75t_L
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] in {POWER GROUND}} continue
+  set masters [lmap iterm [$net getITerms] { [[$iterm getInst] getMaster] getName }]
+  if {![llength $masters] || [lsearch -glob $masters TIE*] >= 0} continue
+  if {[llength $masters] == 1 && [string match BUF* [lindex $masters 0]]} continue
+  set escaped [string map {[ \\[ ] \\]} [$net getName]]
+  insert_buffer -buffer_cell $port_buffer -net [get_nets $escaped] \
+    -buffer_name port_buffer -net_name port_net
+  puts "place: buffer added at port [$bterm getName]"
+}
+
 # timing-driven placement, repair and legalization
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
