@@ -111,3 +111,15 @@ equivalence: $(EQUIVALENCE_NETLIST) $(BUILD_DIR)/synth.v $(RTL_SOURCES) tools/eq
 	cd $$(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1 \
 	  || { status=$$?; tail -20 equivalence.log; echo "equivalence: exit $$status" >&2; exit 1; }
 	tail -3 $(EQUIVALENCE_DIR)/equivalence.log
+
+# the clipped-snapshot revision's bench, four runs in the simulator on the patched copy
+ECO_BENCH_RUNS = thresholds stuck sticky base
+
+eco-bench: $(ECO_DIR)/patched
+	cd $(ECO_DIR) && for run in $(ECO_BENCH_RUNS); do \
+	  $(SIMULATOR) sim --top kinkajou_clip_tb --timescale 1ns/1ps --threads $(NUM_THREADS) --seed 1 \
+	    $(abspath $(MODELS)) $$(ls rtl/*_pkg.sv) $$(ls rtl/*.sv | grep -v _pkg) tb/kinkajou_model.sv \
+	    tb/kinkajou_clip_tb.sv +test=$$run +period_ns=0.714 > $$run.log 2>&1; \
+	  tail -n 1 $$run.log; grep -q '^BENCH PASS' $$run.log || exit 1; done
+
+.PHONY: eco-bench
