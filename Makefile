@@ -13,7 +13,7 @@ ROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/route.tcl scripts/clock_r
 VIEW_SCRIPTS = flow/settings.tcl flow/views.tcl constraints/func.sdc
 CTS_SCRIPTS = flow/settings.tcl flow/report.tcl flow/cts.tcl scripts/clock_report.tcl constraints/func.sdc
 
-.PHONY: synth floorplan place cts route final views picture early check ci clean
+.PHONY: synth floorplan place cts route final views picture early check ci signoff eco-rtl clean
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -60,7 +60,26 @@ early: $(BUILD_DIR)/placed.def
 check: $(BUILD_DIR)/placed.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/placed.def
 
-ci: check
+ci:
+	bash scripts/ci.sh
+
+# the whole sign-off: every check of the command, then the project's own scripts
+signoff: final views
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) > $(BUILD_DIR)/logs/8_signoff.log 2>&1; \
+	  status=$$?; tail -n 60 $(BUILD_DIR)/logs/8_signoff.log; \
+	  $(MAKE) check scan-sim xprop-sim eco-bench && exit $$status
+
+# the clipped-snapshot revision: its RTL and bench are patches applied to a copy
+ECO_DIR = build/eco_rtl
+ECO_PATCHES = eco/clip_reject.patch eco/clip_reject_bench.patch
+
+eco-rtl: $(ECO_DIR)/patched
+
+$(ECO_DIR)/patched: $(RTL_SOURCES) $(wildcard tb/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	cp -r rtl tb $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_DIR) -p1 -s < $$patch || exit 1; done
+	touch $@
 
 clean:
 	rm -rf $(BUILD_DIR)
