@@ -32,6 +32,10 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {sqrt($core_area * $aspect)}]
 set core_height [expr {$core_width / $aspect}]
+if {[info exists frozen_core_width]} {
+  set core_width $frozen_core_width
+  set core_height [expr {$core_width / $aspect}]
+}
 
 # the bands of the floorplan set a least size, which only a netlist far below plan reaches.
 proc master_size {name} {

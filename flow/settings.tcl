@@ -29,6 +29,9 @@ set threads $::env(NUM_THREADS)
 set utilization 0.62
 set aspect 1.5
 set core_margin 2.16
+# outline fixed at RTL freeze, for 62% of the placed area measured then
+# (10,976 um2 of cells and taps, 11,174 um2 of macros) at 3:2
+set frozen_core_width 231.498
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25

@@ -48,3 +48,19 @@ reason = "the clip flags are read only by the clipped-snapshot revision"
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken into both clock domains by a two-flop synchronizer and a register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_stop.u_cfg_sender.cfg_req*", "u_ring_stop.u_cfg_receiver.cfg_ack*", "u_ring_stop.u_status_sender.status_req*", "u_ring_stop.u_status_receiver.status_ack*"]
+reason = "request and acknowledge of the four-phase configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.u_cfg_sender.cfg_hold_*", "u_ring_stop.u_status_sender.status_hold*"]
+reason = "held configuration and status words, loaded only while their handshake is idle and captured on the synchronized request"
