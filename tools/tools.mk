@@ -29,6 +29,11 @@ $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/logs/5_route.log; exit 1; }
 
+# the fix stage rewrites final.def and final.v in place once the reroute closes
+$(BUILD_DIR)/5_route_fix.odb: $(BUILD_DIR)/5_route.odb $(ROUTE_FIX_SCRIPTS) | $(BUILD_DIR)/logs
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/route_fix.tcl > $(BUILD_DIR)/logs/5_route_fix.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/logs/5_route_fix.log; exit 1; }
+
 $(BUILD_DIR)/views/kinkajou_%.lib $(BUILD_DIR)/views/kinkajou_%.spef &: $(BUILD_DIR)/5_route.odb $(VIEW_SCRIPTS) | $(BUILD_DIR)/logs
 	mkdir -p $(BUILD_DIR)/views
 	$(LAYOUT_ENV) VIEW_CORNER=$* $(LAYOUT_TOOL) -exit flow/views.tcl > $(BUILD_DIR)/logs/7_views_$*.log 2>&1 \
