@@ -966,8 +966,23 @@ Size
    * - South-edge pins
      - 648, on M5, about 0.37 um apart
 
-The outline is fixed at RTL freeze from the measured cell area and is then a
+The outline was fixed at RTL freeze from the measured placed area, 10,976
+um2 of standard cells and taps and 11,174 um2 of macros. At 62% this needs a
+core of 35,726 um2, which rounds to whole sites and rows as below. It is now a
 locked goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Frozen value
+   * - Die
+     - 235.818 x 157.14 um (aspect 1.5007)
+   * - Core
+     - 231.498 x 152.82 um, 2.16 um inside the die
+   * - Placed utilization
+     - 62.6%
 
 Bands
 -----

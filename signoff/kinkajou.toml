@@ -47,7 +47,7 @@ names = ["snap_clip"]
 reason = "the clip flags are read only by the clipped-snapshot revision"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=1"
 
 [[crossing]]
 scheme = "reset"

@@ -1,0 +1,84 @@
+Runs
+====
+
+Setup figures are the worst setup slack at the slow corner, hold the worst
+hold slack over the corners the run timed, both in ps. Overflow counts
+global-route edges over the adjusted capacity. Area is the standard-cell
+area after the last stage reached. Each run that decided something has a
+record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - Router violations
+     - Cells, area
+     - Record
+   * - Trial synthesis (4ccabea)
+     - synthesis
+     - -8 (estimate)
+     -
+     -
+     -
+     -
+     - 66,312, 20,360 um2 with macros
+     - 01_trial_synthesis
+   * - First placement
+     - placement
+     - 0 (+33)
+     - 0
+     - -7.8 (unrepaired)
+     -
+     -
+     - 70,289, utilization 63.9%
+     - 02_first_placement
+   * - First route
+     - detailed route, GDS
+     - 0 (+17.0)
+     - 0
+     - +7.95
+     - 24
+     - 763
+     - 81,900, 11,901 um2
+     - 03_first_route
+   * - Pin edges on tracks, port buffers
+     - detailed route, GDS
+     - 0 (+17.4)
+     - 0
+     - +7.5
+     - 18
+     - 3
+     - 82,050, 11,884 um2
+     - 05_pin_edge_violations
+   * - Rebuild on the frozen RTL, outline from synthesis
+     - detailed route, GDS
+     - 0 (+11.0)
+     - 0
+     - +8.9
+     - 28
+     - 10
+     - 79,843, 11,705 um2
+     - 06_frozen_outline
+   * - Frozen outline (d29ab53)
+     - detailed route, GDS, views
+     - 0 (+14.3)
+     - 0
+     - +6.7
+     - 30
+     - 2
+     - 80,654, 11,804 um2
+     - 06_frozen_outline
+   * - Route repair stage on a copy
+     - stopped, nothing written
+     -
+     -
+     -
+     -
+     - 8 opens
+     -
+     - 07_route_repair_stage
