@@ -73,6 +73,15 @@ record beside this table.
      - 2
      - 80,654, 11,804 um2
      - 06_frozen_outline
+   * - Whole sign-off on the frozen outline
+     - sign-off (IR fails)
+     - +23.3
+     - 0
+     - +7.3 (FF)
+     - 30
+     - 2
+     - 80,654, 11,804 um2
+     - 09_signoff
    * - Route repair stage on a copy
      - stopped, nothing written
      -

@@ -37,9 +37,19 @@ signoff_step() {
   return $status
 }
 
+flow_run() {
+  wait "$flow_pid"
+}
+
 mkdir -p build/signoff
+
+# the layout flow runs beside the function checks, which share no files with it
+make route > build/ci_flow.log 2>&1 &
+flow_pid=$!
+
 step function signoff_step function --only lock,design,bench,coverage,mutants -j 8
-step flow make route
+step flow flow_run
+tail -n 20 build/ci_flow.log
 step early signoff_step early --early build/kinkajou/placed.def -j 4
 step routed signoff_step routed --only placement,macros,grid,routing,antenna,slack,electrical,constrained -j 4
 step floorplan_check make check

@@ -1,0 +1,85 @@
+First whole sign-off
+====================
+
+The whole sign-off ran on the frozen-outline layout (commit d29ab53,
+flow run of the frozen outline record) in both modes, with four
+threads. The power and IR checks failed to start in that run, because
+the configuration named the workload run without its seed. They were
+run again with the name corrected, as `--only power,ir`, on the same
+layout.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed       the design has 64911 of the 164000 cells planned
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed       compared only with scan_en = 0
+   PASS  crossings    5 of 5 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  rtl          7 of 7 items passed       1414 of 45318 compare points rest on 20000 random cycles
+   PASS  bench        16 of 16 items passed
+   PASS  power        4 of 4 items passed       power_mw=285.55
+   FAIL  ir           0 of 2 items passed
+         fail drop/VDD: 182.63 % (at most 2.5), 1.28e+03 mV at u_accumulator.g_set[1].g_lane[1].g_part[2].u_bank.u_macro (229.456, 138.192)
+         fail drop/VSS: 204.44 % (at most 2.5), 1.43e+03 mV at u_accumulator.g_set[0].g_lane[0].g_part[0].u_bank.u_macro (6.344, 137.808)
+
+Worst slack from the timing reports, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - SS setup
+     - SS hold
+     - TT setup
+     - TT hold
+     - FF setup
+     - FF hold
+   * - func
+     - +23.3
+     - +18.4
+     - +169.4
+     - +12.7
+     - +213.7
+     - +7.3
+   * - shift
+     - +523.0
+     - +18.4
+     - +580.2
+     - +12.7
+     - +612.1
+     - +7.3
+
+IR drop
+-------
+
+The voltages that the IR check wrote, averaged over 20 um squares, show
+the whole north band (y above 120 um, the accumulator row and the cells
+between its macros) at negative values, which means the solver found it
+joined to the M9 pins only through a very resistive path. The rest of
+the core lies between 0.51 and 0.68 V of the typical corner's 0.7 V, a
+drop of 3 to 27%. The grid check passed, so the nets are in one piece.
+The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh
+that lands on the M5 straps through stacked vias. The M6 and M8 straps
+both run east to west, and over the macro rows the core grid's M5
+straps give way to the macro grid's. Where the mesh actually meets the
+standard-cell straps, and how much via it has there, was not examined
+in this run. The grid is to be reworked and judged with the flow's own
+analysis before the next sign-off run.
+
+Not finished
+------------
+
+When this record was written the run had not yet reported mutants, gatesim, routing, drc, clocks, sdc, constrained, exceptions, goals, faults, record and levels.
+The routing check on the earlier layout of the pin-edge record failed only
+on its router markers, and the same check on this layout is expected to
+fail on the two markers that the flow reports. The early run on an earlier
+placement passed sdc, constrained and exceptions in both modes. These
+results are not taken as passes here.
