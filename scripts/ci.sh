@@ -44,7 +44,7 @@ flow_run() {
 mkdir -p build/signoff
 
 # the layout flow runs beside the function checks, which share no files with it
-make route > build/ci_flow.log 2>&1 &
+make final > build/ci_flow.log 2>&1 &
 flow_pid=$!
 
 step function signoff_step function --only lock,design,bench,coverage,mutants -j 8
