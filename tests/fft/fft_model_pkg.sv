@@ -66,7 +66,7 @@ package fft_model_pkg;
     if (-value > largest_value) largest_value = -value;
   endfunction
 
-  // the contract's radix-2^2 decimation-in-frequency transform, in place
+  // radix-2^2 decimation-in-frequency transform, in place
   function automatic void transform(input int sample_re[POINTS], input int sample_im[POINTS],
                                     output int bin_re[POINTS], output int bin_im[POINTS]);
     int re[POINTS];
