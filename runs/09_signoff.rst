@@ -29,6 +29,7 @@ layout.
    PASS  constrained  19 of 19 items passed     timed by set_max_delay alone, with no port budget: core_rst_n, ring_rst_n
    PASS  clocks       16 of 16 items passed
    PASS  sdc          21 of 21 items passed
+   PASS  gatesim      24 of 24 items passed
    PASS  power        4 of 4 items passed       power_mw=285.55
    FAIL  ir           0 of 2 items passed
          fail drop/VDD: 182.63 % (at most 2.5), 1.28e+03 mV at u_accumulator.g_set[1].g_lane[1].g_part[2].u_bank.u_macro (229.456, 138.192)
@@ -81,7 +82,7 @@ analysis before the next sign-off run.
 Not finished
 ------------
 
-When this record was written the run had not yet reported mutants, gatesim, routing, drc, goals, faults, record and levels.
+When this record was written the run had not yet reported mutants, routing, drc, goals, faults, record and levels.
 The routing check on the earlier layout of the pin-edge record failed only
 on its router markers, and the same check on this layout is expected to
 fail on the two markers that the flow reports. These results are not taken

@@ -55,8 +55,8 @@ Closed:
 - synthesis (LANES = 2), floorplan, power grid, scan, placement, clock tree,
   routing, GDS and hand-off views, each a script with a checkpoint;
 - sign-off's size, placement, structure, lvs, grid, equiv, crossings,
-  electrical, parasitics, slack, corners, clocks, sdc, constrained and
-  exceptions checks;
+  electrical, parasitics, slack, corners, clocks, sdc, constrained,
+  exceptions and gatesim checks;
 - the project's own floorplan and scan check, scan shift simulation through
   all 17 chains, four-state simulation after reset, and equivalence of the
   routed netlist with the RTL.
@@ -70,7 +70,7 @@ Open, each listed in `signoff/pending`:
   passes on the patched copy, but its layout change, equivalence proof and
   sign-off are not built.
 
-The sign-off run behind these figures had not yet reported mutants, gatesim, routing, drc, goals, faults, record and levels when
+The sign-off run behind these figures had not yet reported mutants, routing, drc, goals, faults, record and levels when
 this was written, so they are neither closed nor claimed here
 (runs/09_signoff.rst).
 
