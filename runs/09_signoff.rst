@@ -79,11 +79,26 @@ standard-cell straps, and how much via it has there, was not examined
 in this run. The grid is to be reworked and judged with the flow's own
 analysis before the next sign-off run.
 
-Not finished
-------------
+Routing, DRC and record
+-----------------------
 
-When this record was written the run had not yet reported mutants, routing, drc, goals, faults, record and levels.
-The routing check on the earlier layout of the pin-edge record failed only
-on its router markers, and the same check on this layout is expected to
-fail on the two markers that the flow reports. These results are not taken
-as passes here.
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed
+         fail rules/Corner_Spacing/M1: 2 ... _070172_ at 206.162 97.638 um, _072924_ at 177.650 128.958 um
+   FAIL  drc          3 of 6 items passed
+         fail rule/M6.W.2: 33 of 'Max. vertical width of M6 : 640nm' ...; stock blocks have none
+         fail rule/V0.M1.AUX.3: 1 ... at (83.60, 112.72); stock blocks have none
+         fail rule/V7.M7.EN.1: 19 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        1 of 1 items passed
+   ERROR record       runs/signoff.csv has no row for kinkajou
+   SIGNOFF FAIL kinkajou (not signed off): 24 passed; failed: routing, power, ir, drc, record
+
+The routing markers are the two that the flow reports. Two of the DRC
+rules fall on the power grid: the M6 straps are wider than the deck
+allows, and the stacked vias from the M5 straps to the M8 mesh have too
+little M7 enclosure. They go with the grid rework that the IR drop
+needs. The single V0 marker was not examined. The figures are recorded
+in runs/signoff.csv once the grid rework has moved them. The whole run
+took 91 minutes on four threads.

@@ -34,7 +34,7 @@ the frozen outline and the sign-off run on it, except where a run is named.
 | Port-register skew | within 30 ps of the mean | 12.0 ps (SS), 4.3 ps (FF) | flow clock report |
 | Static IR drop | at most 2.5% a rail | 182.6% (VDD) and 204.4% (VSS): the grid is broken over the accumulator row | sign-off ir, runs/09_signoff.rst |
 | Router violations | none | 2 (M1 corner spacing) | flow, sign-off routing |
-| DRC and LVS | no error beyond a stock block's | LVS passes; DRC not yet reported | sign-off |
+| DRC and LVS | no error beyond a stock block's | LVS passes; DRC fails on 53 grid markers and 1 V0 marker | sign-off |
 | Scan | full scan, 16 + 1 chains | 13,841 flops in 17 chains, shift passes | `make check`, `make scan-sim` |
 | Equivalence | netlist equal to RTL | equivalent (scan_en = 0) | `make equivalence`, sign-off equiv |
 | Clipped-snapshot change | at most 200 cells added | +22 registers; layout change not built | runs/04_eco_draft.rst |
@@ -56,7 +56,7 @@ Closed:
   routing, GDS and hand-off views, each a script with a checkpoint;
 - sign-off's size, placement, structure, lvs, grid, equiv, crossings,
   electrical, parasitics, slack, corners, clocks, sdc, constrained,
-  exceptions and gatesim checks;
+  exceptions, gatesim, mutants and goals checks;
 - the project's own floorplan and scan check, scan shift simulation through
   all 17 chains, four-state simulation after reset, and equivalence of the
   routed netlist with the RTL.
@@ -66,13 +66,16 @@ Open, each listed in `signoff/pending`:
 - static IR drop far over 2.5% on both rails: the power grid over the
   accumulator row is broken and the rest of the grid is too weak;
 - two router markers (M1 corner spacing) that the detailed router leaves;
+- DRC: the M6 straps are too wide and the M5-to-M8 via stacks lack M7
+  enclosure (both part of the grid rework), and one V0 marker;
+- the run figures are not recorded in `runs/signoff.csv` yet;
 - the clipped-snapshot revision: its RTL and bench patches exist and its bench
   passes on the patched copy, but its layout change, equivalence proof and
   sign-off are not built.
 
-The sign-off run behind these figures had not yet reported mutants, routing, drc, goals, faults, record and levels when
-this was written, so they are neither closed nor claimed here
-(runs/09_signoff.rst).
+The whole sign-off run ends in SIGNOFF FAIL with 24 checks passed and
+routing, power (a misnamed workload, passed when run again), ir, drc and
+record failed (runs/09_signoff.rst).
 
 The run records in `runs/` give the figures, causes and fixes.
 
