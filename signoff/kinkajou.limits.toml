@@ -72,3 +72,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_snapshot_cycles"
 max = 128
+
+# outline fixed at RTL freeze: 235.818 x 157.14 um (3:2, 62% utilization)
+[[goal]]
+figure = "die_area_um2"
+min = 37050
+max = 37063
