@@ -17,6 +17,12 @@ $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/synth.v $(FLOORPLAN_SCRIPTS) | $(BUIL
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/floorplan.tcl > $(BUILD_DIR)/logs/2_floorplan.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/logs/2_floorplan.log; exit 1; }
 
+# static drop of the floorplan's grid under the current estimate
+$(BUILD_DIR)/grid_check.log: $(BUILD_DIR)/2_floorplan.odb flow/grid_check.tcl flow/settings.tcl | $(BUILD_DIR)/logs
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/grid_check.tcl > $(BUILD_DIR)/logs/2_grid_check.log 2>&1; \
+	  status=$$?; grep 'grid check' $(BUILD_DIR)/logs/2_grid_check.log || tail -20 $(BUILD_DIR)/logs/2_grid_check.log; \
+	  test $$status -eq 0 && cp $(BUILD_DIR)/logs/2_grid_check.log $@
+
 $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/placed.def &: $(BUILD_DIR)/2_floorplan.odb $(PLACE_SCRIPTS) | $(BUILD_DIR)/logs
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/place.tcl > $(BUILD_DIR)/logs/3_place.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/logs/3_place.log; exit 1; }
