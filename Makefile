@@ -14,11 +14,14 @@ ROUTE_FIX_SCRIPTS = flow/settings.tcl flow/report.tcl flow/route_fix.tcl constra
 VIEW_SCRIPTS = flow/settings.tcl flow/views.tcl constraints/func.sdc
 CTS_SCRIPTS = flow/settings.tcl flow/report.tcl flow/cts.tcl scripts/clock_report.tcl constraints/func.sdc
 
-.PHONY: synth floorplan place cts route route-fix final views picture early check ci signoff eco-rtl clean
+GRID_CHECK = $(BUILD_DIR)/grid_check.log
+
+.PHONY: grid synth floorplan place cts route route-fix final views picture early check ci signoff eco-rtl clean
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
+grid: $(GRID_CHECK)
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 

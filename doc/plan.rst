@@ -1050,28 +1050,135 @@ the south band, with clock arrivals within 30 ps of their mean.
 Power grid
 ==========
 
-M1 to M7 carry signals and M8 and M9 carry power.
+M1 to M7 carry signals, and M8 and M9 carry only the supply. The grid is
+sized for static IR drop within 2.5% of the supply on each rail at the
+workload's power, which is 17.5 mV on VDD and on VSS at 0.7 V.
+
+Current
+-------
+
+The workload draws 285.6 mW, about 408 mA a rail. The memories take 230 mW
+(328 mA) of it and the standard cells 56 mW (80 mA).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 30 12 14 14 30
+
+   * - Memory
+     - Count
+     - Power each
+     - Current each
+     - Current density
+   * - ``fakeregfile_128x64`` (accumulators)
+     - 12
+     - 10.7 mW
+     - 15.3 mA
+     - 0.054 mA/um2
+   * - ``fakeram7_64x256`` (capture)
+     - 4
+     - 9.9 mW
+     - 14.1 mA
+     - 0.009 mA/um2
+   * - ``fakeregfile_64x64`` and ``fakeregfile_32x46`` (FFT delays)
+     - 2 and 4
+     - 9.2 mW
+     - 13.1 mA
+     - 0.056 and 0.128 mA/um2
+   * - ``fakeram_256x64`` (results)
+     - 1
+     - 6.9 mW
+     - 9.9 mA
+     - 0.014 mA/um2
+
+The cells average 3.3 uA/um2 over the core outside the memories. A
+``fakeregfile_32x46`` draws forty times that density through its eleven M4
+supply stripes, so the memories, and not the cells, size every layer above
+M4.
+
+Budget and layers
+-----------------
+
+The drop is split between the levels that the current crosses. Along a
+strap fed at both ends the drop of a uniform load is I R L / 8 for a strap
+of length L, resistance R a micron and total current I.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 14 22 22
 
    * - Layer
-     - Use
+     - Shape
+     - Budget
+     - Estimate, cells
+     - Estimate, memories
    * - M1, M2
-     - follow-pin rails on every row
-   * - M5, M6
-     - sparse straps, with M5 straps over each macro's M4 supply pins
-   * - M8, M9
-     - mesh, the M9 straps being the block's supply pins
+     - follow-pin rails, 18 nm, every row
+     - 2 mV
+     - 0.1 mV between M5 straps
+     - none
+   * - V1 to V4
+     - stacked vias from M2 to M5 at each crossing
+     - 1 mV
+     - 0.3 mV (5 uA through 46 ohm)
+     - none
+   * - M4 to M5 over memories
+     - M5 216 nm, pitch 2.16 um, across the memory's M4 stripes
+     - 3 mV
+     - none
+     - 1.5 mV
+   * - M5
+     - 120 nm, pitch 5.4 um, vertical
+     - 1.5 mV
+     - 0.3 mV
+     - none
+   * - M6
+     - 288 nm, pitch 5.4 um (2.16 um over memories), horizontal
+     - 2 mV
+     - 0.1 mV
+     - 1.5 mV
+   * - M7
+     - 288 nm, pitch 5.4 um, vertical
+     - 3 mV
+     - 0.1 mV
+     - 2.6 mV (8.7 mA a strap over 2.7 um)
+   * - M8
+     - 1.6 um, pitch 5.4 um, horizontal
+     - 3 mV
+     - 0.1 mV
+     - 3 mV (4.4 mA a strap over 5.4 um)
+   * - M9
+     - 1.6 um, pitch 10.8 um, vertical, the block's supply pins
+     - none
+     - taken as the source
+     - taken as the source
+   * - Margin
+     -
+     - 2 mV
+     -
+     -
 
-Static IR drop must stay within 2.5% of the supply on each rail at the
-workload's power, measured by sign-off at the typical corner, which is
-17.5 mV on VDD and on VSS at 0.7 V. The macros draw 72 mW (103 mA at 0.7 V).
-The four capture banks alone draw 24 mW along the south band, so the mesh is
-densest there. The standard-cell power is taken from the workload's
-activity. The via cut pitches needed above M6 are the flow's.
+Pitches are per net, and VDD and VSS straps alternate at half the pitch. The
+M6 to M7 and M7 to M8 via arrays use a cut pitch of 78 nm and the M8 to M9
+arrays 114 nm, since the default arrays break the deck's cut spacing above
+M5. No via stack passes a layer without a strap of its own on it, so every
+cut is enclosed on its own layer. Each layer's strap width is one of the
+widths that the technology allows, and M6 stays below its 640 nm maximum.
 
+The straps take these shares of the signal tracks in the core: M5 7%, M6
+14%, M7 14%. Over the memories, where M1 to M4 are blocked anyway, the M5
+and M6 straps take about a quarter of the tracks.
+
+The memory grids have no halo. A halo makes the grids of the two stacked
+``fakeregfile_32x46`` delay memories of each FFT overlap, and the grid
+generator then leaves their facing supply stripes without vias.
+
+Analysis
+--------
+
+The flow analyses the grid after the floorplan (``make grid``), with the
+memories at their workload power and the cells' 56 mW spread evenly over
+the tap cells, and fails above 17.5 mV. Sign-off then measures the drop on
+the routed layout with each instance's power from the workload.
 
 Timing budgets
 ==============

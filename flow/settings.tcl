@@ -55,13 +55,28 @@ set north_pin_pitch 0.96
 # power grid
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 10.8
-set macro_strap_pitch 2.16
-set macro_grid_halo 1.08
+set m5_strap_pitch 5.4
 set m6_strap_width 0.288
-set m6_strap_pitch 10.8
+set m6_strap_pitch 5.4
+set m7_strap_width 0.288
+set m7_strap_pitch 5.4
 set mesh_width 1.6
-set mesh_pitch 30.0
+set m8_mesh_pitch 5.4
+set m9_mesh_pitch 10.8
+set macro_grid_halo 0
+set macro_m5_width 0.216
+set macro_m5_pitch 2.16
+set macro_m6_width 0.288
+set macro_m6_pitch 2.16
+
+# grid analysis at the floorplan: memories at their power in the workload, the rest of the
+# cells' power spread over the taps
+set grid_memory_power {fakeregfile_128x64 0.0107 fakeram7_64x256 0.0099 fakeregfile_64x64 0.0092
+  fakeregfile_32x46 0.0092 fakeram_256x64 0.0069}
+set grid_cell_power 0.056
+set grid_supply 0.7
+set grid_drop_limit 0.0175
+set grid_top_sheet_resistance 0.401
 
 # scan
 set scan_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
@@ -90,6 +105,7 @@ set memory_tap_window 40
 set setup_margin 10
 set hold_margin 10
 set route_hold_margin 5
+set route_setup_margin 20
 set repair_dont_use {CKINV*}
 set slvt_cells {*_ASAP7_75t_SL}
 set slvt_share_limit 0.25
