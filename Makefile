@@ -62,8 +62,9 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 early: $(BUILD_DIR)/placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.def
 
-check: $(BUILD_DIR)/placed.def
+check: $(BUILD_DIR)/placed.def $(BUILD_DIR)/final.def
 	python3 scripts/check_floorplan.py $(BUILD_DIR)/placed.def
+	python3 scripts/check_floorplan.py $(BUILD_DIR)/final.def
 
 ci:
 	bash scripts/ci.sh

@@ -27,9 +27,10 @@ global_route -congestion_report_file $build/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage "global route" $started
 
-# repair on routed estimates, then the changed nets again
+# repair on routed estimates, then the changed nets again. Swapping threshold voltages here
+# would take the SLVT share past a quarter of the cells.
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $route_setup_margin -skip_vt_swap
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
