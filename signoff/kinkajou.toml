@@ -2,10 +2,13 @@ include = "signoff/kinkajou.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build/kinkajou"
+
 [files]
-synth = "build/kinkajou/synth.v"
-def = "build/kinkajou/final.def"
-gds = "build/kinkajou/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"
