@@ -55,7 +55,7 @@ set north_pin_pitch 0.96
 # power grid
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.7
 set m6_strap_width 0.288
 set m6_strap_pitch 5.4
 set m7_strap_width 0.288
