@@ -5,8 +5,9 @@ Design review
 The plan was reviewed against the requirements alone by reviewers who had no
 part in it. They worked concrete cases through it and recomputed its budgets,
 and each fault below was shown by its failing case. The plan was then fixed
-as the specification states. Rows R15 to R18 come from the same review of the
-later changes (the clipped-snapshot revision, reset and flush details).
+as the specification states. Rows R15 to R18 did not come from that review.
+They come from a second reading of the plan against the requirements, which
+covered the clipped-snapshot revision and the reset and flush details.
 Bench runs are named by their ``+test`` argument.
 
 .. list-table::
