@@ -34,10 +34,27 @@ $(BUILD_DIR)/5_route_fix.odb: $(BUILD_DIR)/5_route.odb $(ROUTE_FIX_SCRIPTS) | $(
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/route_fix.tcl > $(BUILD_DIR)/logs/5_route_fix.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/logs/5_route_fix.log; exit 1; }
 
-$(BUILD_DIR)/views/kinkajou_%.lib $(BUILD_DIR)/views/kinkajou_%.spef &: $(BUILD_DIR)/5_route.odb $(VIEW_SCRIPTS) | $(BUILD_DIR)/logs
-	mkdir -p $(BUILD_DIR)/views
-	$(LAYOUT_ENV) VIEW_CORNER=$* $(LAYOUT_TOOL) -exit flow/views.tcl > $(BUILD_DIR)/logs/7_views_$*.log 2>&1 \
-	  || { tail -30 $(BUILD_DIR)/logs/7_views_$*.log; exit 1; }
+# views of a revision, from the routed database in its build folder: one layout session a corner, then
+# one a mode for the standalone constraints
+VIEW_ENV = $(LAYOUT_ENV) BUILD_DIR=$(abspath $*)
+
+%/views/$(DESIGN)_slow.lib %/views/$(DESIGN)_slow.spef %/views/$(DESIGN).lef &: %/5_route.odb $(VIEW_SCRIPTS)
+	mkdir -p $*/views $*/logs
+	$(VIEW_ENV) VIEW_CORNER=slow $(LAYOUT_TOOL) -exit flow/views.tcl > $*/logs/7_views_slow.log 2>&1 \
+	  || { tail -30 $*/logs/7_views_slow.log; exit 1; }
+
+%/views/$(DESIGN)_fast.lib %/views/$(DESIGN)_fast.spef &: %/5_route.odb $(VIEW_SCRIPTS)
+	mkdir -p $*/views $*/logs
+	$(VIEW_ENV) VIEW_CORNER=fast $(LAYOUT_TOOL) -exit flow/views.tcl > $*/logs/7_views_fast.log 2>&1 \
+	  || { tail -30 $*/logs/7_views_fast.log; exit 1; }
+
+%/views/func.sdc: %/5_route.odb %/views/$(DESIGN)_slow.spef %/views/$(DESIGN)_fast.spef constraints/func.sdc $(VIEW_SDC_SCRIPTS)
+	$(VIEW_ENV) VIEW_MODE=func $(LAYOUT_TOOL) -exit flow/view_sdc.tcl > $*/logs/7_views_func.log 2>&1 \
+	  || { tail -30 $*/logs/7_views_func.log; exit 1; }
+
+%/views/shift.sdc: %/5_route.odb %/views/$(DESIGN)_slow.spef %/views/$(DESIGN)_fast.spef constraints/shift.sdc $(VIEW_SDC_SCRIPTS)
+	$(VIEW_ENV) VIEW_MODE=shift $(LAYOUT_TOOL) -exit flow/view_sdc.tcl > $*/logs/7_views_shift.log 2>&1 \
+	  || { tail -30 $*/logs/7_views_shift.log; exit 1; }
 
 $(BUILD_DIR)/logs:
 	mkdir -p $@
