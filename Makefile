@@ -12,9 +12,10 @@ PLACE_SCRIPTS = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl constraint
 ROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/route.tcl scripts/clock_report.tcl constraints/func.sdc
 ROUTE_FIX_SCRIPTS = flow/settings.tcl flow/report.tcl flow/route_fix.tcl constraints/func.sdc
 VIEW_SCRIPTS = flow/settings.tcl flow/views.tcl constraints/func.sdc
+VIEW_SDC_SCRIPTS = flow/settings.tcl flow/view_sdc.tcl
 CTS_SCRIPTS = flow/settings.tcl flow/report.tcl flow/cts.tcl scripts/clock_report.tcl constraints/func.sdc
 
-.PHONY: synth floorplan place cts route route-fix final views picture early check ci signoff eco-rtl clean
+.PHONY: synth floorplan place cts route route-fix final views eco-views picture early check ci signoff eco-rtl clean
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -44,15 +45,36 @@ runs/kinkajou_routed.png: $(BUILD_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) $(LAYOUT_ENV) \
 	  openroad -exit flow/picture.tcl > $(BUILD_DIR)/logs/6_picture.log 2>&1
 
-VIEWS = $(addprefix $(BUILD_DIR)/views/,kinkajou.lef kinkajou.v kinkajou_slow.lib kinkajou_fast.lib \
-  kinkajou_slow.spef kinkajou_fast.spef func.sdc shift.sdc)
-views: $(VIEWS)
+# both revisions get the same views, each from its own build folder
+ECO_BUILD_DIR ?= build/$(DESIGN)_eco
+VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
+  $(DESIGN)_slow.spef $(DESIGN)_fast.spef func.sdc shift.sdc
+VIEW_CHECKS = lef.txt timing.txt
 
-$(BUILD_DIR)/views/kinkajou.lef: $(BUILD_DIR)/views/kinkajou_slow.lib
-$(BUILD_DIR)/views/kinkajou.v: $(BUILD_DIR)/final.v
+views: $(addprefix $(BUILD_DIR)/views/,$(VIEW_FILES)) $(addprefix $(BUILD_DIR)/view_checks/,$(VIEW_CHECKS))
+eco-views: $(addprefix $(ECO_BUILD_DIR)/views/,$(VIEW_FILES)) $(addprefix $(ECO_BUILD_DIR)/view_checks/,$(VIEW_CHECKS))
+
+%/views/$(DESIGN).v: %/final.v
 	mkdir -p $(@D) && cp $< $@
-$(BUILD_DIR)/views/%.sdc: constraints/%.sdc
+%/views/$(DESIGN).gds: %/final.gds
 	mkdir -p $(@D) && cp $< $@
+
+%/view_checks/lef.txt: %/views/$(DESIGN).lef %/final.def scripts/check_lef_pins.py
+	mkdir -p $(@D)
+	python3 scripts/check_lef_pins.py $< $*/final.def > $@.tmp || { cat $@.tmp; exit 1; }
+	mv $@.tmp $@ && cat $@
+
+# every mode at both corners in a fresh timer, from the delivered files alone
+%/view_checks/timing.txt: $(addprefix %/views/,$(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spef func.sdc shift.sdc) \
+  scripts/view_timing.tcl
+	mkdir -p $(@D)
+	rm -f $@.tmp
+	for mode in func shift; do for corner in slow fast; do \
+	  $(LAYOUT_ENV) VIEW_DIR=$*/views VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	    sta -no_init -no_splash -exit scripts/view_timing.tcl > $*/view_checks/$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $*/view_checks/$${mode}_$$corner.log; exit 1; }; \
+	  grep '^view timing:' $*/view_checks/$${mode}_$$corner.log >> $@.tmp; done; done
+	mv $@.tmp $@ && cat $@
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
