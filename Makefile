@@ -70,7 +70,7 @@ eco-views: $(addprefix $(ECO_BUILD_DIR)/views/,$(VIEW_FILES)) $(addprefix $(ECO_
 	mkdir -p $(@D)
 	rm -f $@.tmp
 	for mode in func shift; do for corner in slow fast; do \
-	  $(LAYOUT_ENV) VIEW_DIR=$*/views VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	  $(VIEW_ENV) VIEW_DIR=$*/views VIEW_MODE=$$mode VIEW_CORNER=$$corner \
 	    sta -no_init -no_splash -exit scripts/view_timing.tcl > $*/view_checks/$${mode}_$$corner.log 2>&1 \
 	    || { tail -20 $*/view_checks/$${mode}_$$corner.log; exit 1; }; \
 	  grep '^view timing:' $*/view_checks/$${mode}_$$corner.log >> $@.tmp; done; done

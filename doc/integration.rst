@@ -7,6 +7,11 @@ team's floorplan. The chip places it twice, once per optical carrier. Both
 copies use the same views, and nothing inside the block depends on which
 copy it is. Each copy is one stop on the register ring.
 
+The block comes in two revisions with the same outline, pins, macros, power
+grid and clock tree. The base revision ignores the snapshot port's clip
+flags. The clipped-snapshot revision rejects snapshots with too many clipped
+beats, which changes two register fields and nothing else at the ports.
+
 Copies and ring
 ===============
 
@@ -22,6 +27,37 @@ the reset lasts, including words for other stops. Ring traffic must
 therefore be held off, or the whole ring reset together, while any stop is in
 ring reset. The first word handled is one sampled at the 4th ``ring_clk``
 edge after ``ring_rst_n`` rises.
+
+Registers of the two revisions
+==============================
+
+The register map is the interface document's (Registers). The revisions
+differ in two fields, which the base reserves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Field
+     - Base revision
+     - Clipped-snapshot revision
+   * - CONFIG[27:24]
+     - reserved, reads 0, writes ignored. Software writes 0
+     - clip threshold, RW, reset 0. A snapshot with more beats flagged
+       (``snap_clip`` bit 0 or 1) than the threshold is not accumulated and
+       does not count toward the averaging period
+   * - STATUS[3]
+     - reserved, reads 0
+     - REJECT, sticky, cleared by writing 1 (W1C). Set when a snapshot is
+       rejected
+
+In the clipped-snapshot revision the reset threshold of 0 rejects every
+snapshot that has a flagged beat. Software written for the base, which
+writes 0 to the field, therefore gets rejection at the strictest setting on
+the new revision. A threshold of 15 accepts every snapshot except one with
+all 16 beats flagged, and no value accepts every snapshot. The chip drives
+``snap_clip`` in both revisions (the base leaves it unread), so one chip
+netlist serves both.
 
 Clocks
 ======
@@ -62,9 +98,39 @@ must meet them on its side.
    * - ``ring_*``
      - 4.0 ns of input and output delay at 125 MHz
    * - ``scan_*`` in function mode
-     - 40% of the clock period, with ``scan_en`` held at 0
+     - 40% of the clock period (286 ps on ``core_clk``, 3.2 ns on
+       ``ring_clk``), with ``scan_en`` held at 0
+   * - every port in scan shift
+     - 4.0 ns of input and output delay at 100 MHz
+   * - ``core_rst_n``, ``ring_rst_n``
+     - no port budget. The wire to the first synchronizer stage is bounded
+       to 714 ps
    * - every input, every output
      - driven by BUFx4_ASAP7_75t_L, loaded by 10 fF
+
+Each budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin, so that the chip sees the block's clock
+tree as if it were part of its own. The delivered constraints name, for each
+clock, the register clock pin nearest that mean (``-reference_pin``). The
+mean arrival behind each clock pin of the base revision is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+   * - ``core_clk``
+     - 274 ps
+     - 165 ps
+   * - ``ring_clk``
+     - 182 ps
+     - 111 ps
+
+At the slow corner a snapshot input must thus arrive within 320 + 274 =
+594 ps of the edge at the ``core_clk`` pin. The Liberty views carry the
+same tree in their arcs, so chip timing with the views needs no such sum.
 
 Resets
 ======
@@ -105,8 +171,8 @@ Scan
 
 Every flip-flop is on a chain, and the macros are not scanned. The scan
 flip-flops shift through their inverted output, so a chain of odd length
-returns its pattern inverted. Chain lengths are listed in the scan report
-delivered with the netlist.
+returns its pattern inverted. The chains' order and length follow from
+the netlist.
 
 .. list-table:: ``scan_en`` by mode
    :header-rows: 1
@@ -155,40 +221,72 @@ so the chip routes no signal across the block.
 Power
 =====
 
-The supply pins (VDD and VSS) are the block's M9 straps. The chip's grid
-connects to them along their length.
+The supply pins, VDD and VSS, are the block's M9 straps, which run north to
+south across the block at the places given in the LEF. The chip connects to
+them from its pad layer through V9, anywhere along their length, and routes
+nothing else on M9 over the block.
 
-Static IR drop inside the block is held to 2.5% of the supply on each rail
-(17.5 mV at the typical 0.7 V), measured from the M9 pins at the workload's
-power. That figure is the block's share. The chip's own drop to the M9 pins
-adds to it, so the chip's budget for each rail must leave the block its
-2.5%. The macros draw 72 mW of the block's power (about 103 mA), and the
-standard-cell power of the workload is recorded with the sign-off run.
+The specification limits the static IR drop inside the block to 2.5% of the
+supply on each rail (17.5 mV at the typical 0.7 V), at the workload's power.
+The block's analysis takes the supply at the M9 pins as ideal. The chip's
+own drop to those pins comes on top of it, so the chip's budget for each rail
+must hold its share apart from the block's 2.5%. The macros draw 72 mW of
+the block's power (about 103 mA), and the standard-cell power of the
+workload is recorded with the sign-off run. The measured drop of each
+revision is in its sign-off record.
 
 Hand-off views
 ==============
 
-Each revision, the base and the clipped-snapshot revision, is delivered with
-the following views, built by the Makefile from a clean checkout.
+Each revision is delivered with the views below. ``make views`` builds the
+base's into ``build/kinkajou/views/`` and ``make eco-views`` the
+clipped-snapshot revision's into ``build/kinkajou_eco/views/``, each from
+the routed database in its own build folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 26 74
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the routed layout with the kit's cells and macros merged
-   * - LEF
-     - the abstract, with the outline, pins and obstructions
-   * - Liberty
-     - timing of the ports at the slow and fast corners
-   * - Netlist
-     - the routed Verilog netlist, scan chains stitched
-   * - SPEF
-     - parasitics extracted from the routed layout
-   * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
+   * - ``kinkajou.gds``
+     - the routed layout with the kit's cells merged. The memories are
+       abstract views of the kit, so their cells are empty
+   * - ``kinkajou.lef``
+     - the outline, every signal pin at its layer and place in the layout,
+       VDD and VSS on M9, and obstructions over M1 to M9 across the whole
+       outline
+   * - ``kinkajou.v``
+     - the routed netlist with the scan chains stitched, without fill cells
+   * - ``kinkajou_slow.lib``, ``kinkajou_fast.lib``
+     - timing models of the ports at SS 0.63 V 100 C and FF 0.77 V 0 C
+   * - ``kinkajou_slow.spef``, ``kinkajou_fast.spef``
+     - parasitics extracted from the routed layout. The kit has one set of
+       extraction rules, so the two files hold the same parasitics
+   * - ``func.sdc``, ``shift.sdc``
+     - the block's constraints for each mode, as signed off
+
+Each Liberty view is written in a timing session with only its own corner
+loaded, so that the fast view never takes the slow corner's clock-to-output
+delays. The session reads the functional constraints without the ports'
+driving cell, which would otherwise be counted into every arc. The models
+leave out the path exceptions between the two clocks inside the block, which
+no port arc crosses.
+
+The delivered SDC files stand alone. The committed constraints place the
+port budgets with a procedure that the sign-off command installs, which
+measures the built clock tree. The delivered copies are written after the
+tree, with that procedure's result in its place (the ``-reference_pin``
+above) and the clocks set as propagated, so any timer that reads SDC with
+the netlist and SPEF reads them. Note that a timer without special handling
+of the kit's clock gate passes no clock through an ICG whose test enable is
+held at 1. In ``shift`` it then leaves the registers behind clock gates
+untimed. The sign-off command times them.
+
+The memories have a typical timing view only (0.7 V, 25 C), which serves
+both corners with a 10% derate. Every timing figure of a path that touches
+a memory is therefore an estimate. The Liberty port arcs start or end at
+port registers and pass through no memory.
 
 The clipped-snapshot revision keeps the macros, pins, power grid and clock
 tree of the base, so its LEF matches the base's and the chip floorplan does

@@ -92,7 +92,7 @@ fails CI unless its miss is listed in `signoff/pending`.
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage, each from the checkpoint before it, into `build/kinkajou/` |
-| `make views` | LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC for integration, in `build/kinkajou/views/` |
+| `make views`, `eco-views` | GDS, LEF, Liberty and SPEF at the slow and fast corners, netlist and standalone SDC of each mode, with their checks, in `build/kinkajou/views/` and `build/kinkajou_eco/views/` |
 | `make signoff` | rebuilds to GDS and runs the whole sign-off, then the project's own checks |
 | `make check` | outline, utilization, pin sides and order, macro orientation and keep-outs, taps, SLVT share, scan chains |
 | `make scan-sim`, `xprop-sim`, `equivalence` | scan shift through every chain, four-state run after reset, netlist against RTL |
