@@ -24,8 +24,8 @@ foreach clock {core_clk ring_clk} {
   }
 }
 
-# the delivered copy drops the helper, states the propagated clocks that the helper set, and names the
-# register clock pin that it picked for each clock
+# the delivered copy sources nothing. It states the propagated clocks that the port budget procedure
+# set, and names the register clock pin that the procedure picked for each clock.
 set file [open $sdc]
 set text [read $file]
 close $file

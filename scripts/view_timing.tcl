@@ -4,7 +4,7 @@ set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set sdc $views/$mode.sdc
 
-# the delivered constraints must read with no helper
+# the delivered constraints must read without the port budget procedure
 set file [open $sdc]
 set text [regsub -all -line {^\s*#.*$} [read $file] {}]
 close $file
@@ -20,7 +20,7 @@ set spef [expr {[info exists ::env(VIEW_SPEF)] ? $::env(VIEW_SPEF) : "$views/kin
 read_spef $spef
 read_sdc $sdc
 
-# the helper propagated the clocks, so the copy must say so itself
+# the procedure propagated the clocks, so the copy must say so itself
 foreach clock [all_clocks] {
   if {![$clock is_propagated]} { error "[get_name $clock] is an ideal clock in $sdc" }
 }
