@@ -277,8 +277,8 @@ The delivered SDC files stand alone. The committed constraints place the
 port budgets with a procedure that the sign-off command installs, which
 measures the built clock tree. The delivered copies are written after the
 tree, with that procedure's result in its place (the ``-reference_pin``
-above) and the clocks set as propagated, so any timer that reads SDC with
-the netlist and SPEF reads them. Note that a timer without special handling
+above) and the clocks set as propagated, so that any timer that reads SDC
+can time the netlist and SPEF with them. Note that a timer without special handling
 of the kit's clock gate passes no clock through an ICG whose test enable is
 held at 1. In ``shift`` it then leaves the registers behind clock gates
 untimed. The sign-off command times them.

@@ -10,8 +10,8 @@ Standalone constraints
 ----------------------
 
 The delivered SDC was a copy of the committed constraints, which source the
-sign-off command's port-budget procedure. A timer outside this machine cannot
-read it. Each mode's SDC is now written in a layout session that has both
+sign-off command's port-budget procedure. A timer without that command
+installed cannot read it. Each mode's SDC is now written in a layout session that has both
 corners and the views' parasitics loaded. The session reads the committed
 constraints, then writes them again with the procedure's result in place of
 each call, so every port budget names a register clock pin
