@@ -41,8 +41,11 @@ report_stage "global route, repaired" $started
 repair_antennas
 check_antennas
 
-# detailed route
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
+# detailed route, on the global route's layers
+# M1 takes no routing, only the vias that land inside the cells' own pin shapes. Router metal on M1
+# beside a pin stub broke the corner spacing and the V0 width rule of the kit.
+lassign [split $route_layers -] bottom_layer top_layer
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
   -droute_time_limit $route_time_limit -verbose 1
 
 # fill and supplies
