@@ -10,11 +10,11 @@ FLOORPLAN_SCRIPTS = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pi
   flow/scan_swap.tcl
 PLACE_SCRIPTS = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc
 ROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/route.tcl scripts/clock_report.tcl constraints/func.sdc
-ROUTE_FIX_SCRIPTS = flow/settings.tcl flow/report.tcl flow/route_fix.tcl constraints/func.sdc
+REROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/reroute.tcl constraints/func.sdc
 VIEW_SCRIPTS = flow/settings.tcl flow/views.tcl constraints/func.sdc
 CTS_SCRIPTS = flow/settings.tcl flow/report.tcl flow/cts.tcl scripts/clock_report.tcl constraints/func.sdc
 
-.PHONY: synth floorplan place cts route route-fix final views picture early check ci signoff eco-rtl clean
+.PHONY: synth floorplan place cts route reroute final views picture early check ci signoff eco-rtl clean
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -23,7 +23,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 
 route: $(BUILD_DIR)/5_route.odb
-route-fix: $(BUILD_DIR)/5_route_fix.odb
+reroute: $(BUILD_DIR)/5_reroute.odb
 final: $(BUILD_DIR)/final.gds
 picture: runs/kinkajou_routed.png
 
