@@ -29,10 +29,12 @@ $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/logs/5_route.log; exit 1; }
 
-# the fix stage rewrites final.def and final.v in place once the reroute closes
-$(BUILD_DIR)/5_route_fix.odb: $(BUILD_DIR)/5_route.odb $(ROUTE_FIX_SCRIPTS) | $(BUILD_DIR)/logs
-	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/route_fix.tcl > $(BUILD_DIR)/logs/5_route_fix.log 2>&1 \
-	  || { tail -30 $(BUILD_DIR)/logs/5_route_fix.log; exit 1; }
+# incremental reroute of the routed database: the nets named in REROUTE_NETS, those at markers and
+# those that the edit script in REROUTE_EDITS touches
+$(BUILD_DIR)/5_reroute.odb: $(BUILD_DIR)/5_route.odb $(REROUTE_SCRIPTS) $(REROUTE_EDITS) | $(BUILD_DIR)/logs
+	$(LAYOUT_ENV) REROUTE_NETS='$(REROUTE_NETS)' REROUTE_EDITS=$(abspath $(REROUTE_EDITS)) \
+	  $(LAYOUT_TOOL) -exit flow/reroute.tcl > $(BUILD_DIR)/logs/5_reroute.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/logs/5_reroute.log; exit 1; }
 
 $(BUILD_DIR)/views/kinkajou_%.lib $(BUILD_DIR)/views/kinkajou_%.spef &: $(BUILD_DIR)/5_route.odb $(VIEW_SCRIPTS) | $(BUILD_DIR)/logs
 	mkdir -p $(BUILD_DIR)/views
