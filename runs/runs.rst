@@ -91,3 +91,21 @@ record beside this table.
      - 8 opens
      -
      - 07_route_repair_stage
+   * - Detailed route on M2 to M7
+     - detailed route, GDS
+     - 0 (+14.8)
+     - 0
+     - +4.0
+     - 30
+     - 0
+     - 80,654, 11,804 um2
+     - 11_router_markers
+   * - Reroute of eight nets on a copy of the frozen-outline layout
+     - reroute
+     - 0 (+14.3)
+     - 0
+     - +6.7
+     - 30
+     - 0
+     - 80,654, 11,804 um2
+     - 11_router_markers

@@ -33,7 +33,7 @@ the frozen outline and the sign-off run on it, except where a run is named.
 | Port budgets | 320 ps snapshot, 285 ps result, 4.0 ns ring | in the SDC as given | sign-off sdc |
 | Port-register skew | within 30 ps of the mean | 12.0 ps (SS), 4.3 ps (FF) | flow clock report |
 | Static IR drop | at most 2.5% a rail | 182.6% (VDD) and 204.4% (VSS): the grid is broken over the accumulator row | sign-off ir, runs/09_signoff.rst |
-| Router violations | none | 2 (M1 corner spacing) | flow, sign-off routing |
+| Router violations | none | 0 with detailed routing on M2 to M7 (2 on M1 corners at d29ab53) | flow, sign-off routing, router markers record |
 | DRC and LVS | no error beyond a stock block's | LVS passes; DRC fails on 53 grid markers and 1 V0 marker | sign-off |
 | Scan | full scan, 16 + 1 chains | 13,841 flops in 17 chains, shift passes | `make check`, `make scan-sim` |
 | Equivalence | netlist equal to RTL | equivalent (scan_en = 0) | `make equivalence`, sign-off equiv |
@@ -65,7 +65,6 @@ Open, each listed in `signoff/pending`:
 
 - static IR drop far over 2.5% on both rails: the power grid over the
   accumulator row is broken and the rest of the grid is too weak;
-- two router markers (M1 corner spacing) that the detailed router leaves;
 - DRC: the M6 straps are too wide and the M5-to-M8 via stacks lack M7
   enclosure (both part of the grid rework), and one V0 marker;
 - the run figures are not recorded in `runs/signoff.csv` yet;
@@ -92,6 +91,7 @@ fails CI unless its miss is listed in `signoff/pending`.
 | Target | What it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stage by stage, each from the checkpoint before it, into `build/kinkajou/` |
+| `make reroute` | incremental reroute of the routed database: the nets in `REROUTE_NETS`, the nets at markers and those that the edit script in `REROUTE_EDITS` touches |
 | `make views` | LEF, Liberty at the slow and fast corners, netlist, SPEF and SDC for integration, in `build/kinkajou/views/` |
 | `make signoff` | rebuilds to GDS and runs the whole sign-off, then the project's own checks |
 | `make check` | outline, utilization, pin sides and order, macro orientation and keep-outs, taps, SLVT share, scan chains |
