@@ -100,15 +100,30 @@ clock tree came out identical to the base) with only this change:
    * - Global route overflow
      - 30 edges
      - 30 edges
+   * - Setup at SS, func (sign-off)
+     - +23.3 ps
+     - +20.8 ps
+   * - Hold at FF (sign-off)
+     - +7.3 ps
+     - +4.9 ps
 
-Sign-off's routing check on the new layout:
+Sign-off's routing, slack and DRC checks on the new layout:
 
 .. code-block:: text
 
    FAIL  routing      6 of 7 items passed, 808 s
          fail pending/*: nothing fails under the pending row kinkajou:routing:*: remove the row
+   PASS  slack        36 of 36 items passed, 1496 s
+   FAIL  drc          3 of 6 items passed, 3390 s
+         fail pending/rule/V0.M1.AUX.3: nothing fails under the pending row kinkajou:drc:rule/V0.M1.AUX.3: remove the row
+         fail rule/M6.W.2: 34 of 'Max. vertical width of M6 : 640nm' ...
+         fail rule/V7.M7.EN.1: 19 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' ...
 
-The only failure is the pending row itself, which is removed.
+Both pending rows for the markers are removed. The deck ran on 77 of the
+die's 384 windows, one of which holds the old V0 marker's place. The
+M6.W.2 and V7.M7.EN.1 markers belong to the power grid and stay listed.
+Hold at the fast corner lost 2.4 ps with the new wiring and still
+passes.
 
 Incremental reroute
 -------------------
@@ -180,6 +195,9 @@ did not see, and the stage stopped without writing.
 Not checked
 -----------
 
-The sign-off DRC and slack checks were started on the new layout; see
-the table of runs for their result. The global route guides left from
-the first route were not compared with those of the incremental one.
+Sign-off's antenna, electrical, placement and grid checks, which CI
+runs on the routed layout, were not run on the new layout. The reroute
+stage's results were judged by the router's report, its checker and the
+layout tool's wiring check, not by sign-off. A removed cell is covered
+only through the nets that lose its pins, and no edit script with
+removed cells was tried.

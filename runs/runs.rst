@@ -92,10 +92,10 @@ record beside this table.
      -
      - 07_route_repair_stage
    * - Detailed route on M2 to M7
-     - detailed route, GDS
-     - 0 (+14.8)
+     - detailed route, GDS, sign-off routing, slack and DRC
+     - +20.8 (sign-off), +14.8 (flow)
      - 0
-     - +4.0
+     - +4.9 (FF, sign-off), +4.0 (flow)
      - 30
      - 0
      - 80,654, 11,804 um2

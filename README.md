@@ -34,7 +34,7 @@ the frozen outline and the sign-off run on it, except where a run is named.
 | Port-register skew | within 30 ps of the mean | 12.0 ps (SS), 4.3 ps (FF) | flow clock report |
 | Static IR drop | at most 2.5% a rail | 182.6% (VDD) and 204.4% (VSS): the grid is broken over the accumulator row | sign-off ir, runs/09_signoff.rst |
 | Router violations | none | 0 with detailed routing on M2 to M7 (2 on M1 corners at d29ab53) | flow, sign-off routing, router markers record |
-| DRC and LVS | no error beyond a stock block's | LVS passes; DRC fails on 53 grid markers and 1 V0 marker | sign-off |
+| DRC and LVS | no error beyond a stock block's | LVS passes; DRC fails on 53 grid markers (the V0 marker is gone with routing on M2 to M7) | sign-off |
 | Scan | full scan, 16 + 1 chains | 13,841 flops in 17 chains, shift passes | `make check`, `make scan-sim` |
 | Equivalence | netlist equal to RTL | equivalent (scan_en = 0) | `make equivalence`, sign-off equiv |
 | Clipped-snapshot change | at most 200 cells added | +22 registers; layout change not built | runs/04_eco_draft.rst |
@@ -66,7 +66,7 @@ Open, each listed in `signoff/pending`:
 - static IR drop far over 2.5% on both rails: the power grid over the
   accumulator row is broken and the rest of the grid is too weak;
 - DRC: the M6 straps are too wide and the M5-to-M8 via stacks lack M7
-  enclosure (both part of the grid rework), and one V0 marker;
+  enclosure (both part of the grid rework);
 - the run figures are not recorded in `runs/signoff.csv` yet;
 - the clipped-snapshot revision: its RTL and bench patches exist and its bench
   passes on the patched copy, but its layout change, equivalence proof and
