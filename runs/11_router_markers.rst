@@ -70,6 +70,13 @@ pins alone, with M1 still a routing layer, left M1 metal outside pins at
 2,569 places. Added to the M2 bottom layer, that option changed nothing
 (the same DEF), so it is left out.
 
+A second placement, drawn with another seed of global placement in a
+trial run, routed with no violation and again no M1 metal outside pins
+(0 of 240,720 vias). With M1 as the bottom layer that placement also
+routed without router violations, but with 35,209 M1 wire segments and
+35,867 V1 pads outside pin shapes, where the V0 rule, which the router
+does not check, can still fail.
+
 The flow was run from placement on the frozen floorplan (placement and
 clock tree came out identical to the base) with only this change:
 
@@ -86,7 +93,7 @@ clock tree came out identical to the base) with only this change:
      - 2
      - 0
    * - Detailed route time, 4 threads
-     - 480 s (two restarts)
+     - 480 s
      - 97 s
    * - Wire length, vias
      - 485,611 um, 721,777
@@ -178,10 +185,9 @@ The steps were tried one at a time on the same copies:
 The bottom routing layer decides the reroute. With M1, the router on a
 loaded layout counts some 250 M4 spacing faults at the accumulator
 macros' pin edges (faults that its check of the finished route does not
-report), restarts on the whole die and leaves the destroyed nets open at their
-pins. This is the failure of the
-route repair record, reproduced on both the base and the new layout.
-With M2 it finds none. Removing the fillers and legalizing matter as
+report), restarts on the whole die and leaves the destroyed nets open at
+their pins. This is the failure of the route repair record, reproduced
+on both the base and the new layout. With M2 it finds none. Removing the fillers and legalizing matter as
 soon as cells are added or resized, and the incremental global route
 gives new nets their guides, so the router needs one pass. With every
 unchanged cell locked, one buffer was placed 9.9 um from its net since
