@@ -10,14 +10,14 @@ FLOORPLAN_SCRIPTS = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pi
   flow/scan_swap.tcl
 PLACE_SCRIPTS = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc
 ROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/route.tcl scripts/clock_report.tcl constraints/func.sdc
-ROUTE_FIX_SCRIPTS = flow/settings.tcl flow/report.tcl flow/route_fix.tcl constraints/func.sdc
+REROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/reroute.tcl constraints/func.sdc
 VIEW_SCRIPTS = flow/settings.tcl flow/views.tcl constraints/func.sdc
 VIEW_SDC_SCRIPTS = flow/settings.tcl flow/view_sdc.tcl
 CTS_SCRIPTS = flow/settings.tcl flow/report.tcl flow/cts.tcl scripts/clock_report.tcl constraints/func.sdc
 
 GRID_CHECK = $(BUILD_DIR)/grid_check.log
 
-.PHONY: grid synth floorplan place cts route route-fix final views eco-views picture early check ci signoff eco-rtl clean
+.PHONY: grid synth floorplan place cts route reroute final views eco-views picture early check ci signoff eco-rtl clean
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -27,7 +27,7 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 
 route: $(BUILD_DIR)/5_route.odb
-route-fix: $(BUILD_DIR)/5_route_fix.odb
+reroute: $(BUILD_DIR)/5_reroute.odb
 final: $(BUILD_DIR)/final.gds
 picture: runs/kinkajou_routed.png
 
