@@ -109,3 +109,21 @@ record beside this table.
      - 0
      - 80,654, 11,804 um2
      - 11_router_markers
+   * - New grid, M5 straps at 5.4 um (layout A)
+     - detailed route, GDS, sign-off power, IR, DRC, routing, LVS, grid
+     - 0 (+27.6, flow)
+     - 0
+     - +7.3 (flow)
+     - 70
+     - 0
+     - 81,727, 11,898 um2, SLVT 25.8%
+     - 10_power_grid
+   * - New grid, M5 straps at 2.7 um, whole sign-off (ea524d8)
+     - sign-off, SIGNOFF PASS
+     - +35.9
+     - 0
+     - +4.7 (FF)
+     - 32
+     - 0
+     - 80,454, 11,901 um2, SLVT 18.5%
+     - 10_power_grid
