@@ -1,62 +1,72 @@
 #!/usr/bin/env bash
-# Runs the landing checks in order and fails on any miss that signoff/pending does not list.
+# Runs the landing checks and fails on any miss that signoff/pending does not list. Checks that
+# share no files run side by side; each writes its own log under build/ci/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 config=signoff/kinkajou.toml
-failed=0
-passed=0
-listed_misses=0
+mkdir -p build/ci build/signoff
+rm -f build/ci/*.status
 
 listed() {
   grep -Eq "^$1[[:space:]]" signoff/pending 2>/dev/null
 }
 
-step() {
+# run KEY COMMAND...: in the background, the status lands in build/ci/KEY.status
+run() {
   local key=$1
   shift
-  echo "== $key: $*"
-  if "$@"; then
+  ( "$@" > "build/ci/$key.log" 2>&1; echo $? > "build/ci/$key.status" ) &
+}
+
+signoff_run() {
+  local out=$1
+  shift
+  signoff run "$config" "$@" --out "build/signoff/$out"
+}
+
+started=$(date +%s)
+
+# the flow beside the function checks and the RTL simulations, which need no layout
+run flow make final
+run function signoff_run function --only lock,design,bench,coverage,mutants -j 6
+run four_state make xprop-sim NUM_THREADS=1
+run clip_bench make eco-bench NUM_THREADS=1
+wait
+echo "first group done after $(( $(date +%s) - started )) s"
+
+# the layout's checks
+if [ "$(cat build/ci/flow.status)" = 0 ]; then
+  # equivalence and the scan shift both read the routed netlist, so it is written first
+  make build/kinkajou/netlists/5_route.v > build/ci/netlist.log 2>&1
+  run early signoff_run early --early build/kinkajou/placed.def -j 2
+  run routed signoff_run routed --only placement,macros,grid,routing,antenna,slack,electrical,constrained -j 4
+  run equivalence make equivalence NUM_THREADS=4
+  run scan_shift make scan-sim NUM_THREADS=2
+  run floorplan_check make check
+  run grid_check make grid
+  wait
+fi
+echo "second group done after $(( $(date +%s) - started )) s"
+
+passed=0
+failed=0
+listed_misses=0
+for key in flow function four_state clip_bench early routed equivalence scan_shift floorplan_check grid_check; do
+  echo "== $key"
+  tail -n 25 "build/ci/$key.log" 2>/dev/null
+  status=$(cat "build/ci/$key.status" 2>/dev/null || echo "not run")
+  if [ "$status" = 0 ]; then
     echo "== $key: pass"
     passed=$((passed + 1))
   elif listed "$key"; then
-    echo "== $key: fail, listed in signoff/pending"
+    echo "== $key: fail ($status), listed in signoff/pending"
     listed_misses=$((listed_misses + 1))
   else
-    echo "== $key: FAIL"
+    echo "== $key: FAIL ($status)"
     failed=$((failed + 1))
   fi
-}
-
-signoff_step() {
-  local out=$1
-  shift
-  signoff run "$config" "$@" --out "build/signoff/$out" > "build/ci_$out.log" 2>&1
-  local status=$?
-  tail -n 40 "build/ci_$out.log"
-  return $status
-}
-
-flow_run() {
-  wait "$flow_pid"
-}
-
-mkdir -p build/signoff
-
-# the layout flow runs beside the function checks, which share no files with it
-make final > build/ci_flow.log 2>&1 &
-flow_pid=$!
-
-step function signoff_step function --only lock,design,bench,coverage,mutants -j 8
-step flow flow_run
-tail -n 20 build/ci_flow.log
-step early signoff_step early --early build/kinkajou/placed.def -j 4
-step routed signoff_step routed --only placement,macros,grid,routing,antenna,slack,electrical,constrained -j 4
-step floorplan_check make check
-step equivalence make equivalence
-step scan_shift make scan-sim
-step four_state make xprop-sim
-step clip_bench make eco-bench
+done
 
 echo "$listed_misses failed steps are listed in signoff/pending"
 echo "$passed passed, $failed failed"
