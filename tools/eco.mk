@@ -1,0 +1,16 @@
+# the clipped-snapshot revision: gatesyn resynthesizes the patched RTL, laypnr patches the routed base
+
+ECO_SCRIPTS = flow/settings.tcl flow/report.tcl flow/eco.tcl constraints/func.sdc
+
+$(ECO_BUILD_DIR)/synth.v: $(ECO_BUILD_DIR)/rtl.f constraints/func.sdc tools/synth.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_SDC=$(CURDIR)/constraints/func.sdc \
+	  $(SYNTH_TOOL) tools/synth.tcl $< $@.tmp $(NUM_THREADS) > $(ECO_BUILD_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD_DIR)/logs/1_synth.log; exit 1; }
+	mv $@.tmp $@
+	grep -E 'FLOW-040|Chip area' $(ECO_BUILD_DIR)/logs/1_synth.log
+
+$(ECO_BUILD_DIR)/5_route.odb $(ECO_BUILD_DIR)/final.def $(ECO_BUILD_DIR)/final.v $(ECO_BUILD_DIR)/eco_report.txt &: \
+    $(ECO_BUILD_DIR)/patch.txt $(ECO_BUILD_DIR)/base.id $(ECO_SCRIPTS)
+	$(LAYOUT_ENV) BUILD_DIR=$(abspath $(ECO_BUILD_DIR)) BASE_DIR=$(abspath $(BUILD_DIR)) ECO_PATCH=$(abspath $<) \
+	  $(LAYOUT_TOOL) -exit flow/eco.tcl > $(ECO_BUILD_DIR)/logs/5_eco.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD_DIR)/logs/5_eco.log; exit 1; }
