@@ -14,7 +14,8 @@ ROUTE_FIX_SCRIPTS = flow/settings.tcl flow/report.tcl flow/route_fix.tcl constra
 VIEW_SCRIPTS = flow/settings.tcl flow/views.tcl constraints/func.sdc
 CTS_SCRIPTS = flow/settings.tcl flow/report.tcl flow/cts.tcl scripts/clock_report.tcl constraints/func.sdc
 
-.PHONY: synth floorplan place cts route route-fix final views picture early check ci signoff eco-rtl clean
+.PHONY: synth floorplan place cts route route-fix final views picture early check ci signoff eco-rtl clean \
+  eco eco-equivalence eco-scan-sim
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -83,6 +84,51 @@ $(ECO_DIR)/patched: $(RTL_SOURCES) $(wildcard tb/*.sv) $(ECO_PATCHES)
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_DIR) -p1 -s < $$patch || exit 1; done
 	touch $@
 
+# the clipped-snapshot layout: a patch of the routed base, which is read but never rebuilt here
+ECO_BUILD_DIR = build/$(DESIGN)_eco
+ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_SOURCES))
+
+eco: $(ECO_BUILD_DIR)/final.gds
+	cat $(ECO_BUILD_DIR)/eco_report.txt
+
+$(ECO_BUILD_DIR)/rtl.f: $(ECO_DIR)/patched
+	mkdir -p $(ECO_BUILD_DIR)/logs
+	printf '%s\n' $(abspath $(ECO_RTL)) > $@
+
+# size and date of the base, rewritten only when they change, so that a new base reruns the patch
+$(ECO_BUILD_DIR)/base.id: FORCE
+	@test -f $(BUILD_DIR)/5_route.odb -a -f $(BUILD_DIR)/final.v \
+	  || { echo "eco: no routed base in $(BUILD_DIR); run make route first" >&2; exit 1; }
+	@mkdir -p $(@D)
+	@ls -l --time-style=+%s $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/final.v | awk '{print $$5, $$6, $$7}' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO_BUILD_DIR)/patch.txt: $(ECO_BUILD_DIR)/synth.v $(ECO_BUILD_DIR)/base.id scripts/eco_patch.py
+	python3 scripts/eco_patch.py --base $(BUILD_DIR)/final.v --new $< --liberty $(CELL_LIBS) $(MACRO_LIBS) \
+	  --macros $(MACROS) --output $@.tmp > $(ECO_BUILD_DIR)/logs/eco_patch.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD_DIR)/logs/eco_patch.log; exit 1; }
+	mv $@.tmp $@
+	cat $(ECO_BUILD_DIR)/logs/eco_patch.log
+
+$(ECO_BUILD_DIR)/final.gds: $(ECO_BUILD_DIR)/final.def flow/stream_gds.py
+	klayout -zz -rd design=$(DESIGN) -rd def_file=$< -rd out_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS)" \
+	  -rd gds_files="$(CELL_GDS)" -rd allow_empty='fake.*' -r flow/stream_gds.py \
+	  > $(ECO_BUILD_DIR)/logs/6_stream.log 2>&1 || { tail -20 $(ECO_BUILD_DIR)/logs/6_stream.log; exit 1; }
+
+# checks of the patched layout, with the base's rules pointed at its folder. The flags keep make
+# from rebuilding the patched database or netlist as if they were a base of their own.
+ECO_OVERRIDES = BUILD_DIR=$(ECO_BUILD_DIR) RTL_SOURCES="$(ECO_RTL)" RTL_LIST=$(ECO_BUILD_DIR)/rtl.f \
+  -o $(ECO_BUILD_DIR)/5_route.odb -o $(ECO_BUILD_DIR)/synth.v
+
+eco-equivalence: $(ECO_BUILD_DIR)/5_route.odb
+	$(MAKE) equivalence $(ECO_OVERRIDES)
+
+eco-scan-sim: $(ECO_BUILD_DIR)/5_route.odb
+	$(MAKE) scan-sim $(ECO_OVERRIDES)
+
+FORCE:
+
 clean:
 	rm -rf $(BUILD_DIR)
 
@@ -90,3 +136,4 @@ $(BUILD_DIR)/rtl.f: $(RTL_SOURCES) | $(BUILD_DIR)/logs
 	printf '%s\n' $(abspath $(RTL_SOURCES)) > $@
 
 include tools/tools.mk
+include tools/eco.mk

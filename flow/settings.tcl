@@ -105,3 +105,8 @@ set rc_rules $platform/rcx_patterns.rules
 set klayout_tech $platform/KLayout/asap7.lyt
 set cell_gds [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
 set empty_cells {fake.*}
+
+# functional eco
+set eco_added_limit 200
+set eco_moved_limit 1000
+set eco_route_attempts 3
