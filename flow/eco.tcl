@@ -149,7 +149,21 @@ set scan_master [dict create {*}$scan_swap]
 set touched [dict create]
 proc touch {net} {
   global touched
-  if {$net ne "NULL"} { dict set touched [$net getName] $net }
+  if {$net ne "NULL"} { dict set touched [$net getName] 1 }
+}
+
+# repair may destroy a touched net, so nets are looked up again by name
+proc destroy_wires {} {
+  global touched
+  set block [ord::get_db_block]
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      dict unset touched $name
+    } elseif {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 
 set added {}
@@ -204,7 +218,7 @@ puts "eco: patch: [llength $added] cells added ([llength $new_flops] flops), $re
 
 # nets left without pins
 foreach name [dict keys $touched] {
-  set net [dict get $touched $name]
+  set net [$block findNet $name]
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     odb::dbNet_destroy $net
@@ -337,23 +351,62 @@ set lengths_after [lmap chain [read_chains] {llength $chain}]
 puts "eco: scan chains after: $lengths_after"
 global_connect
 
+# the SDC binds its exceptions to the cells that exist when it is read, so it is read again to
+# take in the new flops (the held status flags among them)
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
 # global routes for the edited nets, then timing on them
-foreach name [dict keys $touched] {
-  set net [dict get $touched $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
+destroy_wires
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage "eco, patched" $started
+report_checks -path_delay max -group_path_count 10 -format end
 
 # repair in the flow's view, where scan_en runs free so that shift paths get hold repair too
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 set_dont_use [concat $dont_use $repair_dont_use]
 global_route -start_incremental
+
+# repair is held to the change: new cells, the cells on edited nets and the logic that those
+# nets feed up to the next registers. Every other cell is dont_touch while it runs, and no cell
+# is moved, since the repair would otherwise resize and move thousands of base cells.
+set region [dict create]
+foreach inst $added { dict set region [$inst getName] 1 }
+set frontier {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { lappend frontier $net }
+}
+for {set depth 0} {$depth < $eco_repair_depth && [llength $frontier]} {incr depth} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $region [$inst getName]] && $depth > 0} continue
+      dict set region [$inst getName] 1
+      if {[$iterm isOutputSignal] || [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+      }
+    }
+  }
+  set frontier $next
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $region [$inst getName]] || [$inst isDoNotTouch]} continue
+  $inst setDoNotTouch 1
+  lappend held $inst
+}
+puts "eco: repair may change [dict size $region] cells"
+
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $route_hold_margin
+repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_buffer_removal -skip_gate_cloning -skip_remap \
+  -skip_pin_swap -skip_size_down
+repair_timing -hold -hold_margin $route_hold_margin -skip_cell_moves -hold_missed_only
+foreach inst $held { $inst setDoNotTouch 0 }
 legalize
 
 # nets of every cell that is new, resized or moved are routed again
@@ -367,10 +420,7 @@ foreach inst [$block getInsts] {
     if {[$iterm getSigType] ni {POWER GROUND}} { touch [$iterm getNet] }
   }
 }
-foreach name [dict keys $touched] {
-  set net [dict get $touched $name]
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
+destroy_wires
 global_route -end_incremental
 report_stage "eco, repaired" $started
 

@@ -468,6 +468,7 @@ class Patch:
                            if cells_kind(base, name) == "flop" and name not in new.instances]
         self.classes = {}
         self.clocks = {}
+        self.redrive = []
         self.original_driver = dict(base.driver)
         self.unloaded = {name for name in base.instances if cells_kind(base, name) == "comb" and
                          not any(base.loads.get(net) for pin, net in base.instances[name][1].items()
@@ -514,9 +515,16 @@ class Patch:
         changes = [(load, want) for load, want in live if want != "keep"]
         if not changes:
             return None
-        signatures = {self.new_signature[want] for _, want in changes}
-        if retargetable and len(changes) == len(live) and len(signatures) == 1:
-            return changes[0][1]
+        # repair shares buffers between loads that the change may part: the net follows most of them
+        if retargetable and len(changes) == len(live):
+            groups = defaultdict(list)
+            for load, want in changes:
+                groups[self.target_signature(want)].append((load, want))
+            largest = max(groups.values(), key=len)
+            for load, want in changes:
+                if (load, want) not in largest:
+                    self.rewire.append((load, want))
+            return largest[0][1]
         for load, want in changes:
             self.rewire.append((load, want))
         return None
@@ -539,25 +547,43 @@ class Patch:
         if self.match(name, target):
             self.retarget[outputs[0]] = target
             return
-        for load, want in self.load_wants(outputs[0]):
-            if want != "dead":
-                self.rewire.append((load, want))
+        chosen = self.target_signature(target)
+        followers = [(load, want) for load, want in self.load_wants(outputs[0])
+                     if want not in ("dead", "keep") and self.target_signature(want) == chosen]
+        # a net of many loads keeps its wire and loads, and a buffer from the new logic drives it
+        if len(followers) > 2:
+            self.redrive.append((outputs[0], target, name))
+        else:
+            self.rewire.extend(followers)
         self.dead.add(name)
         for pin in cell["inputs"]:
             self.want[(name, pin)] = "dead"
+
+    def target_signature(self, target):
+        if isinstance(target, tuple):
+            value, support = self.new_signature[target[1]]
+            return (MASK ^ value, support)
+        return self.new_signature[target]
 
     def match(self, name, target):
         """Keeps a base gate and rewires its inputs if the new net's driver is the same kind."""
         base, new = self.base, self.new
         master, pins = base.instances[name]
         cell = base.cells[master]
+
+        # repair's buffers and inverters pass the wanted function on, inverted through an inverter
+        if is_buffer(base, name):
+            self.want[(name, "A")] = target
+            return True
+        if is_inverter(base, name):
+            self.want[(name, "A")] = target[1] if isinstance(target, tuple) else ("not", target)
+            return True
+        if isinstance(target, tuple):
+            return False
         source = new.driver.get(target)
         while source and source[0] != "port" and new.kind(source[0]) == "comb" and is_buffer(new, source[0]):
             target = new.instances[source[0]][1]["A"]
             source = new.driver.get(target)
-        if is_buffer(base, name):
-            self.want[(name, "A")] = target
-            return True
         if not source or source[0] == "port" or new.kind(source[0]) != "comb":
             return False
         new_master, new_pins = new.instances[source[0]]
@@ -606,6 +632,12 @@ class Patch:
         self.flop_queue = []
         for load, want in self.rewire:
             self.connections.append((load, self.realize(want)))
+        for net, target, old in self.redrive:
+            source = self.realize(target)
+            name = self.cell_name()
+            self.added[name] = "BUFx2_ASAP7_75t_L"
+            self.connections.append(((name, "A"), source))
+            self.connections.append(((name, "Y"), ("base", net)))
         while self.flop_queue:
             name = self.flop_queue.pop()
             master, pins = self.new.instances[name]
@@ -629,9 +661,11 @@ class Patch:
         raise SystemExit(f"eco: no clock root behind {net}")
 
     def realize(self, net):
-        """A base net or a new one that carries the new netlist's net."""
+        """A base net or a new one that carries the new netlist's net, or its complement."""
         if net in self.realized:
             return self.realized[net]
+        if isinstance(net, tuple):
+            return self.realize_complement(net)
         signature = self.new_signature[net]
         source = self.new.driver.get(net)
         if source and source[0] != "port" and self.new.kind(source[0]) == "flop" and source[0] in self.new_flops:
@@ -680,6 +714,25 @@ class Patch:
                     self.connections.append(((name, pin), self.realized[out]))
         return result
 
+    def realize_complement(self, target):
+        signature = self.target_signature(target)
+        inner = target[1]
+        source = self.new.driver.get(inner)
+        if signature in self.table:
+            result = self.table[signature]
+        elif source and source[0] != "port" and self.new.kind(source[0]) == "comb" and is_inverter(self.new, source[0]):
+            result = self.realize(self.new.instances[source[0]][1]["A"])
+        else:
+            driven = self.realize(inner)
+            name = self.cell_name()
+            self.added[name] = "INVx1_ASAP7_75t_L"
+            result = ("new", self.net_name(target))
+            self.connections.append(((name, "A"), driven))
+            self.connections.append(((name, "Y"), result))
+            self.table[signature] = result
+        self.realized[target] = result
+        return result
+
     def cell_name(self):
         self.counter += 1
         return f"eco_cell_{self.counter}"
@@ -699,10 +752,10 @@ class Patch:
             if name == "port":
                 raise SystemExit("eco: a port would be rewired")
             base.instances[name][1][pin] = net
-        for name in self.lost_flops:
+        for name in self.lost_flops + [old for _, _, old in self.redrive]:
             del base.instances[name]
         base.index()
-        removed = set(self.lost_flops)
+        removed = set(self.lost_flops) | {old for _, _, old in self.redrive}
         changed = True
         while changed:
             changed = False
@@ -769,6 +822,12 @@ class Patch:
 
 def cells_kind(design, name):
     return design.cells[design.instances[name][0]]["kind"]
+
+
+def is_inverter(design, name):
+    cell = design.cells[design.instances[name][0]]
+    return cell["inputs"] == ["A"] and len(cell["outputs"]) == 1 and \
+        list(cell["key"][1])[0][1] == 0b01
 
 
 def is_buffer(design, name):
