@@ -9,8 +9,14 @@ $(ECO_BUILD_DIR)/synth.v: $(ECO_BUILD_DIR)/rtl.f constraints/func.sdc tools/synt
 	mv $@.tmp $@
 	grep -E 'FLOW-040|Chip area' $(ECO_BUILD_DIR)/logs/1_synth.log
 
+$(ECO_BUILD_DIR)/base_slack.txt: $(ECO_BUILD_DIR)/base.id flow/settings.tcl flow/eco_timing.tcl constraints/func.sdc
+	$(LAYOUT_ENV) TIMING_DB=$(abspath $(BUILD_DIR))/5_route.odb TIMING_OUT=$(abspath $@) \
+	  $(LAYOUT_TOOL) -exit flow/eco_timing.tcl > $(ECO_BUILD_DIR)/logs/5_base_timing.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD_DIR)/logs/5_base_timing.log; exit 1; }
+
 $(ECO_BUILD_DIR)/5_route.odb $(ECO_BUILD_DIR)/final.def $(ECO_BUILD_DIR)/final.v $(ECO_BUILD_DIR)/eco_report.txt &: \
-    $(ECO_BUILD_DIR)/patch.txt $(ECO_BUILD_DIR)/base.id $(ECO_SCRIPTS)
+    $(ECO_BUILD_DIR)/patch.txt $(ECO_BUILD_DIR)/base.id $(ECO_BUILD_DIR)/base_slack.txt $(ECO_SCRIPTS)
 	$(LAYOUT_ENV) BUILD_DIR=$(abspath $(ECO_BUILD_DIR)) BASE_DIR=$(abspath $(BUILD_DIR)) ECO_PATCH=$(abspath $<) \
+	  BASE_SLACK=$(abspath $(ECO_BUILD_DIR))/base_slack.txt \
 	  $(LAYOUT_TOOL) -exit flow/eco.tcl > $(ECO_BUILD_DIR)/logs/5_eco.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD_DIR)/logs/5_eco.log; exit 1; }
