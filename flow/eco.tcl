@@ -30,9 +30,14 @@ proc func_slack {} {
   return $result
 }
 
-# base timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $rc_rules
-set slack_before [func_slack]
+# the base's slack comes from a session of its own, because extraction drops the router's
+# patches from the wires it reads, and this database is written out again
+set slack_before {}
+set timing [open $::env(BASE_SLACK)]
+foreach line [split [string trim [read $timing]] "\n"] {
+  lappend slack_before [lindex $line 1] [lindex $line 2]
+}
+close $timing
 
 # base cells, to count what the change adds, removes, resizes and moves
 set base_cells [dict create]

@@ -6,8 +6,10 @@ registers, ports and macro outputs. Endpoints whose function changed are
 traced back through the base, and a base gate is kept and rewired where all
 its loads want the same new function from a gate of the same kind. What is
 left is built from the new netlist's gates, reusing any base net that
-already carries the wanted function. The patched base is simulated again
-and must match the new netlist at every endpoint.
+already carries the wanted function. Random values rarely reach conditions
+such as an address decode, so a simulated match only proposes a reuse, and
+z3 must prove it. The patched base is simulated again, and each changed
+endpoint must be proved equal to the new netlist's.
 """
 
 import argparse
@@ -15,6 +17,7 @@ import gzip
 import itertools
 import random
 import re
+import subprocess
 import sys
 from collections import defaultdict
 
@@ -76,11 +79,13 @@ def parse_cell(name, body, macro):
     if cell["kind"] == "comb":
         cell["eval"] = {pin: compile_function(function, cell["inputs"])
                         for pin, function in cell["outputs"].items()}
+        cell["smt"] = {pin: compile_function(function, cell["inputs"], smt=True)
+                       for pin, function in cell["outputs"].items()}
         cell["key"] = function_key(cell)
     return cell
 
 
-def compile_function(text, inputs):
+def compile_function(text, inputs, smt=False):
     tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!()*+^|&']", text)
     position = 0
 
@@ -96,14 +101,14 @@ def compile_function(text, inputs):
         left = parse_xor()
         while peek() in ("+", "|"):
             take()
-            left = f"({left} | {parse_xor()})"
+            left = f"(or {left} {parse_xor()})" if smt else f"({left} | {parse_xor()})"
         return left
 
     def parse_xor():
         left = parse_and()
         while peek() == "^":
             take()
-            left = f"({left} ^ {parse_and()})"
+            left = f"(xor {left} {parse_and()})" if smt else f"({left} ^ {parse_and()})"
         return left
 
     def parse_and():
@@ -111,32 +116,34 @@ def compile_function(text, inputs):
         while peek() is not None and peek() not in ("+", "|", "^", ")"):
             if peek() in ("*", "&"):
                 take()
-            left = f"({left} & {parse_not()})"
+            left = f"(and {left} {parse_not()})" if smt else f"({left} & {parse_not()})"
         return left
 
     def parse_not():
         if peek() == "!":
             take()
-            return f"(mask ^ {parse_not()})"
+            return f"(not {parse_not()})" if smt else f"(mask ^ {parse_not()})"
         token = take()
         if token == "(":
             inner = parse_or()
             take()
             result = inner
         elif token == "1":
-            result = "mask"
+            result = "true" if smt else "mask"
         elif token == "0":
-            result = "0"
+            result = "false" if smt else "0"
         else:
             if token not in inputs:
                 raise ValueError(f"unknown pin {token} in {text}")
-            result = f"v[{inputs.index(token)}]"
+            result = f"{{{inputs.index(token)}}}" if smt else f"v[{inputs.index(token)}]"
         while peek() == "'":
             take()
-            result = f"(mask ^ {result})"
+            result = f"(not {result})" if smt else f"(mask ^ {result})"
         return result
 
     expression = parse_or()
+    if smt:
+        return expression
     return eval(f"lambda v, mask: {expression}")
 
 
@@ -176,6 +183,96 @@ def symmetric_classes(cell):
     for index in range(count):
         classes[root(index)].append(inputs[index])
     return list(classes.values())
+
+
+# proofs
+
+class Prover:
+    """Proves two nets equal, each in its own netlist, with an SMT solver on their cones."""
+
+    def __init__(self, held, limit=20000, timeout_ms=20000):
+        self.held = set(held)
+        self.limit = limit
+        self.timeout_ms = timeout_ms
+        self.cache = {}
+        self.queries = 0
+        self.unproved = 0
+
+    def free_key(self, design, net):
+        if net.startswith("const:"):
+            return "true" if net.endswith("1") else "false"
+        source = design.driver.get(net)
+        if source is None:
+            return f"undriven:{net}"
+        if source[0] == "port":
+            return "false" if net in self.held else f"port:{net}"
+        name, pin = source
+        kind = design.kind(name)
+        if kind == "comb":
+            return None
+        return f"{kind}:{name}:{pin}"
+
+    def cone(self, design, root, prefix, lines, symbols, free):
+        """Defines the nets behind root; returns the symbol of root or None if the cone is too large."""
+        stack = [root]
+        count = 0
+        while stack:
+            net = stack[-1]
+            if (prefix, net) in symbols:
+                stack.pop()
+                continue
+            key = self.free_key(design, net)
+            if key is not None:
+                if key not in ("true", "false"):
+                    if key not in free:
+                        free[key] = f"v{len(free)}"
+                    key = free[key]
+                symbols[(prefix, net)] = key
+                stack.pop()
+                continue
+            name, pin = design.driver[net]
+            master, pins = design.instances[name]
+            cell = design.cells[master]
+            waiting = [pins[input_pin] for input_pin in cell["inputs"]
+                       if input_pin in pins and (prefix, pins[input_pin]) not in symbols]
+            if waiting:
+                stack.extend(waiting)
+                count += len(waiting)
+                if count > self.limit:
+                    return None
+                continue
+            stack.pop()
+            arguments = [symbols[(prefix, pins[input_pin])] if input_pin in pins else "false"
+                         for input_pin in cell["inputs"]]
+            symbol = f"{prefix}{len(symbols)}"
+            lines.append(f"(define-fun {symbol} () Bool {cell['smt'][pin].format(*arguments)})")
+            symbols[(prefix, net)] = symbol
+        return symbols[(prefix, root)]
+
+    def equal(self, first, first_net, second, second_net, inverted=False):
+        key = (id(first), first_net, id(second), second_net, inverted)
+        if key in self.cache:
+            return self.cache[key]
+        lines = []
+        symbols = {}
+        free = {}
+        a = self.cone(first, first_net, "a", lines, symbols, free)
+        b = self.cone(second, second_net, "b", lines, symbols, free) if a is not None else None
+        if a is None or b is None:
+            self.cache[key] = False
+            self.unproved += 1
+            return False
+        declarations = [f"(declare-const {symbol} Bool)" for symbol in free.values()]
+        relation = "=" if inverted else "xor"
+        script = "\n".join(["(set-option :timeout %d)" % self.timeout_ms] + declarations + lines +
+                            [f"(assert ({relation} {a} {b}))", "(check-sat)"])
+        self.queries += 1
+        answer = subprocess.run(["z3", "-smt2", "-in"], input=script, capture_output=True, text=True)
+        result = answer.stdout.strip() == "unsat"
+        if answer.stdout.strip() not in ("sat", "unsat"):
+            self.unproved += 1
+        self.cache[key] = result
+        return result
 
 
 # verilog
@@ -438,7 +535,7 @@ def main():
     base_signature = base.simulate(values)
     new_signature = new.simulate(values)
 
-    patch = Patch(base, new, base_signature, new_signature, values)
+    patch = Patch(base, new, base_signature, new_signature, values, Prover(arguments.hold))
     patch.plan()
     patch.build()
     patch.sweep()
@@ -447,7 +544,9 @@ def main():
 
 
 class Patch:
-    def __init__(self, base, new, base_signature, new_signature, values):
+    def __init__(self, base, new, base_signature, new_signature, values, prover):
+        self.prover = prover
+        self.origin = {}
         self.base = base
         self.new = new
         self.base_signature = base_signature
@@ -519,7 +618,7 @@ class Patch:
         if retargetable and len(changes) == len(live):
             groups = defaultdict(list)
             for load, want in changes:
-                groups[self.target_signature(want)].append((load, want))
+                groups[want].append((load, want))
             largest = max(groups.values(), key=len)
             for load, want in changes:
                 if (load, want) not in largest:
@@ -547,9 +646,7 @@ class Patch:
         if self.match(name, target):
             self.retarget[outputs[0]] = target
             return
-        chosen = self.target_signature(target)
-        followers = [(load, want) for load, want in self.load_wants(outputs[0])
-                     if want not in ("dead", "keep") and self.target_signature(want) == chosen]
+        followers = [(load, want) for load, want in self.load_wants(outputs[0]) if want == target]
         # a net of many loads keeps its wire and loads, and a buffer from the new logic drives it
         if len(followers) > 2:
             self.redrive.append((outputs[0], target, name))
@@ -597,7 +694,8 @@ class Patch:
             for pin in group:
                 net = pins.get(pin)
                 have = self.base_signature.get(net)
-                pick = next((w for w in wanted if self.new_signature.get(w) == have), None)
+                pick = next((w for w in wanted if w is not None and self.new_signature.get(w) == have
+                             and self.prover.equal(base, net, new, w)), None)
                 if pick is None:
                     continue
                 wanted.remove(pick)
@@ -624,7 +722,9 @@ class Patch:
                 continue
             if source[0] != "port" and self.base.kind(source[0]) in ("icg",):
                 continue
-            table.setdefault(signature, ("base", net))
+            candidates = table.setdefault(signature, [])
+            if len(candidates) < 8:
+                candidates.append(("base", net))
         return table
 
     def build(self):
@@ -677,8 +777,8 @@ class Patch:
             self.connections.append(((name, source[1]), result))
             self.realized[net] = result
             return result
-        if signature in self.table:
-            result = self.table[signature]
+        result = self.reuse(signature, net, False)
+        if result is not None:
             self.realized[net] = result
             return result
         if signature in ((0, 0), (MASK, 0)):
@@ -702,7 +802,7 @@ class Patch:
         self.added[name] = master
         result = ("new", self.net_name(net))
         self.realized[net] = result
-        self.table[signature] = result
+        self.remember(signature, result, net, False)
         for pin, source_net in inputs.items():
             self.connections.append(((name, pin), source_net))
         for pin, out in pins.items():
@@ -718,8 +818,9 @@ class Patch:
         signature = self.target_signature(target)
         inner = target[1]
         source = self.new.driver.get(inner)
-        if signature in self.table:
-            result = self.table[signature]
+        result = self.reuse(signature, inner, True)
+        if result is not None:
+            pass
         elif source and source[0] != "port" and self.new.kind(source[0]) == "comb" and is_inverter(self.new, source[0]):
             result = self.realize(self.new.instances[source[0]][1]["A"])
         else:
@@ -729,9 +830,25 @@ class Patch:
             result = ("new", self.net_name(target))
             self.connections.append(((name, "A"), driven))
             self.connections.append(((name, "Y"), result))
-            self.table[signature] = result
+            self.remember(signature, result, inner, True)
         self.realized[target] = result
         return result
+
+    def remember(self, signature, result, net, inverted):
+        self.table.setdefault(signature, []).append(result)
+        self.origin[result] = (net, inverted)
+
+    def reuse(self, signature, net, inverted):
+        """A net already there whose function is proved equal to the new net (or its complement)."""
+        for candidate in self.table.get(signature, []):
+            if candidate[0] == "base":
+                if self.prover.equal(self.base, candidate[1], self.new, net, inverted):
+                    return candidate
+            else:
+                source, source_inverted = self.origin[candidate]
+                if self.prover.equal(self.new, source, self.new, net, inverted != source_inverted):
+                    return candidate
+        return None
 
     def cell_name(self):
         self.counter += 1
@@ -790,7 +907,17 @@ class Patch:
             print(f"eco: endpoint {point} is missing after the patch")
         if failures or missing:
             raise SystemExit(f"eco: {failures + len(missing)} endpoints differ after the patch")
-        print(f"eco: patched netlist matches the new one at {len(new_endpoints)} endpoints")
+        print(f"eco: patched netlist matches the new one at {len(new_endpoints)} endpoints in simulation")
+
+        # every changed or new endpoint is proved, the unchanged ones rest on simulation
+        proved = 0
+        for point, net in base.endpoints():
+            if self.want.get(point, "new") == "keep":
+                continue
+            if not self.prover.equal(base, net, new, new_endpoints[point]):
+                raise SystemExit(f"eco: endpoint {point} is not proved equal after the patch")
+            proved += 1
+        print(f"eco: {proved} changed or new endpoints proved equal, {self.prover.queries} proofs in all")
 
     def write(self, path):
         with open(path, "w") as handle:
