@@ -430,21 +430,38 @@ global_route -end_incremental
 report_stage "eco, repaired" $started
 
 # detailed route. A pin that the router cannot reach on an untouched net stops it (DRT-1231):
-# that net's wire goes too and the route runs again.
-set rerouted [dict size $touched]
-for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(BUILD_DIR)/eco_route_drc.rpt -bottom_routing_layer M1 \
-                 -top_routing_layer M7 -droute_time_limit $route_time_limit -verbose 1} message]} break
-  set blocked [regexp -all -inline {DRT-1231[^\n]*} $message]
-  puts "eco: detailed route stopped: $message"
-  if {[llength $blocked] == 0 || $attempt == $eco_route_attempts} { error "eco: detailed route failed" }
-  foreach item [regexp -all -inline {net ([^ ,]+)} $message] {
-    set net [$block findNet [lindex $item 1]]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      touch $net
-    }
+# that net's wire goes too and the route runs again. On this database the first route gives up
+# after three rounds and leaves its patches on M1 unchecked, and a second one on the same
+# wires closes, so the route runs again while more than a few violations are left.
+proc count_markers {file} {
+  set count 0
+  set report [open $file]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} { incr count }
   }
+  close $report
+  return $count
+}
+
+set rerouted [dict size $touched]
+set drc_report $::env(BUILD_DIR)/eco_route_drc.rpt
+for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+  if {[catch {detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7 \
+                -droute_time_limit $eco_route_time_limit -verbose 1} message]} {
+    puts "eco: detailed route stopped: $message"
+    if {![string match *DRT-1231* $message] || $attempt == $eco_route_attempts} { error "eco: detailed route failed" }
+    foreach item [regexp -all -inline {net ([^ ,]+)} $message] {
+      set net [$block findNet [lindex $item 1]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        touch $net
+      }
+    }
+    continue
+  }
+  set markers [count_markers $drc_report]
+  puts "eco: route $attempt leaves $markers violations"
+  if {$markers <= $eco_route_settle} break
 }
 
 # fill and supplies

@@ -110,4 +110,6 @@ set empty_cells {fake.*}
 set eco_added_limit 200
 set eco_moved_limit 1000
 set eco_route_attempts 3
+set eco_route_time_limit 900
+set eco_route_settle 10
 set eco_repair_depth 12
