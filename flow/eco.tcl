@@ -429,10 +429,10 @@ destroy_wires
 global_route -end_incremental
 report_stage "eco, repaired" $started
 
-# detailed route. A pin that the router cannot reach on an untouched net stops it (DRT-1231):
-# that net's wire goes too and the route runs again. On this database the first route gives up
-# after three rounds and leaves its patches on M1 unchecked, and a second one on the same
-# wires closes, so the route runs again while more than a few violations are left.
+# detailed route on the route stage's layers, since with M1 the router restarts on the whole die
+# and leaves the destroyed nets open. A pin that the router cannot reach on an untouched net stops
+# it (DRT-1231): that net's wire goes too and the route runs again, as it does while more than a
+# few violations are left.
 proc count_markers {file} {
   set count 0
   set report [open $file]
@@ -444,9 +444,10 @@ proc count_markers {file} {
 }
 
 set rerouted [dict size $touched]
+lassign [split $route_layers -] bottom_layer top_layer
 set drc_report $::env(BUILD_DIR)/eco_route_drc.rpt
 for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-  if {[catch {detailed_route -output_drc $drc_report -bottom_routing_layer M1 -top_routing_layer M7 \
+  if {[catch {detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
                 -droute_time_limit $eco_route_time_limit -verbose 1} message]} {
     puts "eco: detailed route stopped: $message"
     if {![string match *DRT-1231* $message] || $attempt == $eco_route_attempts} { error "eco: detailed route failed" }
