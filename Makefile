@@ -18,7 +18,7 @@ CTS_SCRIPTS = flow/settings.tcl flow/report.tcl flow/cts.tcl scripts/clock_repor
 GRID_CHECK = $(BUILD_DIR)/grid_check.log
 
 .PHONY: grid synth floorplan place cts route reroute final views eco-views picture early check ci signoff eco-rtl clean \
-  eco eco-equivalence eco-scan-sim
+  eco eco-check eco-equivalence eco-scan-sim
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -93,10 +93,22 @@ ci:
 	bash scripts/ci.sh
 
 # the whole sign-off: every check of the command, then the project's own scripts
+# both revisions from the sources: the base to GDS with its whole sign-off and own checks, then the
+# clipped-snapshot layout on the base's routed database with its own. Every step runs, and the
+# status fails if any one did.
+SIGNOFF_ECO_CONFIG = signoff/kinkajou_eco.toml
+
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) > $(BUILD_DIR)/logs/8_signoff.log 2>&1; \
-	  status=$$?; tail -n 60 $(BUILD_DIR)/logs/8_signoff.log; \
-	  $(MAKE) check scan-sim xprop-sim eco-bench && exit $$status
+	  echo $$? > $(BUILD_DIR)/signoff.status; tail -n 60 $(BUILD_DIR)/logs/8_signoff.log
+	status=0; for step in check grid equivalence scan-sim xprop-sim eco-bench; do \
+	  $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; done; \
+	  $(MAKE) eco eco-views || exit 1; \
+	  signoff run $(SIGNOFF_ECO_CONFIG) -j $(NUM_THREADS) > $(ECO_BUILD_DIR)/logs/8_signoff.log 2>&1; \
+	  echo $$? > $(ECO_BUILD_DIR)/signoff.status; tail -n 60 $(ECO_BUILD_DIR)/logs/8_signoff.log; \
+	  for step in eco-check eco-equivalence eco-scan-sim; do \
+	  $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; done; \
+	  test $$status = 0 -a "$$(cat $(BUILD_DIR)/signoff.status)" = 0 -a "$$(cat $(ECO_BUILD_DIR)/signoff.status)" = 0
 
 # the clipped-snapshot revision: its RTL and bench are patches applied to a copy
 ECO_DIR = build/eco_rtl
@@ -146,6 +158,9 @@ $(ECO_BUILD_DIR)/final.gds: $(ECO_BUILD_DIR)/final.def flow/stream_gds.py
 # from rebuilding the patched database or netlist as if they were a base of their own.
 ECO_OVERRIDES = BUILD_DIR=$(ECO_BUILD_DIR) RTL_SOURCES="$(ECO_RTL)" RTL_LIST=$(ECO_BUILD_DIR)/rtl.f \
   -o $(ECO_BUILD_DIR)/5_route.odb -o $(ECO_BUILD_DIR)/synth.v
+
+eco-check: $(ECO_BUILD_DIR)/final.def
+	python3 scripts/check_floorplan.py $<
 
 eco-equivalence: $(ECO_BUILD_DIR)/5_route.odb
 	$(MAKE) equivalence $(ECO_OVERRIDES)
