@@ -133,12 +133,13 @@ $(ECO_BUILD_DIR)/rtl.f: $(ECO_DIR)/patched
 	mkdir -p $(ECO_BUILD_DIR)/logs
 	printf '%s\n' $(abspath $(ECO_RTL)) > $@
 
-# size and date of the base, rewritten only when they change, so that a new base reruns the patch
+# checksums of the base's layout and netlist, rewritten only when they change, so that a new base
+# reruns the patch and a base rewritten with the same content does not
 $(ECO_BUILD_DIR)/base.id: FORCE
-	@test -f $(BUILD_DIR)/5_route.odb -a -f $(BUILD_DIR)/final.v \
+	@test -f $(BUILD_DIR)/5_route.odb -a -f $(BUILD_DIR)/final.def -a -f $(BUILD_DIR)/final.v \
 	  || { echo "eco: no routed base in $(BUILD_DIR); run make route first" >&2; exit 1; }
 	@mkdir -p $(@D)
-	@ls -l --time-style=+%s $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/final.v | awk '{print $$5, $$6, $$7}' > $@.new
+	@sha256sum $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_BUILD_DIR)/patch.txt: $(ECO_BUILD_DIR)/synth.v $(ECO_BUILD_DIR)/base.id scripts/eco_patch.py
