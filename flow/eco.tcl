@@ -146,6 +146,13 @@ foreach inst [$block getInsts] {
   dict lappend leaves [clock_root $net] $net
 }
 
+# inputs that the base leaves unread
+set unread {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  if {[llength [[$bterm getNet] getITerms]] == 0} { lappend unread $bterm }
+}
+
 # edits
 remove_fillers
 global_route -start_incremental
@@ -172,6 +179,14 @@ proc destroy_wires {} {
 }
 
 set added {}
+# The database names a register read from the netlist with its brackets escaped, and the DEF and
+# the parasitics keep them so. A new register named with bare brackets loses its parasitics in
+# sign-off, so its name is written the same way.
+proc db_name {name} {
+  if {[string first "\\\[" $name] >= 0} { return $name }
+  string map {[ \\[ ] \\]} $name
+}
+
 set new_flops {}
 set new_nets [dict create]
 set clock_roots [dict create]
@@ -183,7 +198,7 @@ foreach line [split [read $patch] "\n"] {
     add {
       lassign $line - kind name master
       if {$kind eq "flop"} { set master [dict get $scan_master $master] }
-      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
       if {$inst eq "NULL"} { error "eco: cannot add $name ($master)" }
       lappend added $inst
       if {$kind eq "flop"} { lappend new_flops $inst }
@@ -195,10 +210,10 @@ foreach line [split [read $patch] "\n"] {
       lassign $line - name pin kind source source_pin
       switch $kind {
         net { set net [dict get $new_nets $source] }
-        pin { set net [[[$block findInst $source] findITerm $source_pin] getNet] }
+        pin { set net [[[$block findInst [db_name $source]] findITerm $source_pin] getNet] }
         port { set net [[$block findBTerm $source] getNet] }
       }
-      set iterm [[$block findInst $name] findITerm $pin]
+      set iterm [[$block findInst [db_name $name]] findITerm $pin]
       if {$net eq "NULL" || $iterm eq "NULL"} { error "eco: cannot connect $name/$pin to $source $source_pin" }
       touch [$iterm getNet]
       $iterm disconnect
@@ -206,10 +221,10 @@ foreach line [split [read $patch] "\n"] {
       touch $net
     }
     clock {
-      dict set clock_roots [lindex $line 1] [lrange $line 2 end]
+      dict set clock_roots [db_name [lindex $line 1]] [lrange $line 2 end]
     }
     remove {
-      set inst [$block findInst [lindex $line 1]]
+      set inst [$block findInst [db_name [lindex $line 1]]]
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] ni {POWER GROUND}} { touch [$iterm getNet] }
       }
@@ -220,6 +235,30 @@ foreach line [split [read $patch] "\n"] {
 }
 close $patch
 puts "eco: patch: [llength $added] cells added ([llength $new_flops] flops), $removed removed"
+
+# an input that the change reads gets a port buffer at its pin, as every other input has
+set buffer_master [$db findMaster $eco_port_buffer]
+foreach bterm $unread {
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} continue
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master eco_input_$name]
+  set buffered [odb::dbNet_create $block eco_input_net_$name]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+  $buffer setPlacementStatus PLACED
+  lappend added $buffer
+  touch $net
+  touch $buffered
+  puts "eco: port buffer on [$bterm getName]"
+}
 
 # nets left without pins
 foreach name [dict keys $touched] {
@@ -232,7 +271,7 @@ foreach name [dict keys $touched] {
 }
 
 # new cells start at the centre of what they connect to
-set unplaced $added
+set unplaced [lmap inst $added { if {[$inst isPlaced]} continue; set inst }]
 for {set pass 0} {$pass < 8 && [llength $unplaced]} {incr pass} {
   set waiting {}
   foreach inst $unplaced {
@@ -411,6 +450,21 @@ repair_design
 repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_buffer_removal -skip_gate_cloning -skip_remap \
   -skip_pin_swap -skip_size_down
 repair_timing -hold -hold_margin $route_hold_margin -skip_cell_moves -hold_missed_only
+
+# The repair pads only ends that miss. A new register's own inputs get a margin of their own: a
+# scan stitch between two new registers is as short as a path gets, and one lost its few
+# picoseconds of global-route slack in detailed routing.
+foreach flop $new_flops {
+  foreach pin_name {SI D} {
+    set iterm [$flop findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set slack [get_property [sta::db_to_sta_pin $iterm] slack_min]
+    if {$slack >= $eco_hold_margin} continue
+    insert_buffer -buffer_cell $eco_hold_buffer -load_pins [sta::db_to_sta_pin $iterm] \
+      -buffer_name eco_hold -net_name eco_hold_net
+    puts [format "eco: hold buffer before %s/%s, slack %.1f ps" [$flop getName] $pin_name $slack]
+  }
+}
 foreach inst $held { $inst setDoNotTouch 0 }
 legalize
 

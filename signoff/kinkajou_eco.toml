@@ -2,10 +2,13 @@ include = "signoff/kinkajou.limits.toml"
 design = "eco/design.json"
 patience = 3
 
+[vars]
+build = "build/kinkajou_eco"
+
 [files]
-synth = "build/kinkajou_eco/synth.v"
-def = "build/kinkajou_eco/final.def"
-gds = "build/kinkajou_eco/final.gds"
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 [frozen]
 start = "build/kinkajou/final.def"
