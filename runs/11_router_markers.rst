@@ -201,9 +201,10 @@ did not see, and the stage stopped without writing.
 Not checked
 -----------
 
-Sign-off's antenna, electrical, placement and grid checks, which CI
-runs on the routed layout, were not run on the new layout. The reroute
-stage's results were judged by the router's report, its checker and the
+On the new layout sign-off's placement, grid and electrical checks
+passed (antenna has no rules in this kit). Its macros and constrained
+checks, which CI also runs on the routed layout, were not run, nor LVS.
+The reroute stage's results were judged by the router's report, its checker and the
 layout tool's wiring check, not by sign-off. A removed cell is covered
 only through the nets that lose its pins, and no edit script with
 removed cells was tried.
