@@ -201,9 +201,9 @@ did not see, and the stage stopped without writing.
 Not checked
 -----------
 
-On the new layout sign-off's placement, grid and electrical checks
-passed (antenna has no rules in this kit). Its macros and constrained
-checks, which CI also runs on the routed layout, were not run, nor LVS.
+On the new layout sign-off's placement, macros, grid, electrical and
+constrained checks passed (antenna has no rules in this kit). LVS was
+not run on it.
 The reroute stage's results were judged by the router's report, its checker and the
 layout tool's wiring check, not by sign-off. A removed cell is covered
 only through the nets that lose its pins, and no edit script with
