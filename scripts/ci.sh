@@ -27,32 +27,36 @@ signoff_run() {
 
 started=$(date +%s)
 
-# the flow beside the function checks and the RTL simulations, which need no layout
-run flow make final
-run function signoff_run function --only lock,design,bench,coverage,mutants -j 6
-run four_state make xprop-sim NUM_THREADS=1
-run clip_bench make eco-bench NUM_THREADS=1
-wait
-echo "first group done after $(( $(date +%s) - started )) s"
-
-# the layout's checks
-if [ "$(cat build/ci/flow.status)" = 0 ]; then
+# the layout's checks, each as soon as the flow has written what it reads
+layout_checks() {
+  make final > build/ci/flow.log 2>&1
+  echo $? > build/ci/flow.status
+  echo "flow done after $(( $(date +%s) - started )) s"
+  [ "$(cat build/ci/flow.status)" = 0 ] || return
   # equivalence and the scan shift both read the routed netlist, so it is written first
   make build/kinkajou/netlists/5_route.v > build/ci/netlist.log 2>&1
   run early signoff_run early --early build/kinkajou/placed.def -j 2
-  run routed signoff_run routed --only placement,macros,grid,routing,antenna,slack,electrical,constrained -j 4
-  run equivalence make equivalence NUM_THREADS=4
+  run routing signoff_run routing --only routing -j 3
+  run routed signoff_run routed --only placement,macros,grid,antenna,slack,electrical,constrained -j 3
+  run equivalence make equivalence NUM_THREADS=3
   run scan_shift make scan-sim NUM_THREADS=2
   run floorplan_check make check
   run grid_check make grid
   wait
-fi
-echo "second group done after $(( $(date +%s) - started )) s"
+}
+
+# the flow and its checks beside the function checks and the RTL simulations, which need no layout
+layout_checks &
+run function signoff_run function --only lock,design,bench,coverage,mutants -j 5
+run four_state make xprop-sim NUM_THREADS=1
+run clip_bench make eco-bench NUM_THREADS=1
+wait
+echo "all done after $(( $(date +%s) - started )) s"
 
 passed=0
 failed=0
 listed_misses=0
-for key in flow function four_state clip_bench early routed equivalence scan_shift floorplan_check grid_check; do
+for key in flow function four_state clip_bench early routing routed equivalence scan_shift floorplan_check grid_check; do
   echo "== $key"
   tail -n 25 "build/ci/$key.log" 2>/dev/null
   status=$(cat "build/ci/$key.status" 2>/dev/null || echo "not run")
