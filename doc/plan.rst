@@ -1114,7 +1114,7 @@ of length L, resistance R a micron and total current I.
    * - M1, M2
      - follow-pin rails, 18 nm, every row
      - 2 mV
-     - 0.1 mV between M5 straps
+     - under 0.1 mV between M5 straps, more at a clock buffer at a row's end
      - none
    * - V1 to V4
      - stacked vias from M2 to M5 at each crossing
@@ -1127,9 +1127,9 @@ of length L, resistance R a micron and total current I.
      - none
      - 1.5 mV
    * - M5
-     - 120 nm, pitch 5.4 um, vertical
+     - 120 nm, pitch 2.7 um, vertical
      - 1.5 mV
-     - 0.3 mV
+     - 0.1 mV
      - none
    * - M6
      - 288 nm, pitch 5.4 um (2.16 um over memories), horizontal
@@ -1164,8 +1164,15 @@ M5. No via stack passes a layer without a strap of its own on it, so every
 cut is enclosed on its own layer. Each layer's strap width is one of the
 widths that the technology allows, and M6 stays below its 640 nm maximum.
 
-The straps take these shares of the signal tracks in the core: M5 7%, M6
-14%, M7 14%. Over the memories, where M1 to M4 are blocked anyway, the M5
+M5 is denser than the cells' average needs. Rows that begin beside a memory
+end at its halo, and a clock buffer there (about 48 uW) drew its current
+along 3.8 um of rail to the nearest strap at a 5.4 um pitch, which dropped
+3.5% on VSS. At 2.7 um no row end is more than 1.35 um from a strap of
+each rail.
+
+The straps take these shares of the signal tracks in the core: M5 14%, M6
+14%, M7 14%. The global router counts 15% fewer resources on M5, 16% on M6
+and M7, and 5% on M3 and M4 (the via stacks' pads) than on the old grid. Over the memories, where M1 to M4 are blocked anyway, the M5
 and M6 straps take about a quarter of the tracks.
 
 The memory grids have no halo. A halo makes the grids of the two stacked
