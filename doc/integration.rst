@@ -122,14 +122,14 @@ mean arrival behind each clock pin of the base revision is:
      - Slow corner
      - Fast corner
    * - ``core_clk``
-     - 274 ps
-     - 165 ps
+     - 263 ps
+     - 158 ps
    * - ``ring_clk``
      - 182 ps
-     - 111 ps
+     - 115 ps
 
-At the slow corner a snapshot input must thus arrive within 320 + 274 =
-594 ps of the edge at the ``core_clk`` pin. The Liberty views carry the
+At the slow corner a snapshot input must thus arrive within 320 + 263 =
+583 ps of the edge at the ``core_clk`` pin. The Liberty views carry the
 same tree in their arcs, so chip timing with the views needs no such sum.
 
 Resets
@@ -215,8 +215,9 @@ edges only.
    * - East, west
      - none
 
-Routing inside the block uses M1 to M7 for signals and M8 and M9 for power,
-so the chip routes no signal across the block.
+Routing inside the block uses M2 to M7 for signals (M1 only inside the
+cells) and M5 to M9 for power, so the chip routes no signal across the
+block.
 
 Power
 =====
@@ -230,10 +231,11 @@ The specification limits the static IR drop inside the block to 2.5% of the
 supply on each rail (17.5 mV at the typical 0.7 V), at the workload's power.
 The block's analysis takes the supply at the M9 pins as ideal. The chip's
 own drop to those pins comes on top of it, so the chip's budget for each rail
-must hold its share apart from the block's 2.5%. The macros draw 72 mW of
-the block's power (about 103 mA), and the standard-cell power of the
-workload is recorded with the sign-off run. The measured drop of each
-revision is in its sign-off record.
+must hold its share apart from the block's 2.5%. At the workload the block
+draws 286.5 mW (about 409 mA a rail), of which the memories take about
+230 mW. The measured drop of the base is 1.32% on VDD and 1.24% on VSS, the
+worst at the FFT's ``fakeregfile_32x46`` delay memories. Each revision's
+drop is in its sign-off record.
 
 Hand-off views
 ==============
