@@ -1,6 +1,8 @@
 DESIGN = kinkajou
 BUILD_DIR ?= build/$(DESIGN)
 NUM_THREADS = 4
+# parallel checks of a sign-off run; the layout's thread count above stays fixed so that runs repeat
+SIGNOFF_JOBS ?= 8
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
 RTL_PACKAGES = $(wildcard rtl/*_pkg.sv)
@@ -99,12 +101,12 @@ ci:
 SIGNOFF_ECO_CONFIG = signoff/kinkajou_eco.toml
 
 signoff: final views
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) > $(BUILD_DIR)/logs/8_signoff.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD_DIR)/logs/8_signoff.log 2>&1; \
 	  echo $$? > $(BUILD_DIR)/signoff.status; tail -n 60 $(BUILD_DIR)/logs/8_signoff.log
 	status=0; for step in check grid equivalence scan-sim xprop-sim eco-bench; do \
 	  $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; done; \
 	  $(MAKE) eco eco-views || exit 1; \
-	  signoff run $(SIGNOFF_ECO_CONFIG) -j $(NUM_THREADS) > $(ECO_BUILD_DIR)/logs/8_signoff.log 2>&1; \
+	  signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO_BUILD_DIR)/logs/8_signoff.log 2>&1; \
 	  echo $$? > $(ECO_BUILD_DIR)/signoff.status; tail -n 60 $(ECO_BUILD_DIR)/logs/8_signoff.log; \
 	  for step in eco-check eco-equivalence eco-scan-sim; do \
 	  $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; done; \
