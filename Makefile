@@ -13,6 +13,7 @@ FLOORPLAN_SCRIPTS = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pi
 PLACE_SCRIPTS = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc
 ROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/route.tcl scripts/clock_report.tcl constraints/func.sdc
 REROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/reroute.tcl constraints/func.sdc
+HOLD_SCRIPTS = flow/settings.tcl flow/hold_pins.tcl constraints/func.sdc
 VIEW_SCRIPTS = flow/settings.tcl flow/views.tcl constraints/func.sdc
 VIEW_SDC_SCRIPTS = flow/settings.tcl flow/view_sdc.tcl
 CTS_SCRIPTS = flow/settings.tcl flow/report.tcl flow/cts.tcl scripts/clock_report.tcl constraints/func.sdc

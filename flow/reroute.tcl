@@ -6,7 +6,12 @@ set_thread_count $threads
 define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
-read_db $build/5_route.odb
+# the database read and the names written: by default the routed database into 5_reroute.odb,
+# reroute.def and reroute.v; the route stage's hold fix reads 5_1_route.odb and writes the final files
+set source_db [expr {[info exists ::env(REROUTE_IN)] ? $::env(REROUTE_IN) : "5_route.odb"}]
+lassign [expr {[info exists ::env(REROUTE_OUT)] ? $::env(REROUTE_OUT) : "5_reroute.odb reroute.def reroute.v"}] \
+  out_db out_def out_v
+read_db $build/$source_db
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
@@ -115,11 +120,15 @@ foreach file {reroute_drc.rpt reroute_after.rpt} {
 }
 if {$left > 0} { error "reroute: $left violations or opens left, nothing written" }
 
-write_db $build/5_reroute.odb
-write_def $build/reroute.def
-write_verilog -remove_cells $fill_cells $build/reroute.v
+write_db $build/$out_db
+write_def $build/$out_def
+write_verilog -remove_cells $fill_cells $build/$out_v
 
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
+foreach corner {slow fast} {
+  puts [format "reroute: %s corner, worst setup %.2f ps, worst hold %.2f ps" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
 report_stage reroute $started

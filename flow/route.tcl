@@ -54,9 +54,8 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-write_db $build/5_route.odb
-write_def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
+# the routed database before the hold fix on extracted wires (flow/hold_pins.tcl, flow/hold_edits.tcl)
+write_db $build/5_1_route.odb
 
 # timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $rc_rules

@@ -106,6 +106,11 @@ set setup_margin 10
 set hold_margin 10
 set route_hold_margin 5
 set route_setup_margin 20
+# hold fix on the routed database: register inputs under this hold slack on extracted wires get a
+# buffer, if their setup slack at the slow corner leaves this much room for it
+set post_route_hold_margin 10
+set post_route_setup_room 40
+set post_route_hold_buffer BUFx2_ASAP7_75t_L
 set repair_dont_use {CKINV*}
 set slvt_cells {*_ASAP7_75t_SL}
 set slvt_share_limit 0.25
