@@ -31,9 +31,22 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/3_place.odb $(CTS_SCRIPTS) | $(BUILD_DIR)/l
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/cts.tcl > $(BUILD_DIR)/logs/4_cts.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/logs/4_cts.log; exit 1; }
 
-$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/4_cts.odb $(ROUTE_SCRIPTS) | $(BUILD_DIR)/logs
+$(BUILD_DIR)/5_1_route.odb: $(BUILD_DIR)/4_cts.odb $(ROUTE_SCRIPTS) | $(BUILD_DIR)/logs
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/route.tcl > $(BUILD_DIR)/logs/5_route.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/logs/5_route.log; exit 1; }
+
+# hold fix on the routed database: the inputs under the margin on extracted wires, then a buffer
+# before each and an incremental reroute, which writes the final database, DEF and netlist
+$(BUILD_DIR)/hold_pins.txt: $(BUILD_DIR)/5_1_route.odb $(HOLD_SCRIPTS) | $(BUILD_DIR)/logs
+	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/hold_pins.tcl > $(BUILD_DIR)/logs/5_2_hold_pins.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/logs/5_2_hold_pins.log; exit 1; }
+	grep '^hold pins:' $(BUILD_DIR)/logs/5_2_hold_pins.log | tail -4
+
+$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/hold_pins.txt $(REROUTE_SCRIPTS) flow/hold_edits.tcl | $(BUILD_DIR)/logs
+	$(LAYOUT_ENV) REROUTE_IN=5_1_route.odb REROUTE_OUT='5_route.odb final.def final.v' \
+	  REROUTE_EDITS=$(CURDIR)/flow/hold_edits.tcl $(LAYOUT_TOOL) -exit flow/reroute.tcl > $(BUILD_DIR)/logs/5_3_hold_route.log 2>&1 \
+	  || { tail -30 $(BUILD_DIR)/logs/5_3_hold_route.log; exit 1; }
+	grep -E '^(hold edits|reroute):' $(BUILD_DIR)/logs/5_3_hold_route.log | grep -v 'nets:'
 
 # incremental reroute of the routed database: the nets named in REROUTE_NETS, those at markers and
 # those that the edit script in REROUTE_EDITS touches
