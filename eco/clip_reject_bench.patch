@@ -1,7 +1,7 @@
 diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
---- a/tb/kinkajou_clip_tb.sv
-+++ b/tb/kinkajou_clip_tb.sv
-@@ -0,0 +1,1078 @@
+--- a/tb/kinkajou_clip_tb.sv	1970-01-01 00:00:00.000000000 +0000
++++ b/tb/kinkajou_clip_tb.sv	2026-12-23 07:31:46.071241721 +0000
+@@ -0,0 +1,1083 @@
 +`timescale 1ns/1ps
 +
 +module kinkajou_clip_tb;
@@ -254,6 +254,7 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +  longint core_fall_cycle;
 +  longint core_rise_cycle;
 +  longint ring_rise_cycle;
++  longint ring_fall_cycle;
 +
 +  // ring master
 +  typedef struct {
@@ -458,7 +459,10 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +    end
 +    if (ring_out_valid === 1'b1) begin
 +      if (ring_flight.size() == 0 || ring_flight[0].launch + RING_LATENCY != ring_cycle) begin
-+        fail($sformatf("unexpected ring word %h", ring_out_data));
++        // ring_out_valid is held low only from the 4th ring_clk edge after ring_rst_n falls
++        // (interface, Resets at the ports); before that it may show the start state
++        if (ring_rst_n || ring_cycle >= ring_fall_cycle + 5)
++          fail($sformatf("unexpected ring word %h", ring_out_data));
 +      end else begin
 +        check_ring_word(ring_flight[0].word, ring_out_data);
 +        void'(ring_flight.pop_front());
@@ -1007,6 +1011,7 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +    errors = 0;
 +    core_cycle = 0;
 +    ring_cycle = 0;
++    ring_fall_cycle = 0;
 +    core_fall_cycle = NEVER;
 +    core_rise_cycle = NEVER;
 +    ring_rise_cycle = NEVER;
@@ -1080,3 +1085,31 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +  end
 +
 +endmodule
+diff -ruN a/tb/kinkajou_model.sv b/tb/kinkajou_model.sv
+--- a/tb/kinkajou_model.sv	2026-12-23 07:31:38.081652469 +0000
++++ b/tb/kinkajou_model.sv	2026-12-23 07:31:46.070645134 +0000
+@@ -349,7 +349,8 @@
+       k = 4;
+     if (k > 16)
+       k = 16;
+-    return {8'h00, data[23:16], data[15:8], 3'b000, k};
++    // the clipped-snapshot revision keeps the clip threshold in CONFIG[27:24]
++    return {4'h0, data[27:24], data[23:16], data[15:8], 3'b000, k};
+   endfunction
+ 
+   function automatic config_t config_of(bit [31:0] value);
+diff -ruN a/tb/kinkajou_tb.sv b/tb/kinkajou_tb.sv
+--- a/tb/kinkajou_tb.sv	2026-12-23 07:31:38.081806938 +0000
++++ b/tb/kinkajou_tb.sv	2026-12-23 07:31:46.071014967 +0000
+@@ -1295,9 +1295,9 @@
+ 
+     // register rules while idle
+     ring_write(REG_CONFIG, 32'hFFFF_FF03);
+-    expect_register(REG_CONFIG, 32'h00FF_FF04, "k below range");
++    expect_register(REG_CONFIG, config_write(32'hFFFF_FF03), "k below range");
+     ring_write(REG_CONFIG, 32'h0F00_0011);
+-    expect_register(REG_CONFIG, 32'h0000_0010, "k above range");
++    expect_register(REG_CONFIG, config_write(32'h0F00_0011), "k above range");
+     ring_write(REG_CONFIG, 32'h0000_001F);
+     expect_register(REG_CONFIG, 32'h0000_0010, "k of 31");
+     ring_write(REG_CONFIG, 32'h0000_0000);
