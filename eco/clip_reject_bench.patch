@@ -1,7 +1,7 @@
 diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 --- a/tb/kinkajou_clip_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/kinkajou_clip_tb.sv	2026-12-23 07:31:46.071241721 +0000
-@@ -0,0 +1,1083 @@
++++ b/tb/kinkajou_clip_tb.sv	2026-12-23 07:47:40.044293892 +0000
+@@ -0,0 +1,1119 @@
 +`timescale 1ns/1ps
 +
 +module kinkajou_clip_tb;
@@ -945,6 +945,42 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +    if (model_period_count != 1 || rejected != 4)
 +      fail($sformatf("model has %0d periods and %0d rejections after core reset",
 +                     model_period_count, rejected));
++
++    // A rejection while the ring side is in reset alone finds the status handshake blocked.
++    // It is an event not yet reported, so the first transfer after the reset sets REJECT
++    // (specification, Clipped-snapshot revision; Reset of one domain alone). The model does not
++    // follow a ring reset, so only STATUS[3] is read from here to the end of the run.
++    ring_chatter_percent = 0;
++    wait_ring(2 * RING_LATENCY + 4);
++    ring_write(REG_STATUS, STATUS_REJECT | STATUS_OVERRUN);
++    ring_read(REG_STATUS, value);
++    if (value[3])
++      fail("REJECT still set before the ring reset");
++    @(posedge ring_clk);
++    #1;
++    ring_rst_n = 0;
++    ring_fall_cycle = ring_cycle;
++    wait_ring(RESET_RING_CYCLES);
++    source_items.push_back(new_snapshot(4));
++    wait_source("rejection during a ring reset");
++    wait_core(40);
++    @(posedge ring_clk);
++    #1;
++    ring_rst_n = 1;
++    ring_rise_cycle = ring_cycle;
++    wait_ring(6);
++    begin
++      longint limit = ring_cycle + 60;
++      forever begin
++        ring_read(REG_STATUS, value);
++        if (value[3])
++          break;
++        if (ring_cycle > limit) begin
++          fail("a rejection during a ring reset: REJECT not set 60 ring cycles after the reset");
++          break;
++        end
++      end
++    end
 +  endtask
 +
 +  // the base workload, snap_clip held at 0 and the threshold at its reset value
