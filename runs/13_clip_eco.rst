@@ -3,7 +3,11 @@ Clipped-snapshot change on the routed base
 
 ``make eco`` resynthesized the patched RTL with the base's synthesis
 script and patched the signed-off base (layout of commit ea524d8) with
-it. The patch script simulates both netlists on the same random register,
+it. The base was later rebuilt with the hold fix after routing (record
+of the hold margin after routing); the same stage on that base (commit
+5a3fa10) gave the same patch, the same cells added, removed, resized and
+moved, and the same rerouted nets, and the figures below hold for both
+except where a run is named. The patch script simulates both netlists on the same random register,
 port and macro values and finds 416 register, macro and port inputs whose
 function changed and 22 new registers. It keeps a base gate where all its
 loads want one new function from a gate of the same kind, copies the rest
@@ -153,3 +157,109 @@ The project's own checks on the ECO layout:
    make eco-scan-sim      scan shift: all 17 chains passed
    make eco-check         PASS scan chains: 16 core and 1 ring chain, 13863 of 13863 flops, lengths 394 to 847
                           0 failed
+
+Whole sign-off on the base of b14395e
+-------------------------------------
+
+The ``make signoff`` run of commit b14395e rebuilt both revisions from an
+empty build folder. The base passed; the clipped-snapshot revision ended
+SIGNOFF FAIL with 26 checks passed:
+
+.. code-block:: text
+
+   ERROR coverage     1 of 2 items passed
+         error run: run test=config,seed=11 of kinkajou_tb does not pass: BENCH FAIL t=13711.500ns
+         core_cycle=19204 ring_cycle=1713: k below range: register 1 expected 00ffff04 seen 0fffff04
+   FAIL  gatesim      0 of 8 items passed
+         fail final/test=base,seed=1: fails from seed2, seed3, ones: BENCH FAIL t=3.880ns core_cycle=5
+         ring_cycle=1: unexpected ring word 8bd97e424b198c94
+   ERROR mutants      0 of 1 items passed
+         error run: with no mutant on, run test=config,seed=11 of kinkajou_tb does not pass on the RTL
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for kinkajou_eco: run once with --record, and commit it
+
+All four are faults of the revision's bench and record, not of its layout.
+The base bench also runs on the revision, and its reference model still
+read CONFIG[27:24] as reserved; the revision's model now keeps the clip
+threshold there, and the two register-rule reads that wrote those bits take
+their expected value from the model. The clipped-snapshot bench failed on
+any ring word at the output during reset, while the interface holds
+``ring_out_valid`` low only from the 4th ``ring_clk`` edge after
+``ring_rst_n`` falls (Resets at the ports), so a netlist that starts in a
+random state showed one. It now allows the start state in those edges, as
+the base bench does. The revision's figures were recorded once with
+``--record``.
+
+The mutant run then left one survivor in the change itself,
+``status_sender.sv:38``, which drops a rejection that finds the status
+handshake busy. Under normal traffic a rejection never meets a busy
+handshake. In the sticky run, with a print of the sender's events added to
+a copy of the RTL, each transfer was acknowledged 25 to 35 core cycles
+after it was sent, and snapshots commit on the 128-cycle grid 123 cycles
+after a period's status is sent. A
+rejection during a reset of the ring side alone does: the sticky run now
+clears REJECT, holds ``ring_rst_n`` low while a rejected snapshot commits,
+and requires REJECT within 60 ring cycles after the reset ends. On a copy
+of the RTL with that mutant in place the run fails:
+
+.. code-block:: text
+
+   BENCH FAIL t=10027.880ns core_cycle=14045 ring_cycle=1253: a rejection during a ring reset:
+   REJECT not set 60 ring cycles after the reset
+
+Five mutants survive. Each is the twin of a base survivor whose reason
+stands in the function checks record: 5 (base 5, ``eigen_sqrt.sv:49``),
+32 (base 31, ``fft_delay_64.sv:11``), 94 (base 93, ``accumulator.sv:173``),
+104 (base 102) and 110 (base 108, both ``eigen_osnr.sv:83``).
+
+Whole sign-off on the current base
+----------------------------------
+
+The change was built again on the base with the hold fix after routing
+(commit 5a3fa10) and signed off whole with ``--record``:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        5 of 5 items passed
+   SIGNOFF PASS kinkajou_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: setup_slack_ns=0.035924 hold_slack_ns=0.008829 power_mw=284.99 synth_cells=66017
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (5a3fa10)
+     - Clipped-snapshot revision
+   * - Setup, func SS / TT / FF (ps)
+     - +35.9 / +181.2 / +224.3
+     - +35.9 / +180.7 / +225.4
+   * - Hold, func SS / TT / FF (ps)
+     - +15.9 / +13.0 / +8.9
+     - +16.0 / +13.0 / +8.8
+   * - Setup, shift SS (ps)
+     - +525.9
+     - +265.4
+   * - Placed cells, cell area
+     - 80,505, 11,905 um2
+     - 80,653, 11,924 um2
+   * - Power at the workload
+     - 286.5 mW
+     - 285.0 mW
+   * - IR drop VDD / VSS
+     - 1.32% / 1.24%
+     - 1.32% / 1.24%
+   * - DRC markers outside the stock rules
+     - 0
+     - 0
+   * - Router violations
+     - 0
+     - 0
+
+The worst shift path of the revision runs from the new
+``status_hold_period`` flop to the ring registers (``ratio[29]``,
+``period_count[24]``), still 265 ps inside the 10 ns shift period. The project's own checks on
+that layout (``make eco-check``, ``eco-equivalence``, ``eco-scan-sim``)
+passed as above.

@@ -127,3 +127,84 @@ record beside this table.
      - 0
      - 80,454, 11,901 um2, SLVT 18.5%
      - 10_power_grid
+   * - Clipped-snapshot change on the base of ea524d8, first whole sign-off
+     - sign-off, stopped on parasitics, electrical and slack
+     - met
+     - 0
+     - -1.1 (FF)
+     -
+     - 0
+     - 80,602
+     - 13_clip_eco
+   * - Clipped-snapshot change with its fixes (ec69d4c), sign-off slack, parasitics, electrical
+     - sign-off, 3 checks pass
+     - +35.9
+     - 0
+     - +5.8 (FF)
+     -
+     - 0
+     - 80,602, 11,920 um2
+     - 13_clip_eco
+   * - make signoff from an empty build (b14395e), base
+     - sign-off, SIGNOFF PASS, 29 checks
+     - +35.9
+     - 0
+     - +4.7 (FF)
+     - 32
+     - 0
+     - 80,454, 11,901 um2, SLVT 18.5%
+     - 14_post_route_hold
+   * - make signoff (b14395e), clipped-snapshot revision
+     - sign-off, SIGNOFF FAIL on coverage, mutants, gatesim and record
+     - +35.9
+     - 0
+     - +5.8 (FF)
+     -
+     - 0
+     - 80,602, 11,920 um2
+     - 13_clip_eco
+   * - Route hold margin 10 ps
+     - detailed route, sign-off slack
+     - +35.5
+     - 0
+     - +5.2 (FF)
+     -
+     - 0
+     - 80,927, 11,954 um2
+     - 14_post_route_hold
+   * - Route hold margin 15 ps
+     - detailed route, sign-off slack
+     - +35.4
+     - 0
+     - +6.8 (FF)
+     -
+     - 0
+     - 83,592, 12,137 um2
+     - 14_post_route_hold
+   * - Route hold margin 20 ps
+     - detailed route, sign-off slack
+     - +35.5
+     - 0
+     - +12.7 (FF)
+     -
+     - 0
+     - 89,322, 12,563 um2
+     - 14_post_route_hold
+   * - Hold fix on extracted wires after routing
+     - hold fix, sign-off slack, parasitics, electrical, routing
+     - +35.9
+     - 0
+     - +8.9 (FF)
+     - 32
+     - 0
+     - 80,505, 11,905 um2, SLVT 18.5%
+     - 14_post_route_hold
+   * - Clipped-snapshot change on the base with the hold fix (5a3fa10), whole sign-off with --record
+     - sign-off, SIGNOFF PASS, 29 checks
+     - +35.9
+     - 0
+     - +8.8 (FF)
+     -
+     - 0
+     - 80,653, 11,924 um2, SLVT 18.8%
+     - 13_clip_eco
