@@ -132,6 +132,13 @@ At the slow corner a snapshot input must thus arrive within 320 + 263 =
 583 ps of the edge at the ``core_clk`` pin. The Liberty views carry the
 same tree in their arcs, so chip timing with the views needs no such sum.
 
+The smallest hold slack of the base at the fast corner is +8.9 ps, on the
+paths from ``ring_in_data`` into the ring node's word register and on scan
+stitches from one flop to the next. A chip-level flat analysis can read
+hold inside a block a few picoseconds worse than the block alone, which
+this margin is meant to cover. The ring input hold at the pins is the
+chip's: the input budget's minimum is 0 ns from the reference pin.
+
 Resets
 ======
 

@@ -208,3 +208,21 @@ record beside this table.
      - 0
      - 80,653, 11,924 um2, SLVT 18.8%
      - 13_clip_eco
+   * - Base with the hold fix (5a3fa10), whole sign-off with --record
+     - sign-off, SIGNOFF PASS, 28 checks
+     - +35.9
+     - 0
+     - +8.9 (FF)
+     - 32
+     - 0
+     - 80,505, 11,905 um2, SLVT 18.5%
+     - 14_post_route_hold
+   * - make signoff from an empty build (fa806df), both revisions
+     - sign-off, SIGNOFF PASS for both, own checks pass
+     - +35.9, +35.9
+     - 0
+     - +8.9, +8.8 (FF)
+     - 32
+     - 0
+     - 80,505 and 80,653
+     - 15_release

@@ -1,0 +1,73 @@
+Release run
+===========
+
+``make signoff`` ran on a clean clone of commit fa806df with an empty build
+folder (build/ a link to an empty cache folder). It rebuilt the base from
+the RTL to GDS with its views, ran the whole sign-off and the project's own
+checks on it, then built the clipped-snapshot layout on the base's routed
+database with its views and ran that revision's whole sign-off and own
+checks. The run took 60 minutes on 15 cores, with CI running beside it for
+26 of them. It exited 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS kinkajou: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kinkajou_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks, in the order the run made them:
+
+.. code-block:: text
+
+   make check            0 failed (placed DEF), 0 failed (routed DEF)
+   make grid             VDD worst drop 8.3 mV (1.19%, limit 17.5 mV): pass
+                         VSS worst drop 9.7 mV (1.39%, limit 17.5 mV): pass
+   make equivalence      Verdict: EQUIVALENT (exit 0)
+   make scan-sim         scan shift: all 17 chains passed
+   make xprop-sim        four-state run to 5981234 ps: 16 snapshots, 128 result beats,
+                         1 frames, 0 of 9068 samples unknown
+   make eco-bench        BENCH PASS in thresholds, stuck, sticky and base
+   make eco-check        PASS scan chains: 16 core and 1 ring chain, 13863 of 13863 flops,
+                         lengths 394 to 847; 0 failed
+   make eco-equivalence  Verdict: EQUIVALENT (exit 0)
+   make eco-scan-sim     scan shift: all 17 chains passed
+
+The view checks of both revisions passed (LEF pins against the DEF, and
+the standalone SDC read back in a fresh timing session at each corner).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Clipped-snapshot revision
+   * - Setup, worst (SS, func)
+     - +35.9 ps
+     - +35.9 ps
+   * - Hold, worst (FF)
+     - +8.9 ps
+     - +8.8 ps
+   * - Placed cells, cell area
+     - 80,505, 11,905 um2
+     - 80,653, 11,924 um2
+   * - Cells added and moved by the change
+     -
+     - 179 and 11
+   * - Power at the workload
+     - 286.5 mW
+     - 285.0 mW
+   * - IR drop, worst rail
+     - 1.32% (VDD)
+     - 1.32% (VDD)
+   * - DRC markers outside the stock rules (stock markers)
+     - 0 (89,171)
+     - 0 (89,361)
+   * - Router violations
+     - 0
+     - 0
+
+Every figure equals the one recorded in runs/signoff.csv by the runs with
+``--record`` on the same layouts, so the record check passed in both. The
+DRC deck ran on 77 of the die's 384 windows, as in every run.
+
+CI ran beside it on a clean clone of the same commit with an empty HOME:
+11 passed, 0 failed, in 26 minutes 22 seconds.
