@@ -164,7 +164,7 @@ ECO_OVERRIDES = BUILD_DIR=$(ECO_BUILD_DIR) RTL_SOURCES="$(ECO_RTL)" RTL_LIST=$(E
   -o $(ECO_BUILD_DIR)/5_route.odb -o $(ECO_BUILD_DIR)/synth.v
 
 eco-check: $(ECO_BUILD_DIR)/final.def
-	python3 scripts/check_floorplan.py $<
+	python3 scripts/check_floorplan.py $< --base $(BUILD_DIR)/final.def
 
 eco-equivalence: $(ECO_BUILD_DIR)/5_route.odb
 	$(MAKE) equivalence $(ECO_OVERRIDES)

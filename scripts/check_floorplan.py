@@ -172,6 +172,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=os.path.join(os.path.dirname(__file__), "..", "flow", "settings.tcl"))
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--base", help="a DEF whose macro places and orientations this one must keep")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -238,6 +239,17 @@ def main():
             too_close.append(f"{name} {[round(gap / dbu, 2) for gap in gaps]}")
     report.check("macro keep-out", not too_close,
                  f"every macro flush or at least {keepout / dbu:.0f} um from the core edge" if not too_close else too_close[0])
+
+    # macros of a revision against its base
+    if arguments.base:
+        base_macros = {name: record for name, record in read_def(arguments.base)["components"].items()
+                       if record[0].startswith("fake")}
+        changed = sorted(name for name in set(base_macros) | set(macros)
+                         if base_macros.get(name, (None,))[0:1] + tuple(base_macros.get(name, ())[2:5])
+                         != macros.get(name, (None,))[0:1] + tuple(macros.get(name, ())[2:5]))
+        report.check("macros as in the base", len(base_macros) == 23 and not changed,
+                     f"{len(base_macros)} macros of {arguments.base}, {len(changed)} moved, turned, swapped or missing "
+                     f"{[unescape(name) for name in changed[:2]]}")
 
     # taps
     taps = defaultdict(list)
