@@ -136,7 +136,9 @@ The smallest hold slack of the base at the fast corner is +8.9 ps, on the
 paths from ``ring_in_data`` into the ring node's word register and on scan
 stitches from one flop to the next. A chip-level flat analysis can read
 hold inside a block a few picoseconds worse than the block alone, which
-this margin is meant to cover. The ring input hold at the pins is the
+this margin is meant to cover. The Liberty views read hold at the fast
+corner about 1 ps better than the block's sign-off, so chip-level hold
+closed on the views should keep that much in hand. The ring input hold at the pins is the
 chip's: the input budget's minimum is 0 ns from the reference pin.
 
 Resets

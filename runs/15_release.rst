@@ -69,5 +69,73 @@ Every figure equals the one recorded in runs/signoff.csv by the runs with
 ``--record`` on the same layouts, so the record check passed in both. The
 DRC deck ran on 77 of the die's 384 windows, as in every run.
 
+Views against sign-off
+----------------------
+
+The view check reads each mode's delivered SDC in a fresh timing session
+with the views' netlist, the SPEF of one corner and the kit's Liberty. Its
+worst slacks beside sign-off's, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and check
+     - Base, views
+     - Base, sign-off
+     - Clipped-snapshot, views
+     - Clipped-snapshot, sign-off
+   * - func, setup at the slow corner
+     - +31.5
+     - +35.9
+     - +31.5
+     - +35.9
+   * - func, hold at the slow corner
+     - +16.2
+     - +15.9
+     - +16.2
+     - +16.0
+   * - func, hold at the fast corner
+     - +10.0
+     - +8.9
+     - +9.4
+     - +8.8
+   * - shift, setup at the slow corner
+     - +553.0
+     - +525.9
+     - +358.6
+     - +265.4
+   * - shift, hold at the fast corner
+     - +10.2
+     - +8.9
+     - +10.2
+     - +8.8
+
+The views' extraction finds more wire capacitance, so their functional
+setup is 4.4 ps the more pessimistic. Their fast-corner hold reads 0.6 to
+1.4 ps better than sign-off's, and their shift setup 27 ps (base) and 93 ps
+(clipped-snapshot revision) better. The shift difference lies on the paths
+between the two clocks, which sign-off times with its own clock relations
+for the mode; every figure is positive in both. A chip team that closes hold
+on the views should keep about 2 ps of margin beyond them.
+
+Macro places
+------------
+
+The floorplan check compares the clipped-snapshot layout's macros with the
+base's (``--base``, added after this run in commit 7d5587b). On the release
+build:
+
+.. code-block:: text
+
+   PASS macros as in the base: 23 macros of .../kinkajou/final.def, 0 moved, turned, swapped or missing []
+
+On a copy of the revision's DEF with one accumulator macro moved by one
+site it fails:
+
+.. code-block:: text
+
+   FAIL macros as in the base: 23 macros of .../kinkajou/final.def, 1 moved, turned, swapped or missing
+        ['u_accumulator.g_set[0].g_lane[0].g_part[1].u_bank.u_macro']
+
 CI ran beside it on a clean clone of the same commit with an empty HOME:
 11 passed, 0 failed, in 26 minutes 22 seconds.
