@@ -137,5 +137,19 @@ site it fails:
    FAIL macros as in the base: 23 macros of .../kinkajou/final.def, 1 moved, turned, swapped or missing
         ['u_accumulator.g_set[0].g_lane[0].g_part[1].u_bank.u_macro']
 
-CI ran beside it on a clean clone of the same commit with an empty HOME:
+Second run
+----------
+
+``make signoff`` ran again on a clean clone of commit 7d5587b, which adds
+the macro comparison to ``make eco-check``. It exited 0 with the same
+verdicts (29 and 30 checks passed) and the same figures, and eco-check
+printed:
+
+.. code-block:: text
+
+   PASS macros as in the base: 23 macros of build/kinkajou/final.def, 0 moved, turned, swapped or missing []
+
+Release 1.0 is tagged on 7d5587b.
+
+CI ran beside the first run on a clean clone of the same commit with an empty HOME:
 11 passed, 0 failed, in 26 minutes 22 seconds.

@@ -226,3 +226,12 @@ record beside this table.
      - 0
      - 80,505 and 80,653
      - 15_release
+   * - make signoff from an empty build (7d5587b), both revisions, release 1.0
+     - sign-off, SIGNOFF PASS for both, own checks pass
+     - +35.9, +35.9
+     - 0
+     - +8.9, +8.8 (FF)
+     - 32
+     - 0
+     - 80,505 and 80,653
+     - 15_release

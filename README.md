@@ -20,11 +20,12 @@ the base's routed database that rejects snapshots with too many clipped beats
 ## Status
 
 Both revisions are signed off. `make signoff` from an empty build folder on
-commit fa806df ended with SIGNOFF PASS for the base (`kinkajou`, 29 checks
+commit 7d5587b ended with SIGNOFF PASS for the base (`kinkajou`, 29 checks
 passed) and for the clipped-snapshot revision (`kinkajou_eco`, 30 passed),
 and every one of the project's own checks passed (release run record in `runs/`).
-Release 1.0 is tagged `v1.0`. Later commits, if any, change only documents
-and run records.
+Release 1.0 is tagged `v1.0` on that commit. An earlier run on fa806df,
+without the macro comparison in `make eco-check`, gave the same figures.
+Later commits change only documents and run records.
 
 The RTL is frozen at commit a87bfbe, and the outline at 235.818 x 157.14 um
 (core 231.498 x 152.82 um). The clipped-snapshot revision is a patch of the
