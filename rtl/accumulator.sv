@@ -233,13 +233,14 @@ module accumulator (
 
       for (genvar part = 0; part < 3; part++) begin : g_part
         acc_bank u_bank (
-          .clk   (clk),
-          .wen   (bank_wen[set][lane]),
-          .waddr (write_phase),
-          .wdata (sum_word[lane][64 * part +: 64]),
-          .ren   (bank_ren[set][lane]),
-          .raddr (bank_raddr[set]),
-          .rdata (bank_rdata[set][lane][64 * part +: 64])
+          .clk         (clk),
+          .test_enable (scan_en),
+          .wen         (bank_wen[set][lane]),
+          .waddr       (write_phase),
+          .wdata       (sum_word[lane][64 * part +: 64]),
+          .ren         (bank_ren[set][lane]),
+          .raddr       (bank_raddr[set]),
+          .rdata       (bank_rdata[set][lane][64 * part +: 64])
         );
       end
 

@@ -223,21 +223,23 @@ module capture (
     assign bank_address[bank] = is_write ? write_address : read_address;
 
     capture_bank u_bank_x (
-      .clk   (clk),
-      .ce    (bank_ce[bank]),
-      .we    (bank_we[bank]),
-      .addr  (bank_address[bank]),
-      .wdata (beat_data[255:0]),
-      .rdata (bank_rdata_x[bank])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (bank_ce[bank]),
+      .we          (bank_we[bank]),
+      .addr        (bank_address[bank]),
+      .wdata       (beat_data[255:0]),
+      .rdata       (bank_rdata_x[bank])
     );
 
     capture_bank u_bank_y (
-      .clk   (clk),
-      .ce    (bank_ce[bank]),
-      .we    (bank_we[bank]),
-      .addr  (bank_address[bank]),
-      .wdata (beat_data[511:256]),
-      .rdata (bank_rdata_y[bank])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (bank_ce[bank]),
+      .we          (bank_we[bank]),
+      .addr        (bank_address[bank]),
+      .wdata       (beat_data[511:256]),
+      .rdata       (bank_rdata_y[bank])
     );
   end
 

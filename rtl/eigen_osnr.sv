@@ -295,12 +295,13 @@ module eigen_osnr (
   assign readout_start = pass_end & write_pass;
 
   result_ram u_result_ram (
-    .clk   (clk),
-    .ce    (write_enable | read_enable),
-    .we    (write_enable),
-    .addr  (write_enable ? result_bin : read_address),
-    .wdata ({7'b0, result_noise, 7'b0, result_signal}),
-    .rdata (read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (write_enable | read_enable),
+    .we          (write_enable),
+    .addr        (write_enable ? result_bin : read_address),
+    .wdata       ({7'b0, result_noise, 7'b0, result_signal}),
+    .rdata       (read_data)
   );
 
   result_readout u_readout (

@@ -1,6 +1,7 @@
 module fft (
   input  logic                  clk,
   input  logic                  gated_clk,
+  input  logic                  scan_en,
   input  logic                  active,
   input  logic [6:0]            phase,
   input  logic [1:0][10:0]      coefficient,
@@ -53,6 +54,7 @@ module fft (
   ) u_stage_64 (
     .clk        (clk),
     .gated_clk  (gated_clk),
+    .scan_en    (scan_en),
     .active     (active),
     .phase      (phase),
     .sample_in  (windowed),
@@ -77,6 +79,7 @@ module fft (
     ) u_stage_32 (
       .clk        (clk),
       .gated_clk  (gated_clk),
+      .scan_en    (scan_en),
       .active     (active),
       .phase      (phase),
       .sample_in  (stage_64[lane]),

@@ -1,5 +1,6 @@
 module fft_delay_64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        wen,
   input  logic [5:0]  waddr,
   input  logic [63:0] wdata,
@@ -7,6 +8,24 @@ module fft_delay_64 (
   input  logic [5:0]  raddr,
   output logic [63:0] rdata
 );
+
+  logic write_clk;
+  logic read_clk;
+
+  // each port clocks only on its own enabled cycles
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wen),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (ren),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
 
   fakeregfile_64x64 u_macro (
     .rdata_out (rdata),
@@ -16,8 +35,8 @@ module fft_delay_64 (
     .wmask_in  ({64{1'b1}}),
     .wen_in    (wen),
     .ren_in    (ren),
-    .wclk      (clk),
-    .rclk      (clk)
+    .wclk      (write_clk),
+    .rclk      (read_clk)
   );
 
 endmodule

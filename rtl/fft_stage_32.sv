@@ -3,6 +3,7 @@ module fft_stage_32 #(
 ) (
   input  logic        clk,
   input  logic        gated_clk,
+  input  logic        scan_en,
   input  logic        active,
   input  logic [6:0]  phase,
   input  logic [23:0] sample_in,
@@ -37,13 +38,14 @@ module fft_stage_32 #(
   logic [23:0] feedback;
 
   fft_delay_32 u_delay (
-    .clk   (clk),
-    .wen   (active),
-    .waddr (write_address),
-    .wdata ({22'd0, write_data}),
-    .ren   (active),
-    .raddr (read_address),
-    .rdata (read_word)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .wen         (active),
+    .waddr       (write_address),
+    .wdata       ({22'd0, write_data}),
+    .ren         (active),
+    .raddr       (read_address),
+    .rdata       (read_word)
   );
 
   always_ff @(posedge gated_clk) begin

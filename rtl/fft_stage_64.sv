@@ -3,6 +3,7 @@ module fft_stage_64 #(
 ) (
   input  logic             clk,
   input  logic             gated_clk,
+  input  logic             scan_en,
   input  logic             active,
   input  logic [6:0]       phase,
   input  logic [1:0][23:0] sample_in,
@@ -40,13 +41,14 @@ module fft_stage_64 #(
   logic [1:0][23:0]  feedback;
 
   fft_delay_64 u_delay (
-    .clk   (clk),
-    .wen   (active),
-    .waddr (write_address),
-    .wdata ({16'd0, write_data}),
-    .ren   (active),
-    .raddr (read_address),
-    .rdata (read_word)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .wen         (active),
+    .waddr       (write_address),
+    .wdata       ({16'd0, write_data}),
+    .ren         (active),
+    .raddr       (read_address),
+    .rdata       (read_word)
   );
 
   always_ff @(posedge gated_clk) begin

@@ -127,6 +127,7 @@ module window_fft (
   fft u_fft_x (
     .clk         (clk),
     .gated_clk   (x_clk),
+    .scan_en     (scan_en),
     .active      (grid_active),
     .phase       (phase),
     .coefficient (coefficient),
@@ -140,6 +141,7 @@ module window_fft (
   fft u_fft_y (
     .clk         (clk),
     .gated_clk   (y_clk),
+    .scan_en     (scan_en),
     .active      (grid_active),
     .phase       (phase),
     .coefficient (coefficient),
