@@ -22,19 +22,35 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # the tree builder would give the memories a macro tree of their own, clocked far from the
-# registers, so their clock pins leave the net until the register tree stands.
-set macro_clock_pins {}
+# registers, so their clock gates leave the net until the register tree stands. A memory clock pin
+# without a gate of its own leaves the net itself.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+set memory_sinks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
   foreach iterm [$inst getITerms] {
     set lib_pin [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]]
     if {$lib_pin eq "" || ![get_property [lindex $lib_pin 0] is_clock]} continue
-    lappend macro_clock_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set gate [driver_of [$iterm getNet]]
+    if {$gate ne "" && [string match $memory_gate_cells [[$gate getMaster] getName]]} {
+      set sink [$gate findITerm CLK]
+      [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    } else {
+      set sink $iterm
+    }
+    if {[$sink getNet] eq "NULL"} continue
+    dict lappend memory_sinks [$inst getName] $sink
+    $sink disconnect
   }
 }
-puts "cts: [llength $macro_clock_pins] memory clock pins taken off the clock net"
+puts "cts: [llength [concat {*}[dict values $memory_sinks]]] memory clock gates and pins taken off the clock net"
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -max_slew $clock_max_slew
@@ -43,13 +59,6 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
 
 proc slow_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
@@ -76,19 +85,14 @@ while {[llength $frontier]} {
   set frontier $next
 }
 
-# each memory takes the nearest free-running net whose arrival, with one buffer and its wire,
-# lands about the lead ahead of the registers' mean. The buffer stands at the net's driver, so the
-# long wire to the memory never loads the tree.
+# each memory takes the nearest free-running net whose arrival, with one buffer, its wire and the
+# memory's clock gates, lands about the lead ahead of the registers' mean. The buffer stands at the
+# net's driver, so the long wire to the memory never loads the tree.
 source /opt/signoff/sdc.tcl
 set register_mean [mean_clock_arrival core_clk slow]
-set aim [expr {$register_mean - $memory_clock_lead - $memory_buffer_delay}]
+set aim [expr {$register_mean - $memory_clock_lead - $memory_buffer_delay - $memory_gate_delay}]
 puts [format "cts: registers' mean arrival %.1f ps, memory taps aimed at %.1f ps" $register_mean $aim]
-set memories {}
-foreach entry $macro_clock_pins {
-  lassign $entry iterm old_net
-  dict lappend memories [[$iterm getInst] getName] $iterm
-}
-dict for {name iterms} $memories {
+dict for {name iterms} $memory_sinks {
   lassign [[lindex $iterms 0] getAvgXY] found x y
   set best ""
   foreach tap $taps {

@@ -20,6 +20,19 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# a memory's own clock gate drives one memory clock pin of 25 fF, which the smallest gate takes
+# with 140 ps and a slew of 240 ps at the slow corner
+set memory_gate_master [$db findMaster $memory_gate_cell]
+set sized 0
+foreach inst [$block getInsts] {
+  if {![string match $memory_gate_cells [[$inst getMaster] getName]]} continue
+  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] { [[$iterm getInst] getMaster] isBlock }]
+  if {1 ni $loads} continue
+  $inst swapMaster $memory_gate_master
+  incr sized
+}
+puts "place: $sized memory clock gates sized to $memory_gate_cell"
+
 # first placement, then the scan chains by location
 global_placement -density $place_density -skip_io
 source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -100,6 +100,9 @@ set memory_clock_lead 50
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set memory_buffer_delay 35
 set memory_tap_window 40
+set memory_gate_cells ICG*
+set memory_gate_cell ICGx8DC_ASAP7_75t_L
+set memory_gate_delay 35
 
 # timing repair after the tree
 set setup_margin 10
