@@ -52,6 +52,10 @@ reason = "the clip flags are read only by the clipped-snapshot revision"
 [power]
 workload = "test=workload,seed=1"
 
+[[goal]]
+figure = "power_mw"
+max = 240
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]

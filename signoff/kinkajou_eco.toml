@@ -73,6 +73,10 @@ timescale = "1ns/1ps"
 [power]
 workload = "test=base,seed=1"
 
+[[goal]]
+figure = "power_mw"
+max = 240
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
