@@ -3,15 +3,20 @@
 SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 
+LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(abspath $(BUILD_DIR)) FLOW_DIR=$(CURDIR)/flow \
+  SDC_DIR=$(CURDIR)/constraints SCRIPTS_DIR=$(CURDIR)/scripts NUM_THREADS=$(NUM_THREADS)
+
+# base flow, RTL to routed database
+# a make pointed at the clipped-snapshot folder reads none of it, so that folder's netlist and
+# database come from eco.mk alone and are never resynthesized or rerouted from scratch
+ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_BUILD_DIR)))
+
 $(BUILD_DIR)/synth.v: $(RTL_LIST) $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl | $(BUILD_DIR)/logs
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_SDC=$(CURDIR)/constraints/func.sdc \
 	  $(SYNTH_TOOL) tools/synth.tcl $(RTL_LIST) $@.tmp $(NUM_THREADS) > $(BUILD_DIR)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/1_synth.log; exit 1; }
 	mv $@.tmp $@
 	grep -E 'FLOW-040|Chip area' $(BUILD_DIR)/logs/1_synth.log
-
-LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(abspath $(BUILD_DIR)) FLOW_DIR=$(CURDIR)/flow \
-  SDC_DIR=$(CURDIR)/constraints SCRIPTS_DIR=$(CURDIR)/scripts NUM_THREADS=$(NUM_THREADS)
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/synth.v $(FLOORPLAN_SCRIPTS) | $(BUILD_DIR)/logs
 	$(LAYOUT_ENV) $(LAYOUT_TOOL) -exit flow/floorplan.tcl > $(BUILD_DIR)/logs/2_floorplan.log 2>&1 \
@@ -47,6 +52,8 @@ $(BUILD_DIR)/5_route.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_
 	  REROUTE_EDITS=$(CURDIR)/flow/hold_edits.tcl $(LAYOUT_TOOL) -exit flow/reroute.tcl > $(BUILD_DIR)/logs/5_3_hold_route.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/logs/5_3_hold_route.log; exit 1; }
 	grep -E '^(hold edits|reroute):' $(BUILD_DIR)/logs/5_3_hold_route.log | grep -v 'nets:'
+
+endif
 
 # incremental reroute of the routed database: the nets named in REROUTE_NETS, those at markers and
 # those that the edit script in REROUTE_EDITS touches
