@@ -1,5 +1,6 @@
 DESIGN = kinkajou
 BUILD_DIR ?= build/$(DESIGN)
+ECO_BUILD_DIR = build/$(DESIGN)_eco
 NUM_THREADS = 4
 # parallel checks of a sign-off run; the layout's thread count above stays fixed so that runs repeat
 SIGNOFF_JOBS ?= 8
@@ -42,18 +43,17 @@ CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asa
 CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # the memories' views are abstracts without a layout, so their cells stay empty in the stream
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/stream_gds.py
+%/final.gds: %/final.def flow/stream_gds.py
 	klayout -zz -rd design=$(DESIGN) -rd def_file=$< -rd out_file=$@ \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS)" \
 	  -rd gds_files="$(CELL_GDS)" -rd allow_empty='fake.*' -r flow/stream_gds.py \
-	  > $(BUILD_DIR)/logs/6_stream.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_stream.log; exit 1; }
+	  > $*/logs/6_stream.log 2>&1 || { tail -20 $*/logs/6_stream.log; exit 1; }
 
 runs/kinkajou_routed.png: $(BUILD_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) $(LAYOUT_ENV) \
 	  openroad -exit flow/picture.tcl > $(BUILD_DIR)/logs/6_picture.log 2>&1
 
 # both revisions get the same views, each from its own build folder
-ECO_BUILD_DIR ?= build/$(DESIGN)_eco
 VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
   $(DESIGN)_slow.spef $(DESIGN)_fast.spef func.sdc shift.sdc
 VIEW_CHECKS = lef.txt timing.txt
@@ -126,7 +126,6 @@ $(ECO_DIR)/patched: $(RTL_SOURCES) $(wildcard tb/*.sv) $(ECO_PATCHES)
 	touch $@
 
 # the clipped-snapshot layout: a patch of the routed base, which is read but never rebuilt here
-ECO_BUILD_DIR = build/$(DESIGN)_eco
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_SOURCES))
 
 eco: $(ECO_BUILD_DIR)/final.gds
@@ -152,16 +151,11 @@ $(ECO_BUILD_DIR)/patch.txt: $(ECO_BUILD_DIR)/synth.v $(ECO_BUILD_DIR)/base.id sc
 	mv $@.tmp $@
 	cat $(ECO_BUILD_DIR)/logs/eco_patch.log
 
-$(ECO_BUILD_DIR)/final.gds: $(ECO_BUILD_DIR)/final.def flow/stream_gds.py
-	klayout -zz -rd design=$(DESIGN) -rd def_file=$< -rd out_file=$@ \
-	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS)" \
-	  -rd gds_files="$(CELL_GDS)" -rd allow_empty='fake.*' -r flow/stream_gds.py \
-	  > $(ECO_BUILD_DIR)/logs/6_stream.log 2>&1 || { tail -20 $(ECO_BUILD_DIR)/logs/6_stream.log; exit 1; }
-
 # checks of the patched layout, with the base's rules pointed at its folder. The flags keep make
-# from rebuilding the patched database or netlist as if they were a base of their own.
+# from rebuilding the patched database or netlist as if they were a base of their own. LAST_DB is
+# named because the newest database would otherwise fall back to a placement in a dry run.
 ECO_OVERRIDES = BUILD_DIR=$(ECO_BUILD_DIR) RTL_SOURCES="$(ECO_RTL)" RTL_LIST=$(ECO_BUILD_DIR)/rtl.f \
-  -o $(ECO_BUILD_DIR)/5_route.odb -o $(ECO_BUILD_DIR)/synth.v
+  LAST_DB=$(ECO_BUILD_DIR)/5_route.odb -o $(ECO_BUILD_DIR)/5_route.odb -o $(ECO_BUILD_DIR)/synth.v
 
 eco-check: $(ECO_BUILD_DIR)/final.def
 	python3 scripts/check_floorplan.py $< --base $(BUILD_DIR)/final.def
@@ -177,8 +171,11 @@ FORCE:
 clean:
 	rm -rf $(BUILD_DIR)
 
+# the clipped-snapshot folder has its own list of the patched copy above
+ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_BUILD_DIR)))
 $(BUILD_DIR)/rtl.f: $(RTL_SOURCES) | $(BUILD_DIR)/logs
 	printf '%s\n' $(abspath $(RTL_SOURCES)) > $@
+endif
 
 include tools/tools.mk
 include tools/eco.mk
