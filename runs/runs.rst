@@ -235,3 +235,12 @@ record beside this table.
      - 0
      - 80,505 and 80,653
      - 15_release
+   * - Power breakdown of release 1.0 at the workload (7d5587b), from the release run's power check
+     - sign-off power check read back (286.5 mW), memory clock gating estimated at 70.3 mW
+     - +35.9
+     - 0
+     - +8.9 (FF)
+     - 32
+     - 0
+     - 80,505, 11,905 um2
+     - 16_power_before
