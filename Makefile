@@ -71,16 +71,21 @@ eco-views: $(addprefix $(ECO_BUILD_DIR)/views/,$(VIEW_FILES)) $(addprefix $(ECO_
 	python3 scripts/check_lef_pins.py $< $*/final.def > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@ && cat $@
 
-# every mode at both corners in a fresh timer, from the delivered files alone
+# every mode at both corners in a fresh timer, from the delivered files alone. Every run goes ahead
+# when one fails, and the check fails at the end.
+VIEW_UNCONSTRAINED = constraints/unconstrained.txt
+
 %/view_checks/timing.txt: $(addprefix %/views/,$(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spef func.sdc shift.sdc) \
-  scripts/view_timing.tcl
+  scripts/view_timing.tcl $(VIEW_UNCONSTRAINED)
 	mkdir -p $(@D)
 	rm -f $@.tmp
-	for mode in func shift; do for corner in slow fast; do \
-	  $(VIEW_ENV) VIEW_DIR=$*/views VIEW_MODE=$$mode VIEW_CORNER=$$corner \
-	    sta -no_init -no_splash -exit scripts/view_timing.tcl > $*/view_checks/$${mode}_$$corner.log 2>&1 \
-	    || { tail -20 $*/view_checks/$${mode}_$$corner.log; exit 1; }; \
-	  grep '^view timing:' $*/view_checks/$${mode}_$$corner.log >> $@.tmp; done; done
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  log=$*/view_checks/$${mode}_$$corner.log; \
+	  $(VIEW_ENV) VIEW_DIR=$*/views VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_UNCONSTRAINED=$(VIEW_UNCONSTRAINED) \
+	    sta -no_init -no_splash -exit scripts/view_timing.tcl > $$log 2>&1 \
+	    || { grep -v '^Warning 1212' $$log | tail -3; status=1; }; \
+	  grep '^view timing:' $$log >> $@.tmp; done; done; \
+	  test $$status = 0 || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@ && cat $@
 
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml

@@ -25,23 +25,61 @@ foreach clock [all_clocks] {
   if {![$clock is_propagated]} { error "[get_name $clock] is an ideal clock in $sdc" }
 }
 
-# an endpoint without a constraint means the copy lost part of the mode. The reset synchronizers'
-# first stages are timed by set_max_delay alone and count as unconstrained here. In shift this timer
-# passes no clock through an ICG whose test enable is held at 1, so the registers behind clock gates
-# are unclocked there and are only counted.
+# endpoints that may stay unconstrained in this mode, each with its reason
+set listed [dict create]
+set file [open $::env(VIEW_UNCONSTRAINED)]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s*(#|$)} $line]} { continue }
+  if {![regexp {^(\w+)\s+(\S+)\s+(\S.*)$} $line -> listed_mode endpoint reason] || $listed_mode ni {func shift}} {
+    error "$::env(VIEW_UNCONSTRAINED): unparsed line: $line"
+  }
+  if {$listed_mode eq $mode} { dict set listed $endpoint $reason }
+}
+close $file
+
+# an endpoint without a constraint means the copy lost part of the mode, and any other finding of
+# the setup check fails as well
 with_output_to_variable report {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
 puts $report
-set unconstrained [lsearch -all -inline -not [lrange [split [string trim $report] \n] 1 end] {*.u_sync.stage1$_DFF_P_/D}]
-if {$mode eq "func" && [llength $unconstrained]} {
-  error "[llength $unconstrained] unconstrained endpoints in $mode, first [lindex $unconstrained 0]"
+set unconstrained {}
+set count 0
+foreach line [split $report \n] {
+  if {[regexp {^Warning: There (?:is|are) (\d+) unconstrained endpoints?\.$} $line -> count]} { continue }
+  if {[regexp {^  (\S+)$} $line -> endpoint] && $count} {
+    lappend unconstrained $endpoint
+  } elseif {[string trim $line] ne ""} {
+    error "setup check in $mode: $line"
+  }
 }
+if {[llength $unconstrained] != $count} {
+  error "setup check in $mode: $count unconstrained endpoints announced, [llength $unconstrained] listed"
+}
+set unlisted {}
+foreach endpoint $unconstrained {
+  if {[dict exists $listed $endpoint]} {
+    puts "unconstrained as listed: $endpoint, [dict get $listed $endpoint]"
+  } else {
+    lappend unlisted $endpoint
+  }
+}
+set stale {}
+foreach endpoint [dict keys $listed] {
+  if {$endpoint ni $unconstrained} { lappend stale $endpoint }
+}
+
 report_checks -path_delay max -format end -group_path_count 5
 report_checks -path_delay min -format end -group_path_count 5
 
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "view timing: %-5s %-4s setup %8.2f ps  hold %8.2f ps  unconstrained %d (%d listed)" $mode $corner \
+  $setup $hold [llength $unconstrained] [expr {[llength $unconstrained] - [llength $unlisted]}]]
 if {abs($setup) > 1e6 || abs($hold) > 1e6} { error "no constrained path in $mode at $corner" }
-puts [format "view timing: %-5s %-4s setup %8.2f ps  hold %8.2f ps  unconstrained %d" $mode $corner $setup $hold \
-  [llength $unconstrained]]
+if {[llength $unlisted]} {
+  error "[llength $unlisted] unconstrained endpoints in $mode not in $::env(VIEW_UNCONSTRAINED), first [lindex $unlisted 0]"
+}
+if {[llength $stale]} {
+  error "[llength $stale] endpoints listed for $mode in $::env(VIEW_UNCONSTRAINED) are constrained, first [lindex $stale 0]"
+}
