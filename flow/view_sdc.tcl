@@ -37,6 +37,17 @@ while {[regexp {\[at_mean_arrival (\w+)\]} $text call clock]} {
   puts "port budget reference: $clock $pin"
   set text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
 }
+
+# OpenSTA passes no clock through an ICG whose test enable is held at 1, so the shift copy leaves
+# scan_en free and the registers behind clock gates stay timed.
+if {$mode eq "shift"} {
+  set held {(?n)^(#.*\n)*set_case_analysis 1 \[get_ports scan_en\]\n}
+  set free "# scan_en is left free in this copy, so that a timer that passes no clock through a clock gate\n"
+  append free "# held open by its test enable still times the registers behind it. Both inputs of every scan\n"
+  append free "# multiplexer are timed at the shift clock.\n"
+  if {[regsub $held $text $free text] != 1} { error "no case analysis on scan_en in $sdc" }
+}
+
 set file [open $views/$mode.sdc w]
 puts -nonewline $file $text
 close $file
