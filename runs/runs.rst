@@ -235,3 +235,12 @@ record beside this table.
      - 0
      - 80,505 and 80,653
      - 15_release
+   * - Delivered shift constraints with scan_en free, on the 1.0 layouts of both revisions
+     - views (SDC), view check passes, 0 unconstrained in shift
+     - +524.9, +253.6 (shift, views)
+     - 0
+     - +10.0, +9.4 (FF, shift, views)
+     -
+     -
+     - 80,505 and 80,653
+     - 16_shift_views
