@@ -275,7 +275,8 @@ the routed database in its own build folder.
      - parasitics extracted from the routed layout. The kit has one set of
        extraction rules, so the two files hold the same parasitics
    * - ``func.sdc``, ``shift.sdc``
-     - the block's constraints for each mode, as signed off
+     - the block's constraints for each mode, as signed off, except that
+       ``shift.sdc`` leaves ``scan_en`` free
 
 Each Liberty view is written in a timing session with only its own corner
 loaded, so that the fast view never takes the slow corner's clock-to-output
@@ -289,10 +290,18 @@ port budgets with a procedure that the sign-off command installs, which
 measures the built clock tree. The delivered copies are written after the
 tree, with that procedure's result in its place (the ``-reference_pin``
 above) and the clocks set as propagated, so that any timer that reads SDC
-can time the netlist and SPEF with them. Note that a timer without special handling
-of the kit's clock gate passes no clock through an ICG whose test enable is
-held at 1. In ``shift`` it then leaves the registers behind clock gates
-untimed. The sign-off command times them.
+can time the netlist and SPEF with them.
+
+The committed shift constraints hold ``scan_en`` at 1. A timer without
+special handling of the kit's clock gate passes no clock through an ICG
+whose test enable is held at 1, and would leave every register behind a
+clock gate untimed. The delivered ``shift.sdc`` therefore sets no case
+analysis on ``scan_en``, so both inputs of each scan multiplexer and the
+clock gates' test enables are timed at the 100 MHz shift clock. Read with
+the sign-off command's parasitics, it gives that command's shift setup
+slack. The views' check fails on any unconstrained endpoint outside a short
+list with reasons, which holds only the reset synchronizers' first stages in
+``func``.
 
 The memories have a typical timing view only (0.7 V, 25 C), which serves
 both corners with a 10% derate. Every timing figure of a path that touches

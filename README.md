@@ -25,7 +25,9 @@ passed) and for the clipped-snapshot revision (`kinkajou_eco`, 30 passed),
 and every one of the project's own checks passed (release run record in `runs/`).
 Release 1.0 is tagged `v1.0` on that commit. An earlier run on fa806df,
 without the macro comparison in `make eco-check`, gave the same figures.
-Later commits change only documents and run records.
+Later commits change documents and run records, and the delivered shift
+constraints and their check (shift views run record). Release 1.0's views
+hold the earlier `shift.sdc`.
 
 The RTL is frozen at commit a87bfbe, and the outline at 235.818 x 157.14 um
 (core 231.498 x 152.82 um). The clipped-snapshot revision is a patch of the
