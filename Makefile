@@ -106,17 +106,23 @@ ci:
 # status fails if any one did.
 SIGNOFF_ECO_CONFIG = signoff/kinkajou_eco.toml
 
+SIGNOFF_BASE_CHECKS = check grid equivalence scan-sim xprop-sim eco-bench
+SIGNOFF_ECO_CHECKS = eco-check eco-equivalence eco-scan-sim
+
+# make runs every line that calls make even under -n, so those lines hold nothing else that works
 signoff: final views
+	rm -f $(BUILD_DIR)/checks.failed
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD_DIR)/logs/8_signoff.log 2>&1; \
 	  echo $$? > $(BUILD_DIR)/signoff.status; tail -n 60 $(BUILD_DIR)/logs/8_signoff.log
-	status=0; for step in check grid equivalence scan-sim xprop-sim eco-bench; do \
-	  $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; done; \
-	  $(MAKE) eco eco-views || exit 1; \
-	  signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO_BUILD_DIR)/logs/8_signoff.log 2>&1; \
-	  echo $$? > $(ECO_BUILD_DIR)/signoff.status; tail -n 60 $(ECO_BUILD_DIR)/logs/8_signoff.log; \
-	  for step in eco-check eco-equivalence eco-scan-sim; do \
-	  $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; done; \
-	  test $$status = 0 -a "$$(cat $(BUILD_DIR)/signoff.status)" = 0 -a "$$(cat $(ECO_BUILD_DIR)/signoff.status)" = 0
+	for step in $(SIGNOFF_BASE_CHECKS); do \
+	  $(MAKE) $$step || { echo "signoff: $$step failed"; touch $(BUILD_DIR)/checks.failed; }; done
+	$(MAKE) eco eco-views
+	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO_BUILD_DIR)/logs/8_signoff.log 2>&1; \
+	  echo $$? > $(ECO_BUILD_DIR)/signoff.status; tail -n 60 $(ECO_BUILD_DIR)/logs/8_signoff.log
+	for step in $(SIGNOFF_ECO_CHECKS); do \
+	  $(MAKE) $$step || { echo "signoff: $$step failed"; touch $(BUILD_DIR)/checks.failed; }; done
+	test ! -e $(BUILD_DIR)/checks.failed -a "$$(cat $(BUILD_DIR)/signoff.status)" = 0 \
+	  -a "$$(cat $(ECO_BUILD_DIR)/signoff.status)" = 0
 
 # the clipped-snapshot revision: its RTL and bench are patches applied to a copy
 ECO_DIR = build/eco_rtl
