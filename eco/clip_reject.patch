@@ -340,7 +340,7 @@ diff -ruN a/rtl/status_sender.sv b/rtl/status_sender.sv
  );
  
    logic ack_seen;
-@@ -21,15 +24,18 @@
+@@ -21,15 +24,20 @@
  
    // a status that finds the handshake busy waits, and the newest one goes
    logic pending;
@@ -348,7 +348,9 @@ diff -ruN a/rtl/status_sender.sv b/rtl/status_sender.sv
    logic send;
  
 -  assign send = (pending | status_valid) & ~status_req & ~ack_seen & ~ring_reset_in_core;
-+  assign send = (pending | status_valid | reject_pending | clip_reject) & ~status_req & ~ack_seen & ~ring_reset_in_core;
++  // a rejection waits one cycle in reject_pending, so that the capture's decision does not cross
++  // the die into the load enable of the whole held word in the same cycle
++  assign send = (pending | status_valid | reject_pending) & ~status_req & ~ack_seen & ~ring_reset_in_core;
  
    always_ff @(posedge clk) begin
      if (reset) begin
@@ -356,15 +358,15 @@ diff -ruN a/rtl/status_sender.sv b/rtl/status_sender.sv
 +      reject_pending <= 1'b0;
      end else begin
        pending <= (pending | status_valid) & ~send;
-+      reject_pending <= (reject_pending | clip_reject) & ~send;
++      reject_pending <= clip_reject | (reject_pending & ~send);
      end
    end
  
-@@ -47,6 +53,8 @@
+@@ -47,6 +55,8 @@
    always_ff @(posedge clk) begin
      if (send && !reset) begin
        status_hold <= status_word;
-+      status_hold_reject <= reject_pending | clip_reject;
++      status_hold_reject <= reject_pending;
 +      status_hold_period <= pending | status_valid;
      end
    end
