@@ -80,7 +80,7 @@ VIEW_ENV = $(LAYOUT_ENV) BUILD_DIR=$(abspath $*)
 $(BUILD_DIR)/logs:
 	mkdir -p $@
 
-# scan shift and four-state simulations run poppy, equivalence runs eqcheck against gatesyn's reference
+# scan shift, four-state and gate count simulations run poppy, equivalence runs eqcheck against gatesyn's reference
 
 SIMULATOR ?= poppy
 EQUIVALENCE_TOOL ?= eqcheck
@@ -131,6 +131,25 @@ xprop-sim: $(XPROP_SOURCES) $(MODELS) tests/xprop/xprop_tb.sv
 	  $(XPROP_SOURCES) $(MODELS) tests/xprop/xprop_tb.sv \
 	  > $(XPROP_DIR)/xprop_sim.log 2>&1 || { tail -20 $(XPROP_DIR)/xprop_sim.log; exit 1; }
 	grep 'four-state run' $(XPROP_DIR)/xprop_sim.log
+
+# memory clock gates: pulses at every macro clock pin of the four memory units against the schedule
+# of their unit benches. GATE_COUNT_SOURCE may point at a copy holding its own rtl/, models/ and tests/.
+GATE_COUNT_UNITS = accumulator capture window_fft eigen_osnr
+GATE_COUNT_SOURCE ?= .
+GATE_COUNT_DIR ?= $(BUILD_DIR)/gate_count
+
+gate-count:
+	mkdir -p $(GATE_COUNT_DIR)
+	status=0; for unit in $(GATE_COUNT_UNITS); do \
+	  log=$(abspath $(GATE_COUNT_DIR))/$$unit.log; \
+	  ( cd $(GATE_COUNT_SOURCE) && $(SIMULATOR) sim -f tests/gates/$$unit.f --top $${unit}_gate_tb \
+	    --timescale 1ns/1ps --threads $(NUM_THREADS) --seed 1 ) > $$log 2>&1 || status=1; \
+	  grep -E '^ERROR' $$log | head -10; \
+	  grep '^gate count:' $$log || { tail -5 $$log; status=1; }; \
+	  grep -q "^gate count: $$unit PASS" $$log || status=1; \
+	done; test $$status = 0 && echo "gate count: all $(words $(GATE_COUNT_UNITS)) units PASS"; exit $$status
+
+.PHONY: gate-count
 
 # equivalence of the last netlist with the RTL. eqcheck refuses paths through the build link and
 # inputs in its own folder, so it runs in the resolved folder with the inputs in in/.
