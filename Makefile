@@ -104,7 +104,7 @@ SIGNOFF_ECO_CONFIG = signoff/kinkajou_eco.toml
 signoff: final views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD_DIR)/logs/8_signoff.log 2>&1; \
 	  echo $$? > $(BUILD_DIR)/signoff.status; tail -n 60 $(BUILD_DIR)/logs/8_signoff.log
-	status=0; for step in check grid equivalence scan-sim xprop-sim eco-bench; do \
+	status=0; for step in check grid equivalence scan-sim xprop-sim eco-bench gate-count; do \
 	  $(MAKE) $$step || { echo "signoff: $$step failed"; status=1; }; done; \
 	  $(MAKE) eco eco-views || exit 1; \
 	  signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO_BUILD_DIR)/logs/8_signoff.log 2>&1; \

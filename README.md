@@ -107,7 +107,8 @@ that decided something, and the runs table there lists them.
 The test command is `make ci` (run by `.ci/run`, about 26 minutes on 15
 cores). It runs the flow at full size through detailed routing and the hold
 fix, and beside it the sign-off command's lock, design, bench, coverage and
-mutant checks, the four-state simulation and the clipped-snapshot bench.
+mutant checks, the four-state simulation, the clipped-snapshot bench and
+the memory clock gate count.
 Once the flow has ended it runs the early sign-off on the placed design, the
 sign-off routing check, the sign-off layout and timing checks on the routed
 design (placement, macros, grid, antenna, slack, electrical, constrained),
@@ -131,6 +132,7 @@ step fails.
 | `make signoff` | both revisions from the sources with their whole sign-off and own checks |
 | `make check` | outline, utilization, pin sides and order, macro orientation and keep-outs, taps, SLVT share, scan chains, on the placed and the routed DEF |
 | `make scan-sim`, `xprop-sim`, `equivalence` | scan shift through every chain, four-state run after reset, netlist against RTL |
+| `make gate-count` | pulses at every memory clock pin in the four memory units' benches against the schedule (memory clock gate count record in `runs/`) |
 | `make eco-rtl`, `eco-bench` | the clipped-snapshot revision as a patched copy, and its bench |
 | `make eco`, `eco-check`, `eco-equivalence`, `eco-scan-sim` | the clipped-snapshot layout on the routed base, and its floorplan, equivalence and scan checks |
 
