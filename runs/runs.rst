@@ -235,3 +235,12 @@ record beside this table.
      - 0
      - 80,505 and 80,653
      - 15_release
+   * - Memory clock gate count, unit benches on the RTL (63af7a2), and 11 copies with one gate input changed
+     - simulation, 4 of 4 benches pass, every broken copy fails
+     -
+     -
+     -
+     -
+     -
+     -
+     - 17_gate_count
