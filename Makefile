@@ -106,7 +106,7 @@ ci:
 # status fails if any one did.
 SIGNOFF_ECO_CONFIG = signoff/kinkajou_eco.toml
 
-SIGNOFF_BASE_CHECKS = check grid equivalence scan-sim xprop-sim eco-bench
+SIGNOFF_BASE_CHECKS = check grid equivalence scan-sim xprop-sim eco-bench gate-count
 SIGNOFF_ECO_CHECKS = eco-check eco-equivalence eco-scan-sim
 
 # make runs every line that calls make even under -n, so those lines hold nothing else that works

@@ -253,3 +253,12 @@ record beside this table.
      -
      - 80,505 and 80,653
      - 17_shift_views
+   * - Memory clock gate count, unit benches on the RTL (63af7a2), and 11 copies with one gate input changed
+     - simulation, 4 of 4 benches pass, every broken copy fails
+     -
+     -
+     -
+     -
+     -
+     -
+     - 18_gate_count
