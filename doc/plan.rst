@@ -659,11 +659,20 @@ Clocks and clock gating
 
 The clocks are asynchronous in every mode. Clock gates are ``clock_gate``
 instances (an ICGx1_ASAP7_75t_L cell) with ``test_enable`` on ``scan_en``.
-Every gate's enable is ORed with its domain's reset, so a gated group sees
-clock edges during reset and its synchronous reset takes effect even when
-the group was idle. The held-data registers of the crossings are the
-exception and sit behind no such gate. The macros' clock pins take the
-ungated ``core_clk``, and their ``ce``, ``ren`` and ``wen`` gate them.
+Every register group's gate has its enable ORed with its domain's reset, so
+a gated group sees clock edges during reset and its synchronous reset takes
+effect even when the group was idle. The held-data registers of the
+crossings are the exception and sit behind no such gate.
+
+Every macro clock pin has a gate of its own inside the macro's wrapper,
+enabled by exactly the macro's own enable for that pin: ``ce`` for the
+single-port capture banks and result macro, ``wen`` for the write clock and
+``ren`` for the read clock of the accumulator and FFT delay macros. A macro
+therefore sees a clock edge only in the cycles in which it reads or writes.
+These enables are not ORed with reset, since a macro holds no reset state.
+The sign-off power model charges a macro clock pin on every edge whatever
+its enables, so without these gates the 41 macro clock pins took 154 mW of
+the workload's 286.5 mW.
 
 .. list-table:: Gated groups
    :header-rows: 1
@@ -693,6 +702,9 @@ ungated ``core_clk``, and their ``ce``, ``ren`` and ``wen`` gate them.
    * - Ring registers
      - ``ring_clk``
      - a word is in the node or a transfer is in flight
+   * - Each macro clock pin (41 gates)
+     - ``core_clk``
+     - the macro's ``ce``, ``wen`` or ``ren`` alone, not ORed with reset
 
 An ICG latches its enable while the clock is low, so a reset asserted at one
 edge reaches the gated registers at the next edge. This latch cycle is
@@ -896,6 +908,12 @@ All macros are ASAP7 fakeram views of the flow's platform, each behind a
 wrapper. A read costs 218 ps, or 240 ps with the 10% derate of a
 typical-only view, and read data is registered in the channel beside the
 macro.
+
+The power column gives the power that this specification assumes for each
+instance, which sign-off adds to the instance as a constant. On top of it,
+the views charge 1.345 pJ on every rising and falling edge at each clock pin
+(3.77 mW a pin clocked on every cycle at 1.4 GHz), so a macro's clock energy
+depends on how often its gates open.
 
 .. list-table::
    :header-rows: 1
@@ -1213,6 +1231,11 @@ uncommon 300 ps of a clock path. All figures are in ps.
      - 70, 47, ICG setup up to 55, gate clock about 80 earlier than the
        leaves
      - about 440
+   * - Flip-flop to macro clock gate enable
+     - 693
+     - 70, 47, ICG setup up to 95, gate clock about 110 earlier than the
+       leaves
+     - about 370
    * - Flip-flop to macro input
      - 693
      - 70, 47, 50 macro setup, macro clock 50 early
@@ -1247,6 +1270,15 @@ hold buffers each would add some 12,000 cells in the channels. The clock tree
 therefore drives the macros' clock pins about 50 ps early, which moves that
 margin into the macro input budget above. Hold is checked with 8 ps of
 uncertainty at the slow and fast corners.
+
+The macro clock gates keep that lead. Each gate is sized to
+ICGx8DC_ASAP7_75t_L, which drives the 25 fF clock pin in about 60 ps with a
+slew under 40 ps at the slow corner (the ICGx1 cell took 140 ps and 240 ps).
+The tree is built without the macro gates, and each macro's gates are then
+driven by one buffer from the free-running tree net whose arrival, with the
+buffer, wire and gate, puts the macro clock pin about 50 ps ahead of the
+registers' mean arrival. The gate's own clock pin is thus about 110 ps
+ahead of the leaves, which the enable budget above allows for.
 
 The RTL is pipelined for these budgets: registers at both ends of every
 multiplier, multipliers wider than about 12 by 12 split over two or more
