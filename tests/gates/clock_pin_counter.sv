@@ -27,9 +27,12 @@ module clock_pin_counter (
     write_at_edge = write;
   end
 
+  // a pin edge away from the clock's rising edge, such as from an inverted gated clock, is stray
   always @(posedge pin) begin
-    if (counting) begin
+    if (counting && clk === 1'b1) begin
       cycle_pulses++;
+    end else if (counting) begin
+      stray++;
     end
   end
 
