@@ -116,23 +116,33 @@ mean arrival behind each clock pin of the base revision is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 20 20 20 20 20
 
    * - Clock
      - Slow corner
      - Fast corner
+     - Release 1.0, slow
+     - Release 1.0, fast
    * - ``core_clk``
-     - 263 ps
-     - 158 ps
+     - 285 ps
+     - 172 ps
+     - 264 ps
+     - 159 ps
    * - ``ring_clk``
+     - 214 ps
+     - 134 ps
      - 182 ps
-     - 115 ps
+     - 114 ps
 
-At the slow corner a snapshot input must thus arrive within 320 + 263 =
-583 ps of the edge at the ``core_clk`` pin. The Liberty views carry the
+Both revisions share the tree. At the slow corner a snapshot input must
+thus arrive within 320 + 285 = 605 ps of the edge at the ``core_clk`` pin.
+Release 1.1's tree, rebuilt with the memory clock gates, is about 21 ps
+longer at the slow corner than release 1.0's, which the chip's clock budget
+must take up. The Liberty views carry the
 same tree in their arcs, so chip timing with the views needs no such sum.
 
-The smallest hold slack of the base at the fast corner is +8.9 ps, on the
+The smallest hold slack of the base at the fast corner is +9.3 ps (+8.9 ps
+in release 1.0), on the
 paths from ``ring_in_data`` into the ring node's word register and on scan
 stitches from one flop to the next. A chip-level flat analysis can read
 hold inside a block a few picoseconds worse than the block alone, which
@@ -239,12 +249,48 @@ nothing else on M9 over the block.
 The specification limits the static IR drop inside the block to 2.5% of the
 supply on each rail (17.5 mV at the typical 0.7 V), at the workload's power.
 The block's analysis takes the supply at the M9 pins as ideal. The chip's
-own drop to those pins comes on top of it, so the chip's budget for each rail
-must hold its share apart from the block's 2.5%. At the workload the block
-draws 286.5 mW (about 409 mA a rail), of which the memories take about
-230 mW. The measured drop of the base is 1.32% on VDD and 1.24% on VSS, the
-worst at the FFT's ``fakeregfile_32x46`` delay memories. Each revision's
-drop is in its sign-off record.
+own drop to those pins comes on top of it, so the chip's budget for each
+rail must hold its share apart from the block's 17.5 mV. The block uses
+about half of its share.
+
+.. list-table:: Power and drop at the workload (TT, sign-off)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Base
+     - Clipped-snapshot revision
+     - Release 1.0, base
+   * - Power
+     - 215.4 mW
+     - 211.3 mW
+     - 286.5 mW
+   * - Current a rail at 0.7 V
+     - 308 mA
+     - 302 mA
+     - 409 mA
+   * - Memories, of the power
+     - 159.4 mW
+     - 156.7 mW
+     - 229.7 mW
+   * - Static drop, VDD
+     - 1.22% (8.5 mV)
+     - 1.19% (8.3 mV)
+     - 1.32% (9.2 mV)
+   * - Static drop, VSS
+     - 1.15% (8.0 mV)
+     - 1.12% (7.8 mV)
+     - 1.24% (8.7 mV)
+
+The memories' power is made of two parts. The specification assumes a
+fixed power for each instance (72 mW for the 23), which sign-off adds as a
+constant. The kit's views add 1.345 pJ on every edge of every memory clock
+pin, 3.77 mW for a pin clocked on every cycle. In release 1.0 every memory
+clock pin ran on every cycle, and the 41 pins took 154.5 mW. Release 1.1
+gates each pin with its own enable, and they take 84.2 mW at the workload.
+The worst drop lies at the FFT's ``fakeregfile_32x46`` delay memories,
+which are busy 91% of the time. The release 1.1 run record gives each
+revision's sign-off figures.
 
 Hand-off views
 ==============

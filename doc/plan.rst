@@ -1075,8 +1075,12 @@ workload's power, which is 17.5 mV on VDD and on VSS at 0.7 V.
 Current
 -------
 
-The workload draws 285.6 mW, about 408 mA a rail. The memories take 230 mW
-(328 mA) of it and the standard cells 56 mW (80 mA).
+The grid is sized for the workload's power with every memory clock pin
+clocked on every cycle, 285.6 mW or about 408 mA a rail. The memories took
+230 mW (328 mA) of it, made of the 72 mW that the Macros table assumes and
+the views' clock-pin energy, and the standard cells 56 mW (80 mA). With each
+memory clock pin gated by its enable, the workload draws about 215 mW, so
+the figures below bound the gated design.
 
 .. list-table::
    :header-rows: 1

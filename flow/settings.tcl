@@ -69,8 +69,8 @@ set macro_m5_pitch 2.16
 set macro_m6_width 0.288
 set macro_m6_pitch 2.16
 
-# grid analysis at the floorplan: memories at their power in the workload, the rest of the
-# cells' power spread over the taps
+# grid analysis at the floorplan: memories at their power in the workload with every memory clock
+# pin ungated, which bounds the gated design, the rest of the cells' power spread over the taps
 set grid_memory_power {fakeregfile_128x64 0.0107 fakeram7_64x256 0.0099 fakeregfile_64x64 0.0092
   fakeregfile_32x46 0.0092 fakeram_256x64 0.0069}
 set grid_cell_power 0.056

@@ -262,3 +262,66 @@ record beside this table.
      -
      -
      - 18_gate_count
+   * - Memory clock gates as ICGx1 (46d355b), clock tree
+     - clock tree, memories 56 ps behind the registers' mean instead of 50 ps ahead
+     - +13.7 (flow)
+     - 0
+     - +10.0 (flow)
+     -
+     -
+     - 84,057 after the tree
+     - 19_memory_clock_gating
+   * - Memory gates sized to ICGx8DC, gate delay allowed 60 ps, route and sign-off power alone
+     - route, memory lead 77 ps; 215.4 mW
+     - +25.6 (flow)
+     - 0
+     - +10.0 (flow)
+     -
+     - 0
+     - 79,941
+     - 19_memory_clock_gating
+   * - Gate delay allowed 35 ps (ddd6812), whole sign-off of the base
+     - sign-off, 28 checks pass, record fails on the 1.0 power row; 215.4 mW
+     - +33.9
+     - 0
+     - +9.3 (FF)
+     - 41
+     - 0
+     - 79,024, 11,777 um2, SLVT 19.7%
+     - 19_memory_clock_gating
+   * - Clipped-snapshot patch on the gated base, first try
+     - ECO stopped, 251 cells added (budget 200)
+     - -326.9 before repair
+     -
+     -
+     -
+     -
+     - 79,241
+     - 19_memory_clock_gating
+   * - Clipped-snapshot patch with the rejection through reject_pending (7f83a05), whole sign-off with --record
+     - sign-off, SIGNOFF PASS, 29 checks; 211.3 mW
+     - +37.2
+     - 0
+     - +6.6 (FF)
+     -
+     - 0
+     - 79,150, 11,796 um2, SLVT 19.8%
+     - 19_memory_clock_gating
+   * - Base with the memory clock gates (577a7d9), whole sign-off with --record
+     - sign-off, SIGNOFF PASS, 28 checks; 215.4 mW
+     - +33.9
+     - 0
+     - +9.3 (FF)
+     - 41
+     - 0
+     - 79,024, 11,777 um2, SLVT 19.7%
+     - 19_memory_clock_gating
+   * - Power breakdown of release 1.1 at the workload, from the two runs above
+     - sign-off power check read back (215.4 and 211.3 mW)
+     - +33.9, +37.2
+     - 0
+     - +9.3, +6.6 (FF)
+     - 41
+     - 0
+     - 79,024 and 79,150
+     - 20_power_after

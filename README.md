@@ -19,87 +19,104 @@ the base's routed database that rejects snapshots with too many clipped beats
 
 ## Status
 
-Both revisions are signed off. `make signoff` from an empty build folder on
-commit 7d5587b ended with SIGNOFF PASS for the base (`kinkajou`, 29 checks
-passed) and for the clipped-snapshot revision (`kinkajou_eco`, 30 passed),
-and every one of the project's own checks passed (release run record in `runs/`).
-Release 1.0 is tagged `v1.0` on that commit. An earlier run on fa806df,
-without the macro comparison in `make eco-check`, gave the same figures.
-Later commits change documents and run records, and the delivered shift
-constraints and their check (shift views run record). Release 1.0's views
-hold the earlier `shift.sdc`.
+Release 1.1 is the power recovery of both revisions. Each memory clock pin
+now has its own clock gate, opened only in the cycles in which the memory
+reads or writes, and the clock tree keeps the memories' lead over the
+registers. At the workload the base draws 215.4 mW (286.5 mW in 1.0) and the
+clipped-snapshot revision 211.3 mW (285.0 mW), under the goal of 240 mW
+that both sign-off configurations hold.
 
-The RTL is frozen at commit a87bfbe, and the outline at 235.818 x 157.14 um
-(core 231.498 x 152.82 um). The clipped-snapshot revision is a patch of the
-routed base database with 179 cells added and 11 moved.
+Release 1.1 is commit RELEASE_COMMIT. `make signoff` from an empty build
+folder on a clean checkout of that commit RELEASE_RESULT (release 1.1 run
+record in `runs/`). The figures below come from that run. Release 1.0 is commit 7d5587b, whose `make signoff`
+ended with SIGNOFF PASS for both revisions (release run record). Releases
+are named by their commits, which every clone holds.
+
+The outline is frozen at 235.818 x 157.14 um (core 231.498 x 152.82 um), with
+the pins and macro places of release 1.0. The clipped-snapshot revision is a
+patch of the routed base database with 176 cells added and 21 moved.
 
 ## Targets and results
 
-Figures come from that `make signoff` run, except where a run is named.
 Timing paths that touch a memory rest on the memories' typical-only views
 and are estimates, and so are the memories' share of power and IR drop.
 "Sign-off" means the installed `signoff` command; its checks are not
-repeated by the project.
+repeated by the project. Power is sign-off's at the TT corner, with the
+activity of the workload's gate-level simulation.
 
-| Target | Specification | Base | Clipped-snapshot revision | Source |
-|---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | 714 ps, slack >= 0 | +35.9 ps (func SS), +181.2 TT, +224.3 FF | +35.9 ps SS, +180.7 TT, +225.4 FF | sign-off slack, 36 of 36 items |
-| Hold at every corner, 8 ps uncertainty | slack >= 0 | +8.9 ps (FF), +13.0 TT, +15.9 SS | +8.8 ps (FF), +13.0 TT, +16.0 SS | sign-off slack |
-| Scan shift at 100 MHz | slack >= 0 | setup +525.9 ps (SS), hold +8.9 ps (FF) | setup +265.4 ps (SS), hold +8.8 ps (FF) | sign-off slack, mode `shift` |
-| Ring clock | 8 ns, asynchronous to the core | timed in the same runs, crossings pass | same | sign-off slack, crossings |
-| Throughput | at most 128 cycles a snapshot | 128 | 128 | sign-off bench, goals |
-| Size | about 82,000 placed cells | 80,505 placed, 65,534 synthesized | 80,653 placed, 66,017 synthesized | sign-off size, placement |
-| ECO size | at most 200 cells added, 1,000 moved | | 179 added, 11 moved (31 removed, 223 resized) | sign-off goals, `make eco` |
-| SLVT share | at most 25% of cells | 18.5% | 18.8% | `make check` |
-| Outline | 3:2, long edge south, fixed at freeze | 235.818 x 157.14 um (1.5007) | unchanged | `make check`, sign-off frozen and goals |
-| Utilization | 62% | 62.7% placed, 65.8% routed | 65.9% routed | `make check` |
-| Pins | south in DSP order, ring, clocks, resets and scan north, none east or west | 648 south in order, 177 north | unchanged | `make check`, sign-off frozen |
-| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7 (M1 only in cells), supply pins on M9 | same | sign-off routing, `make check` |
-| Port budgets | 320 ps snapshot, 285 ps result, 4.0 ns ring | in the SDC as given; port-register skew 13.3 ps | same, 13.3 ps | sign-off sdc, constrained |
-| Static IR drop | at most 2.5% a rail | 1.32% VDD (9.2 mV), 1.24% VSS (8.7 mV) at 286.5 mW | 1.32% VDD, 1.24% VSS at 285.0 mW | sign-off power and ir |
-| Router violations | none | 0 | 0 | sign-off routing |
-| DRC and LVS | no class of error beyond a stock block's | DRC passes, 0 markers outside the 15 stock rules; LVS passes | same | sign-off drc, lvs |
-| Scan | full scan | 13,841 flops in 17 chains, shift passes | 13,863 flops in 17 chains, shift passes | `make check`, `make scan-sim`, `make eco-scan-sim` |
-| Equivalence | netlist equal to RTL | routed netlist equal to RTL (scan_en = 0) | routed netlist equal to the patched RTL | `make equivalence`, `make eco-equivalence`, sign-off equiv |
-| Coverage and mutants | every mutant caught or given a written reason | lines 99.4%, branches 99.1%, mutants 93.3% (control 80.0%) | lines 99.4%, branches 99.6%, mutants 93.3% (control 85.0%) | sign-off coverage, mutants |
+| Target | Specification | Base 1.1 | Clipped-snapshot 1.1 | Release 1.0 (base, clipped) | Source |
+|---|---|---|---|---|---|
+| Power at the workload | at most 240 mW (release 1.1 goal) | 215.4 mW | 211.3 mW | 286.5, 285.0 mW | sign-off power, goals |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 21 ps uncertainty | 714 ps, slack >= 0, kept at >= +20 ps | +33.9 ps (TT +197.2, FF +236.9) | +37.2 ps (TT +196.9, FF +236.9) | +35.9, +35.9 ps | sign-off slack |
+| Hold at every corner, 8 ps uncertainty | slack >= 0 | +9.3 ps FF, +15.4 TT, +25.5 SS | +6.6 ps FF, +15.4 TT, +25.6 SS | +8.9, +8.8 ps FF | sign-off slack |
+| Scan shift at 100 MHz | slack >= 0 | setup +524.1 ps, hold +9.3 ps | setup +202.0 ps, hold +6.6 ps | setup +525.9, +265.4 ps | sign-off slack, mode `shift` |
+| Ring clock | 8 ns, asynchronous to the core | timed, crossings pass | same | same | sign-off slack, crossings |
+| Throughput | at most 128 cycles a snapshot | 128 | 128 | 128, 128 | sign-off bench, goals |
+| Size | about 82,000 placed cells | 79,024 placed, 66,512 synthesized | 79,150 placed, 66,227 synthesized | 80,505, 80,653 placed | sign-off size, placement |
+| ECO size | at most 200 cells added, 1,000 moved | | 176 added, 21 moved (50 removed, 134 resized) | 179 added, 11 moved | sign-off goals, `make eco` |
+| SLVT share | at most 25% of cells | 19.7% | 19.8% | 18.5%, 18.8% | `make check` |
+| Outline and pins | 3:2, long edge south, fixed at freeze | 235.818 x 157.14 um, 648 pins south in order, 177 north | unchanged, macros as in the base | same | `make check`, sign-off frozen and goals |
+| Utilization | 62% | 62.9% placed, 65.4% routed | 65.5% routed | 62.7% placed, 65.8% routed | `make check` |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, supply pins on M9 | same | same | sign-off routing, `make check` |
+| Port budgets | 320 ps snapshot, 285 ps result, 4.0 ns ring | in the SDC as given; port-register skew 26.0 ps (limit 35.7) | same | skew 13.3 ps | sign-off sdc, clocks |
+| Static IR drop | at most 2.5% a rail | 1.22% VDD (8.5 mV), 1.15% VSS | 1.19% VDD (8.3 mV), 1.12% VSS | 1.32%, 1.24% (base) | sign-off ir |
+| Router violations | none | 0 | 0 | 0 | sign-off routing |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers outside the 14 stock rules; LVS passes | same | same | sign-off drc, lvs |
+| Scan | full scan | 13,841 flops in 17 chains | 13,863 flops in 17 chains | same | `make check`, `make scan-sim`, `make eco-scan-sim` |
+| Equivalence | netlist equal to RTL | routed netlist equal to RTL (scan_en = 0) | equal to the patched RTL | same | `make equivalence`, `make eco-equivalence`, sign-off equiv |
+| Coverage and mutants | at least as in 1.0 | lines 99.4%, branches 99.1%, mutants 93.3% (control 80%) | lines 99.4%, branches 99.6%, mutants 93.3% (control 85%) | the same figures | sign-off coverage, mutants |
+| Memory clock gates | each gate opens only on its memory's enabled cycles | 41 gates, pulses equal to the schedule in the four memory units' benches | same gates | no gates | `make gate-count` |
 
 ## Closed and open
 
 Closed:
 
-- specification, interface, design review and integration notes in `doc/`;
+- specification, interface, design review and integration notes in `doc/`,
+  with the clocking of the gated memories and the power and clock arrivals
+  of release 1.1;
 - RTL of every unit and the self-checking testbench with its bit-exact
   reference model, and the clipped-snapshot revision as patches to both;
+- the power breakdown of release 1.0 and of release 1.1 at the workload, and
+  memory clock gating with the clock tree plan that keeps the memory lead;
 - synthesis (LANES = 2), floorplan, power grid, scan, placement, clock tree,
   routing with a hold fix on the routed database, GDS and hand-off views of
   both revisions, each stage a script with a checkpoint;
+- delivered shift constraints that time every register in a standard timer,
+  with a view check that fails on an unconstrained endpoint not listed with
+  a reason;
 - the clipped-snapshot change as a scripted ECO on the routed base, proven
   equal to the patched RTL;
 - the whole sign-off of both revisions, and the project's own floorplan and
   scan check, scan shift simulation through all 17 chains, four-state
-  simulation after reset, floorplan grid analysis and equivalence proofs;
-- CI in a clean checkout with an empty HOME (11 steps, 26 minutes on fa806df).
+  simulation after reset, floorplan grid analysis, memory clock gate count
+  and equivalence proofs;
+- CI in a clean checkout with an empty HOME (CI_RESULT).
 
 Open:
 
 Nothing is listed in `signoff/pending`. These limits of what was checked
-remain, as the sign-off command reports them:
+remain:
 
 - DRC runs the kit's deck on 77 of the die's 384 windows, drawn by seed;
-  89,171 markers (89,361 in the clipped-snapshot revision) lie in 15 rules
+  89,954 markers (90,129 in the clipped-snapshot revision) lie in 14 rules
   that stock blocks break too and are not judged;
 - ASAP7 has no LVS deck: the GDS's metal and vias are traced to the cells'
   pins, and no device is extracted;
 - the memories have typical timing views only, so every path through a
-  memory is an estimate;
+  memory is an estimate, and their power is what their views and the
+  specification state;
 - sign-off's equivalence compares with `scan_en` held at 0 and leaves the
-  scan outputs out; the scan shift simulation covers the chains. For the
-  clipped-snapshot revision it reports 1,417 of 45,384 compare points as
-  resting on random simulation; the project's own equivalence proof of that
-  netlist is complete;
-- five mutants survive in each revision with written reasons
-  (the function checks record and the clipped-snapshot change record in
-  `runs/`).
+  scan outputs out; the scan shift simulation covers the chains;
+- six mutants survive in the base and five in the clipped-snapshot revision,
+  each with a written reason (function checks and clipped-snapshot change
+  records). The one in the memory clock gates, an inverted write clock of
+  the FFT's 64-sample delay, shows only in timing, and the gate count bench
+  fails on it;
+- the gate count benches run at the unit level on the base RTL; the
+  clipped-snapshot change leaves the memory units and their gates as they
+  are, and no count runs at the top level or on a netlist;
+- the views' fast-corner hold reads about 1 ps better than sign-off's
+  (release 1.1 run record).
 
 The run records in `runs/` give the figures, causes and fixes of every run
 that decided something, and the runs table there lists them.
