@@ -325,3 +325,12 @@ record beside this table.
      - 0
      - 79,024 and 79,150
      - 20_power_after
+   * - make signoff from an empty build (57a9737), both revisions, release 1.1
+     - sign-off, SIGNOFF PASS for both, own checks pass; 215.4 and 211.3 mW
+     - +33.9, +37.2
+     - 0
+     - +9.3, +6.6 (FF)
+     - 41
+     - 0
+     - 79,024 and 79,150
+     - 21_release_1_1

@@ -26,11 +26,17 @@ registers. At the workload the base draws 215.4 mW (286.5 mW in 1.0) and the
 clipped-snapshot revision 211.3 mW (285.0 mW), under the goal of 240 mW
 that both sign-off configurations hold.
 
-Release 1.1 is commit RELEASE_COMMIT. `make signoff` from an empty build
-folder on a clean checkout of that commit RELEASE_RESULT (release 1.1 run
-record in `runs/`). The figures below come from that run. Release 1.0 is commit 7d5587b, whose `make signoff`
-ended with SIGNOFF PASS for both revisions (release run record). Releases
-are named by their commits, which every clone holds.
+Release 1.1 is commit 57a9737. `make signoff` from an empty build folder on
+a clean checkout of that commit ended with SIGNOFF PASS for the base
+(`kinkajou`, 29 checks passed) and for the clipped-snapshot revision
+(`kinkajou_eco`, 30 passed), and every one of the project's own checks
+passed (release 1.1 run record in `runs/`). The figures below come from that
+run. Later commits change only the layout picture, documents and run
+records.
+
+Release 1.0 is commit 7d5587b, whose `make signoff` ended with SIGNOFF PASS
+for both revisions (release run record). Releases are named by their
+commits, which every clone holds.
 
 The outline is frozen at 235.818 x 157.14 um (core 231.498 x 152.82 um), with
 the pins and macro places of release 1.0. The clipped-snapshot revision is a
@@ -90,7 +96,7 @@ Closed:
   scan check, scan shift simulation through all 17 chains, four-state
   simulation after reset, floorplan grid analysis, memory clock gate count
   and equivalence proofs;
-- CI in a clean checkout with an empty HOME (CI_RESULT).
+- CI in a clean checkout with an empty HOME (12 steps, 29 minutes on 577a7d9).
 
 Open:
 
