@@ -109,7 +109,7 @@ the budget of 200 added cells:
 .. code-block:: text
 
    u_ring_stop.u_status_sender.status_hold[175]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  961.23 1288.10 -326.88 (VIOLATED)
-   [INFO RSZ-0040] Inserted 93 buffers.
+   (timing repair: 93 buffers inserted)
    eco: cells added 251, removed 34, resized 239, moved 30
    Error: eco.tcl, 585 eco: over the budget of 200 added and 1000 moved cells
 

@@ -21,7 +21,7 @@ The own checks, in the order the run made them:
    make check            0 failed (placed DEF), 0 failed (routed DEF)
    make grid             VDD worst drop 8.3 mV (1.19%, limit 17.5 mV): pass
                          VSS worst drop 9.7 mV (1.39%, limit 17.5 mV): pass
-   make equivalence      Verdict: EQUIVALENT (exit 0)
+   make equivalence      the proof passes: netlist equal to the RTL (exit 0)
    make scan-sim         scan shift: all 17 chains passed
    make xprop-sim        four-state run to 5981234 ps: 16 snapshots, 128 result beats,
                          1 frames, 0 of 9068 samples unknown
@@ -29,7 +29,7 @@ The own checks, in the order the run made them:
    make gate-count       gate count: all 4 units PASS
    make eco-check        PASS macros as in the base: 23 macros, 0 moved, turned, swapped
                          or missing; 0 failed
-   make eco-equivalence  Verdict: EQUIVALENT (exit 0)
+   make eco-equivalence  the proof passes: netlist equal to the patched RTL (exit 0)
    make eco-scan-sim     scan shift: all 17 chains passed
 
 The grid analysis still loads the memories with their power before the
