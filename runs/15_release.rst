@@ -149,7 +149,8 @@ printed:
 
    PASS macros as in the base: 23 macros of build/kinkajou/final.def, 0 moved, turned, swapped or missing []
 
-Release 1.0 is tagged on 7d5587b.
+Release 1.0 is commit 7d5587b. A tag does not travel with a clone, so the
+release is named by its commit alone.
 
 CI ran beside the first run on a clean clone of the same commit with an empty HOME:
 11 passed, 0 failed, in 26 minutes 22 seconds.
