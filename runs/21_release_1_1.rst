@@ -143,3 +143,20 @@ CI
 steps in 29 minutes, the memory clock gate count among them. The one commit
 after it up to the release changes documents, run records and a comment in
 the flow settings.
+
+Release 1.0 rebuilt
+-------------------
+
+``make signoff`` also ran on a clean checkout of release 1.0's commit
+7d5587b with an empty build folder, after the release 1.1 run. The base
+came out as release 1.0 did, with SIGNOFF PASS (29 checks) and the figures
+of its own runs/signoff.csv, which the record check compared:
+
+.. code-block:: text
+
+   figures: ... power_mw=286.52 ... setup_slack_ns=0.035924 hold_slack_ns=0.008877 ...
+   SIGNOFF PASS kinkajou: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The clipped-snapshot revision also ended with SIGNOFF PASS (30 checks), and
+every own check of both revisions passed; the run exited 0 after 78 minutes.
+Release 1.0 therefore still builds from its commit.

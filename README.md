@@ -35,7 +35,9 @@ run. Later commits change only the layout picture, documents and run
 records.
 
 Release 1.0 is commit 7d5587b, whose `make signoff` ended with SIGNOFF PASS
-for both revisions (release run record). Releases are named by their
+for both revisions (release run record). Rebuilt from a clean checkout of
+that commit after release 1.1, it passed again with the same figures
+(release 1.1 run record). Releases are named by their
 commits, which every clone holds.
 
 The outline is frozen at 235.818 x 157.14 um (core 231.498 x 152.82 um), with
