@@ -6,26 +6,36 @@ file mkdir $out
 # one corner a session, as sign-off times them
 set corner [expr {[info exists ::env(CLASS_CORNER)] ? $::env(CLASS_CORNER) : "slow"}]
 foreach lib [expr {$corner eq "slow" ? $slow_libs : $fast_libs}] { read_liberty $lib }
-read_db $::env(CLASS_DB)
 
-# parasitics, extracted as the views stage does. CLASS_SPEF names another extraction of the same
-# layout instead, to tell the extractors apart from the timer.
-if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
-  set spef $::env(CLASS_SPEF)
+# CLASS_NETLIST times a synthesized netlist instead of the layout, with ideal clocks and no wires,
+# so that two syntheses of one RTL can be compared before layout
+set netlist [expr {[info exists ::env(CLASS_NETLIST)] ? $::env(CLASS_NETLIST) : ""}]
+if {$netlist ne ""} {
+  read_verilog $netlist
+  link_design kinkajou
+  read_sdc $::env(CLASS_SDC)
 } else {
-  source $platform/setRC.tcl
-  foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
-  }
-  extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
-  set spef $out/extracted_$corner.spef
-  write_spef $spef
-}
-read_spef $spef
+  read_db $::env(CLASS_DB)
 
-set ::clock_tree_built 1
-read_sdc $::env(CLASS_SDC)
-set_propagated_clock [all_clocks]
+  # parasitics, extracted as the views stage does. CLASS_SPEF names another extraction of the same
+  # layout instead, to tell the extractors apart from the timer.
+  if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
+    set spef $::env(CLASS_SPEF)
+  } else {
+    source $platform/setRC.tcl
+    foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+      [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
+    set spef $out/extracted_$corner.spef
+    write_spef $spef
+  }
+  read_spef $spef
+
+  set ::clock_tree_built 1
+  read_sdc $::env(CLASS_SDC)
+  set_propagated_clock [all_clocks]
+}
 
 # failing endpoints, worst path each, with their sums
 set summary [open $out/summary.txt w]
