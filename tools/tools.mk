@@ -193,23 +193,24 @@ eco-bench: $(ECO_DIR)/patched
 
 .PHONY: eco-bench
 
-# setup paths by class under another core period, on a routed database that is only read. CLASS_DIR
-# takes the extraction and reports, so the build folder is left as it is.
+# setup paths by class under another core period, on a routed database or a synthesized netlist that
+# is only read. CLASS_DIR takes the extraction and reports, so the build folder is left as it is.
 CLASS_DB ?= $(BUILD_DIR)/5_route.odb
 CLASS_SDC ?= constraints/func_1600.sdc
 CLASS_DIR ?= $(BUILD_DIR)/path_classes
 CLASS_MARGIN ?= 100
 CLASS_SPEF ?=
+CLASS_NETLIST ?=
 CLASS_CORNER ?= slow
 CLASS_SIGNOFF ?=
 CLASS_WATCH ?=
 
 path-classes:
-	@test -f $(CLASS_DB) || { echo "path classes: no routed database $(CLASS_DB)" >&2; exit 1; }
+	@test -f $(or $(CLASS_NETLIST),$(CLASS_DB)) || { echo "path classes: no $(or $(CLASS_NETLIST),$(CLASS_DB))" >&2; exit 1; }
 	mkdir -p $(CLASS_DIR)
 	$(LAYOUT_ENV) CLASS_DB=$(abspath $(CLASS_DB)) CLASS_SDC=$(abspath $(CLASS_SDC)) \
 	  CLASS_DIR=$(abspath $(CLASS_DIR)) CLASS_MARGIN=$(CLASS_MARGIN) CLASS_SPEF=$(CLASS_SPEF) \
-	  CLASS_CORNER=$(CLASS_CORNER) \
+	  CLASS_CORNER=$(CLASS_CORNER) CLASS_NETLIST=$(if $(CLASS_NETLIST),$(abspath $(CLASS_NETLIST))) \
 	  $(LAYOUT_TOOL) -exit scripts/path_classes.tcl > $(CLASS_DIR)/path_classes.log 2>&1 \
 	  || { tail -30 $(CLASS_DIR)/path_classes.log; exit 1; }
 	python3 scripts/path_classes.py $(CLASS_DIR) $(if $(CLASS_SIGNOFF),--signoff $(CLASS_SIGNOFF)) \
