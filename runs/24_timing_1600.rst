@@ -502,7 +502,8 @@ What was run and what was not
 
 Run: sign-off's timing group with ``signoff/kinkajou_1600.toml`` on the
 base, the clipped-snapshot and the trial layouts, each with its own output
-folder and four jobs. ``make path-classes`` on each, on the base also with
+folder and four jobs, and its lock check, which passes. ``make
+path-classes`` on each, on the base also with
 sign-off's parasitics, and on both synthesized netlists before layout. The
 floorplan check on the trial's DEF. ``make path-classes`` was seen to fail
 on a missing database, and its script on a watch pattern that matches
