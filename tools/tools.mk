@@ -192,3 +192,21 @@ eco-bench: $(ECO_DIR)/patched
 	  tail -n 1 $$run.log; grep -q '^BENCH PASS' $$run.log || exit 1; done
 
 .PHONY: eco-bench
+
+# latency probe: the top-level testbench on the re-pipelined and faulty copies of tests/cases/, every
+# run at the periods of both grades, four runs of one thread side by side. LATENCY_PROBE_TB names
+# the bench folder, and latency-probe-report prints the table without judging it.
+LATENCY_PROBE_TB ?= tb
+LATENCY_PROBE_DESIGN ?= design.json
+LATENCY_PROBE_CASES ?= tests/cases/cases.txt
+LATENCY_PROBE_DIR ?= build/latency_probe
+LATENCY_PROBE_PERIODS = 0.714 0.625
+LATENCY_PROBE_TIMEOUT = 120
+
+latency-probe latency-probe-report:
+	python3 scripts/latency_probe.py --cases $(LATENCY_PROBE_CASES) --bench $(LATENCY_PROBE_TB) \
+	  --design $(LATENCY_PROBE_DESIGN) --out $(LATENCY_PROBE_DIR) --periods $(LATENCY_PROBE_PERIODS) \
+	  --jobs 4 --timeout $(LATENCY_PROBE_TIMEOUT) $(if $(filter latency-probe-report,$@),--report-only) \
+	  -- $(SIMULATOR) sim --top kinkajou_tb --timescale 1ns/1ps --threads 1 --build-threads 1 --seed 1
+
+.PHONY: latency-probe latency-probe-report
