@@ -124,17 +124,17 @@ def short(word):
 
 def print_table(cases, periods, run_names, results, setup_errors):
     width = max(len(case["name"]) for case in cases) + 2
-    header = f"{'case':<{width}}{'period':<8}" + "".join(f"{name[:10]:<11}" for name in run_names)
-    print(header)
+    header = f"{'case':<{width}}{'period':<8}" + "".join(f"{name:<{len(name) + 2}}" for name in run_names)
+    print(header.rstrip())
     print("-" * len(header))
     for case in cases:
         for period in periods:
             if case["name"] in setup_errors:
-                cells = "".join(f"{'ERROR':<11}" for _ in run_names)
+                cells = "".join(f"{'ERROR':<{len(name) + 2}}" for name in run_names)
             else:
-                cells = "".join(f"{short(results[case['name'], period, name]['verdict']):<11}"
+                cells = "".join(f"{short(results[case['name'], period, name]['verdict']):<{len(name) + 2}}"
                                 for name in run_names)
-            print(f"{case['name']:<{width}}{period:<8}{cells}")
+            print(f"{case['name']:<{width}}{period:<8}{cells}".rstrip())
 
 
 def judge(case, periods, run_names, results, setup_errors):
