@@ -140,7 +140,9 @@ fails once the period starts after the second write has also reached the
 core. On a copy with a delay of N stages at the accumulator input
 (``build/exp``, seed 11) the run passed with N = 32 at both periods, failed
 with N = 48 at 0.714 ns but passed at 0.625 ns, and failed with N = 64 at
-both. The margin is about three ring cycles, 34 core cycles at 0.714 ns.
+both. That matches the window that the new testbench measures below, in
+which the release's 78 cycles lie 40 cycles (0.714 ns) and 56 cycles
+(0.625 ns) from the offset at which the period takes the second write.
 
 Every other run passes on every legal copy at both periods, so the copies
 give the same results. The workload prints ``FIGURE snapshot_cycles 128``
@@ -155,15 +157,131 @@ The unchanged RTL passes all twelve runs at 0.625 ns with this testbench.
 New testbench
 -------------
 
-The testbench that takes these latencies from the run had not landed when
-this record was written, so the probe has not been run on it.
+The testbench of commit f108d0a, which finds the end of the flush and the
+window of write offsets from the run, was copied to
+``build/bench_f108d0a/tb`` and run on the same cases (its ``design.json``
+lists the same runs and files). The probe passes, 168 runs in 21 s:
+
+.. code-block:: text
+
+   make latency-probe LATENCY_PROBE_TB=build/bench_f108d0a/tb LATENCY_PROBE_DIR=build/latency_probe_f108d0a
+
+   latency probe: unchanged, expected pass: ok, passes every run
+   latency probe: fft_output_register, expected pass: ok, passes every run
+   latency probe: spectral_output_registers, expected pass: ok, passes every run
+   latency probe: eigen_input_register, expected pass: ok, passes every run
+   latency probe: product_delay_line, expected pass: ok, passes every run
+   latency probe: flush_extra_slot, expected fail in exact: ok, caught by exact
+   latency probe: config_taken_at_period_end, expected fail in config: ok, caught by exact, reset_min, config
+   latency probe: PASS, 168 runs in 21 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Case
+     - Failing runs at 0.714 ns
+     - Failing runs at 0.625 ns
+   * - ``unchanged``
+     - none
+     - none
+   * - ``fft_output_register``
+     - none
+     - none
+   * - ``spectral_output_registers``
+     - none
+     - none
+   * - ``eigen_input_register``
+     - none
+     - none
+   * - ``product_delay_line``
+     - none
+     - none
+   * - ``flush_extra_slot``
+     - ``exact``
+     - ``exact``
+   * - ``config_taken_at_period_end``
+     - ``exact``, ``reset_min``, ``config``
+     - ``exact``, ``reset_min``, ``config``
+
+The values that the two runs measured follow the copies. The flush end is
+counted from the lone snapshot's start, and the write window is the last
+offset at which the period takes the second write and the last at which it
+takes the first, found to within 8 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 27 27
+
+   * - Case
+     - Flush end
+     - Write window at 0.714 ns
+     - Write window at 0.625 ns
+   * - ``unchanged``
+     - 276
+     - 38 to 104
+     - 22 to 99
+   * - ``fft_output_register``
+     - 277
+     - 49 to 115
+     - 22 to 104
+   * - ``spectral_output_registers``
+     - 276
+     - 49 to 115
+     - 33 to 110
+   * - ``eigen_input_register``
+     - 276
+     - 38 to 104
+     - 22 to 99
+   * - ``product_delay_line``
+     - 276
+     - 103 to 172
+     - 86 to 161
+   * - ``flush_extra_slot``
+     - 404
+     - 38 to 115
+     - 22 to 99
+
+The release testbench's pair at 78 cycles lies inside the window of every
+copy but ``product_delay_line``, which agrees with its results above.
+``flush_extra_slot`` is caught by the check that a frame held until the
+measured flush end still leaves the lone snapshot's pass its frame. The
+flush ends 128 cycles late, after that pass has started, so the pass finds
+the held frame and writes none:
+
+.. code-block:: text
+
+   the flush ends with a start 404 cycles after the lone snapshot's
+   BENCH FAIL ...: lone snapshot's frame missing 579 cycles after its commit, with the frame before held until 404
+
+The check bounds the flush by the start of that pass, not by the grid. On
+copies of the release RTL whose ``fft_busy`` counter was loaded with
+``LATENCY`` + N (``build/exp2``, ``exact`` only, seed 5) the run passed with
+N up to 9 and failed from N = 10 on, at both periods. A flush that runs
+idle for fewer cycles than the spectral matrix and accumulators take before
+the pass starts is therefore not caught, and a legal register before the
+accumulators widens that margin by its own depth.
+
+``config_taken_at_period_end`` fails in ``config`` as with the release
+testbench, at the write made during the k = 5 pass, so the new search of
+write offsets is not reached in that run.
 
 Probe seen to fail
 ------------------
 
-The target was run on case lists in ``build/probe_inputs/`` that
-differ from one that the release testbench satisfies (the unchanged RTL,
-the two spectral and the eigen cases, and both faults):
+The target was run with the release testbench on case lists in
+``build/probe_inputs/`` that each differ in one point from a list that this
+testbench satisfies (the unchanged RTL, the spectral and eigen registers,
+and both faults), for example:
+
+.. code-block:: text
+
+   make latency-probe LATENCY_PROBE_CASES=build/probe_inputs/fault_marked_pass.txt \
+     LATENCY_PROBE_DIR=build/probe_checks/fault_marked_pass
+   latency probe: flush_extra_slot, expected pass: WRONG, fails exact at 0.714, exact at 0.625
+   latency probe: FAIL, 120 runs in 14 s
+
+Every list but the first made the target exit non-zero:
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +296,7 @@ the two spectral and the eigen cases, and both faults):
    * - ``eigen_input_register`` marked to fail in ``exact``
      - FAIL: not caught by exact at 0.714, exact at 0.625
    * - a copy that does not compile, marked to fail in ``exact``
-     - FAIL: no verdict in workload at 0.714 and 23 more
+     - FAIL: no verdict in any of its 24 runs
    * - a run name that the testbench lacks
      - FAIL: the case list cannot be used
    * - every run with a time-out of 0.05 s
@@ -195,5 +313,7 @@ Not checked
   not the 1.6 GHz design.
 * Each run uses the one seed that ``design.json`` gives it, so the ring
   phase is fixed a run.
+* No faulty copy fails in the new search of write offsets of ``config``.
+  Only the legal copies exercise it, ``product_delay_line`` most.
 * The probe runs in the simulator of ``tools/``. Sign-off runs the bench in
   Verilator, which the probe does not.
