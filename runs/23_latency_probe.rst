@@ -160,7 +160,7 @@ New testbench
 The testbench of commit f108d0a, which finds the end of the flush and the
 window of write offsets from the run, was copied to
 ``build/bench_f108d0a/tb`` and run on the same cases (its ``design.json``
-lists the same runs and files). The probe passes, 168 runs in 21 s:
+lists the same runs and files, and neither had changed by commit 2ef306f). The probe passes, 168 runs in 21 s:
 
 .. code-block:: text
 
@@ -306,7 +306,7 @@ Not checked
 -----------
 
 * The copies run only the top-level testbench. The unit benches in
-  ``tests/`` hold the release's latencies (the FFT bench expects 144) and
+  ``tests/`` of this branch hold the release's latencies (the FFT bench expects 144) and
   were not run on them, nor were the clipped-snapshot bench and the gate
   count.
 * The copies were neither synthesized nor timed. They test the testbench,
