@@ -10,9 +10,10 @@ module kinkajou_tb;
   // a word launched at edge n is on ring_out after edge n + 2, seen here at edge n + 3
   localparam int RING_LATENCY = 3;
   localparam int ERROR_LIMIT = 20;
-  // release times in core cycles after a snapshot is taken, see run_exact and run_config
-  localparam int FLUSH_RELEASE = 202;
-  localparam int WRITE_PAIR_DELAY = 78;
+  // interface bounds: ring edges from a CONFIG write response until the core holds the value,
+  // and core cycles from a period's last snapshot until its frame
+  localparam int CONFIG_SETTLE = 16;
+  localparam int FRAME_LATENCY = 2048;
   localparam longint NEVER = 64'h0000_0FFF_FFFF_FFFF;
 
   // run selection
@@ -213,6 +214,7 @@ module kinkajou_tb;
   int source_limit;
   int source_gap_percent;
   bit source_hold;
+  longint source_release;
 
   // port-level view of the capture rules
   beat_t port_beats[16];
@@ -234,6 +236,11 @@ module kinkajou_tb;
   int frames_received;
   int frames_started;
   longint frame_times[$];
+  longint frame_ends[$];
+  longint frame_deadlines[$];
+  longint longest_frame_delay;
+  longint hold_last_until;
+  bit last_beat_promised;
   bit previous_valid;
   bit previous_ready;
   bit [127:0] previous_data;
@@ -243,6 +250,7 @@ module kinkajou_tb;
   config_t model_cfg;
   period_result current_period;
   period_result expected_frames[$];
+  period_result last_result;
   status_t epoch_images[$];
   status_t old_images[$];
   int model_period_count;
@@ -317,15 +325,19 @@ module kinkajou_tb;
   endfunction
 
   // a pass is an overrun when the previous frame is still waiting at the port. Runs keep this
-  // decision away from the boundary: frames drain long before the next period ends.
+  // decision away from the boundary: frames drain long before the next period ends, or the
+  // last beat of the waiting frame is promised to be taken before the pass starts.
   function automatic void model_pass(period_result result);
-    bit overrun = expected_frames.size() > 0;
+    bit overrun = expected_frames.size() > (last_beat_promised ? 1 : 0);
+    last_result = result;
     model_period_count++;
     if (overrun) begin
       model_overrun_count++;
       sticky_expected = 1;
     end else begin
       expected_frames.push_back(result);
+      frame_deadlines.push_back(sink_mode == SINK_READY && expected_frames.size() == 1 ?
+                                core_cycle + FRAME_LATENCY : NEVER);
     end
     epoch_images.push_back(status_of(result, model_period_count, model_overrun_count, overrun));
     periods_finished++;
@@ -336,6 +348,7 @@ module kinkajou_tb;
       old_images.push_back(epoch_images[i]);
     epoch_images.delete();
     expected_frames.delete();
+    frame_deadlines.delete();
     current_period = null;
     model_period_count = 0;
     model_overrun_count = 0;
@@ -391,6 +404,16 @@ module kinkajou_tb;
         if (sink_beat == 0) begin
           frames_started++;
           frame_times.push_back(core_cycle);
+          if (frame_deadlines.size() > 0) begin
+            if (frame_deadlines[0] != NEVER) begin
+              if (core_cycle > frame_deadlines[0])
+                fail($sformatf("frame offered %0d cycles after its period's last snapshot, more than %0d",
+                               core_cycle - frame_deadlines[0] + FRAME_LATENCY, FRAME_LATENCY));
+              if (core_cycle - frame_deadlines[0] + FRAME_LATENCY > longest_frame_delay)
+                longest_frame_delay = core_cycle - frame_deadlines[0] + FRAME_LATENCY;
+            end
+            void'(frame_deadlines.pop_front());
+          end
         end
         if (expected_frames.size() == 0) begin
           fail($sformatf("result beat %0d with no frame expected", sink_beat));
@@ -406,6 +429,7 @@ module kinkajou_tb;
         if (sink_beat == 128) begin
           sink_beat = 0;
           frames_received++;
+          frame_ends.push_back(core_cycle);
           if (expected_frames.size() > 0)
             void'(expected_frames.pop_front());
         end
@@ -439,8 +463,9 @@ module kinkajou_tb;
 
     if (summary_request) begin
       summary_request = 0;
-      $display("summary: %0d snapshots committed, %0d periods, %0d frames, %0d ring words",
-               committed, periods_finished, frames_received, ring_words_checked);
+      $display("summary: %0d snapshots committed, %0d periods, %0d frames, %0d ring words, longest frame delay %0d, %0.0f ns",
+               committed, periods_finished, frames_received, ring_words_checked, longest_frame_delay,
+               $realtime);
     end
 
     drive_source();
@@ -448,7 +473,8 @@ module kinkajou_tb;
   end
 
   task automatic drive_source();
-    if (source_current == null && source_items.size() > 0 && source_started < source_limit) begin
+    if (source_current == null && source_items.size() > 0 && source_started < source_limit &&
+        core_cycle + 1 >= source_release) begin
       source_current = source_items.pop_front();
       source_started++;
       source_beat = 0;
@@ -481,6 +507,8 @@ module kinkajou_tb;
       SINK_STALLED: next_res_ready = 0;
       default: next_res_ready = random_range(0, 99) < sink_ready_percent;
     endcase
+    if (sink_beat == 127 && core_cycle + 1 < hold_last_until)
+      next_res_ready = 0;
   endtask
 
   // inputs change on the falling edges, away from every sampling edge
@@ -764,7 +792,7 @@ module kinkajou_tb;
   // configuration, written while no period can start before it arrives in the core
   task automatic set_config(int k, int band_lo, int band_hi);
     ring_write(REG_CONFIG, config_value(k, band_lo, band_hi));
-    wait_ring(12);
+    wait_ring(CONFIG_SETTLE);
     model_cfg = config_of(model_config_register);
   endtask
 
@@ -1033,30 +1061,109 @@ module kinkajou_tb;
       fail("empty band did not give NO_POWER in the model");
   endtask
 
-  // The first period ends with a lone snapshot. The second period's first four snapshots are
-  // taken so that they are ready in the last cycles of the flush that follows, after its last
-  // grid slot (256 cycles after the lone one's). The grid runs 145 cycles past the last pair
-  // and the read starts 4 cycles ahead of pair 0, so the first starts exactly 20 cycles after
-  // that slot, and the rest of the period follows without gaps.
-  task automatic run_exact();
+  // One period ends with a lone snapshot, and the next one's first snapshot is committed offset
+  // cycles after it. Its start, counted from the lone snapshot's start, follows from the two
+  // frames, because the second period then runs without a gap. With held_until set, an extra
+  // period goes first and its frame keeps its last beat until held_until cycles after the lone
+  // snapshot's commit, when the lone snapshot's pass must not have started. Its frame must then
+  // come as in the trials before.
+  task automatic flush_trial(int offset, int held_until, output int start, inout int lone_delay);
     longint lone_commit;
-    start_run(100.0);
+    int first;
+    int target;
+    int frames_before;
+
+    if (held_until >= 0) begin
+      hold_last_until = NEVER;
+      last_beat_promised = 1;
+      send_snapshots(16, SNAP_SIGNAL);
+    end
+    target = committed + source_items.size() + 15;
     send_snapshots(15, SNAP_SIGNAL);
-    wait_committed(15, "before the lone snapshot");
+    wait_committed(target, "flush trial");
     repeat (1200)
       @(posedge core_clk);
+
     send_snapshots(1, SNAP_SIGNAL);
-    wait_committed(16, "lone snapshot");
+    wait_committed(target + 1, "lone snapshot");
     lone_commit = last_times[$];
-    while (core_cycle < lone_commit + FLUSH_RELEASE)
-      @(posedge core_clk);
+    last_beat_promised = 0;
+    if (held_until >= 0)
+      hold_last_until = lone_commit + held_until;
+
+    source_release = lone_commit + offset - 15;
     send_snapshots(16, SNAP_SIGNAL);
-    drain("two periods across a flush");
+    if (held_until >= 0) begin
+      frames_before = frames_started;
+      while (core_cycle <= lone_commit + lone_delay)
+        @(posedge core_clk);
+      if (frames_started != frames_before + 1 || frame_times[$] != lone_commit + lone_delay)
+        fail($sformatf("lone snapshot's frame missing %0d cycles after its commit, with the frame before held until %0d",
+                       lone_delay, held_until));
+    end
+    drain("flush trial");
+
+    first = last_times.size() - 16;
+    if (last_times[first] - lone_commit != offset)
+      fail($sformatf("snapshot committed %0d cycles after the lone one, planned %0d",
+                     last_times[first] - lone_commit, offset));
+    if (held_until >= 0 && frame_ends[frame_ends.size() - 3] != hold_last_until)
+      fail($sformatf("held frame ended %0d cycles after the lone snapshot, planned %0d",
+                     frame_ends[frame_ends.size() - 3] - lone_commit, held_until));
+    hold_last_until = 0;
+    start = int'(frame_times[$] - frame_times[$ - 1]) - 15 * 128;
+    lone_delay = int'(frame_times[$ - 1] - lone_commit);
+    $display("flush trial: committed %0d cycles after the lone snapshot, started %0d after it",
+             offset, start);
+  endtask
+
+  // A snapshot that waits for the flush after a period's lone last snapshot must start in the
+  // cycle in which one committed later would start at once, so that no grid slot goes idle.
+  // The start of an immediate snapshot is taken after the lone snapshot's frame, when the grid
+  // is idle. Commits then move to one cycle after each waiting start until one starts at once.
+  task automatic run_exact();
+    int start;
+    int lone_delay;
+    int lead;
+    int waiting;
+    int commit;
+    int flush_end = -1;
+    start_run(100.0);
+
+    flush_trial(32, -1, waiting, lone_delay);
+    flush_trial(lone_delay + 16, -1, start, lone_delay);
+    lead = start - (lone_delay + 16);
+    $display("a snapshot on an idle grid starts %0d cycles after its commit gap", lead);
+    if (waiting <= 32 + lead)
+      fail("a snapshot committed just after the lone one did not wait for it");
+
+    for (int trial = 0; trial < 8; trial++) begin
+      commit = waiting - lead + 1;
+      flush_trial(commit, -1, start, lone_delay);
+      if (start == commit + lead) begin
+        flush_end = waiting;
+        break;
+      end
+      if (start < commit + lead) begin
+        fail($sformatf("snapshot committed %0d cycles after the lone one started before an immediate start",
+                       commit));
+        break;
+      end
+      waiting = start;
+    end
+    if (flush_end < 0)
+      fail("no commit found that starts without waiting for the flush");
+    $display("the flush ends with a start %0d cycles after the lone snapshot's", flush_end);
+
+    // one cycle earlier the snapshot still waits for that cycle, and the frame held until it
+    // still leaves the lone snapshot's pass its frame
+    if (flush_end > 0) begin
+      flush_trial(flush_end - lead - 1, flush_end, start, lone_delay);
+      if (start != flush_end)
+        fail($sformatf("snapshot committed just before the flush end started %0d cycles after the lone one, expected %0d",
+                       start, flush_end));
+    end
     wait_status_latest("two periods across a flush");
-    $display("frames %0d cycles apart across the flush", frame_times[1] - frame_times[0]);
-    if (frame_times[1] - frame_times[0] != 17 * 128 + 20)
-      fail($sformatf("frames %0d cycles apart across the flush, expected %0d",
-                     frame_times[1] - frame_times[0], 17 * 128 + 20));
 
     set_config(5, -100, 100);
     source_gap_percent = 20;
@@ -1115,7 +1222,7 @@ module kinkajou_tb;
       fail($sformatf("first read after ring reset gave %h", response_data[tag]));
     if (ring_drop_queue.size() != 0)
       fail("words meant for the reset window were not sent");
-    wait_ring(20);
+    wait_ring(CONFIG_SETTLE);
     model_cfg = config_of(model_config_register);
     check_status_consistent("after ring reset");
     send_snapshots(36, SNAP_SIGNAL);
@@ -1147,7 +1254,7 @@ module kinkajou_tb;
                                        config_value(4, -offset - 1, offset + 10 * kind)));
         while (reset_trigger_tag >= 0 || reset_pending || reset_active)
           @(posedge ring_clk);
-        wait_ring(12);
+        wait_ring(CONFIG_SETTLE);
         if (reset_core)
           wait_snap_ready(what);
         model_cfg = config_of(model_config_register);
@@ -1227,14 +1334,88 @@ module kinkajou_tb;
       fail("extreme stimuli did not reach the cases they are for");
   endtask
 
+  // One period starts with a lone snapshot, and two CONFIG writes on consecutive ring edges
+  // are queued offset core cycles after its commit (before it, for a negative offset). The
+  // period may take the band it had before, the first write or the second, all with k = 4, so
+  // its frame is known. Which one it took is read from FRAME_CONFIG, and the model's status of
+  // the period is then finished with that band and checked in full.
+  localparam int TAKES_NEITHER = 0;
+  localparam int TAKES_FIRST = 1;
+  localparam int TAKES_SECOND = 2;
+
+  task automatic config_trial(int offset, int bands[3][2], output int taken);
+    longint first_commit;
+    int first_tag;
+    int second_tag;
+    int target;
+    bit [31:0] frame_config;
+    status_t image;
+
+    set_config(4, bands[0][0], bands[0][1]);
+    target = committed + 1;
+    first_commit = core_cycle + (offset < 0 ? -offset : 0) + 40;
+    source_release = first_commit - 15;
+    send_snapshots(1, SNAP_SIGNAL);
+    while (core_cycle < first_commit + offset)
+      @(posedge core_clk);
+    first_tag = new_tag();
+    second_tag = new_tag();
+    ring_queue.push_back(ring_word(NODE_ID, CMD_WRITE, 6'(first_tag), REG_CONFIG,
+                                   config_value(4, bands[1][0], bands[1][1])));
+    ring_queue.push_back(ring_word(NODE_ID, CMD_WRITE, 6'(second_tag), REG_CONFIG,
+                                   config_value(4, bands[2][0], bands[2][1])));
+    wait_response(first_tag, "first of two writes");
+    wait_response(second_tag, "second of two writes");
+    wait_committed(target, "config trial");
+    if (last_times[$] != first_commit)
+      fail($sformatf("first snapshot of the period committed at %0d, planned %0d", last_times[$],
+                     first_commit));
+    wait_ring(CONFIG_SETTLE);
+    model_cfg = config_of(model_config_register);
+    send_snapshots(15, SNAP_SIGNAL);
+    drain("config trial");
+
+    // the period's status, with the band it reports
+    forever begin
+      expect_register(REG_CONFIG, model_config_register, "config trial");
+      ring_read(REG_PERIOD_COUNT, frame_config);
+      if (frame_config == model_period_count)
+        break;
+      wait_ring(4);
+    end
+    ring_read(REG_FRAME_CONFIG, frame_config);
+    taken = -1;
+    for (int i = 0; i < 3; i++)
+      if (frame_config == config_value(4, bands[i][0], bands[i][1]))
+        taken = i;
+    if (taken < 0) begin
+      fail($sformatf("period reports FRAME_CONFIG %h, none of the three", frame_config));
+      taken = TAKES_NEITHER;
+    end
+    last_result.cfg = config_of(frame_config);
+    last_result.finish();
+    image = epoch_images[$];
+    epoch_images[$] = status_of(last_result, image.period_count, image.overrun_count, image.overrun);
+    check_status_latest("config trial");
+    $display("config trial: writes queued %0d cycles after the first commit, period takes %s",
+             offset, taken == TAKES_FIRST ? "the first" : taken == TAKES_SECOND ? "the second" : "neither");
+  endtask
+
   // configuration written mid-period and mid-pass must leave the current period's settings.
-  // The mid-period write is made with the source paused after snapshot 12 of 16. The period
-  // has certainly started then, and the next one cannot start before the write arrives.
+  // The mid-period write is made with the source paused after snapshot 12 of 16, and once a
+  // frame delay has passed since the period's first snapshot, so the period has started and the
+  // next one cannot start before the write arrives.
   task automatic run_config();
     longint commit_cycle;
     longint frame_delay;
-    int first_tag;
-    int second_tag;
+    int bands[3][2] = '{'{-30, 30}, '{-60, 20}, '{-20, 60}};
+    int taken;
+    int low;
+    int high;
+    int middle;
+    int last_any;
+    int last_second;
+    int first_seen;
     start_run(100.0);
     set_config(4, -30, 30);
 
@@ -1249,8 +1430,10 @@ module kinkajou_tb;
     // mid-period
     send_snapshots(12, SNAP_SIGNAL);
     wait_committed(28, "config");
+    while (core_cycle < last_times[16] + frame_delay)
+      @(posedge core_clk);
     ring_write(REG_CONFIG, config_value(5, -10, 50));
-    wait_ring(12);
+    wait_ring(CONFIG_SETTLE);
     model_cfg = config_of(model_config_register);
     send_snapshots(4 + 32, SNAP_SIGNAL);
     wait_committed(64, "config");
@@ -1263,32 +1446,60 @@ module kinkajou_tb;
     model_cfg = config_of(model_config_register);
     $display("mid-pass write done %0d cycles after the last snapshot, frame came %0d after",
              core_cycle - commit_cycle, frame_delay);
-    wait_ring(12);
+    wait_ring(CONFIG_SETTLE);
     send_snapshots(16, SNAP_SIGNAL);
     drain("config");
     wait_status_latest("config");
 
-    // Two writes on consecutive ring edges, timed so that the next period starts about three
-    // ring cycles after the first reaches the core. The second is sent only when the first's
-    // handshake has completed, six ring cycles after the first, so that period has the first.
-    model_cfg = config_of(config_write(config_value(4, -60, 20)));
-    send_snapshots(1, SNAP_SIGNAL);
-    wait_committed(committed + 1, "config");
-    commit_cycle = last_times[$];
-    while (core_cycle < commit_cycle + WRITE_PAIR_DELAY)
-      @(posedge core_clk);
-    first_tag = new_tag();
-    second_tag = new_tag();
-    ring_queue.push_back(ring_word(NODE_ID, CMD_WRITE, 6'(first_tag), REG_CONFIG,
-                                   config_value(4, -60, 20)));
-    ring_queue.push_back(ring_word(NODE_ID, CMD_WRITE, 6'(second_tag), REG_CONFIG,
-                                   config_value(4, -20, 60)));
-    wait_response(first_tag, "first of two writes");
-    wait_response(second_tag, "second of two writes");
+    // Where the period start falls among write offsets: writes queued a frame delay ahead both
+    // arrive first, so the period takes the second, and writes queued a frame delay late arrive
+    // after the start. Two searches find the last offset that the period takes one of the writes
+    // and the last that it takes the second.
+    config_trial(-int'(frame_delay), bands, taken);
+    if (taken != TAKES_SECOND)
+      fail("writes queued a frame delay ahead did not both reach the period");
+    config_trial(int'(frame_delay), bands, taken);
+    if (taken != TAKES_NEITHER)
+      fail("writes queued a frame delay late reached the period");
+    low = -int'(frame_delay);
+    high = int'(frame_delay);
+    last_second = low;
+    first_seen = high;
+    while (high - low > 8) begin
+      middle = (low + high) / 2;
+      config_trial(middle, bands, taken);
+      if (taken == TAKES_NEITHER)
+        high = middle;
+      else
+        low = middle;
+      if (taken == TAKES_SECOND && middle > last_second)
+        last_second = middle;
+      if (taken != TAKES_SECOND && middle < first_seen)
+        first_seen = middle;
+    end
+    last_any = low;
+    low = last_second;
+    high = first_seen < last_any ? first_seen : last_any;
+    while (high - low > 8) begin
+      middle = (low + high) / 2;
+      config_trial(middle, bands, taken);
+      if (taken == TAKES_SECOND)
+        low = middle;
+      else
+        high = middle;
+    end
+    last_second = low;
+    $display("the period takes the second write up to offset %0d and the first up to %0d",
+             last_second, last_any);
+    if (last_any - last_second < 8)
+      fail("no write offset found at which the period takes the first of two writes");
+
+    // Two writes with the period start between their arrivals. The second is sent only when
+    // the first's handshake has completed, so the period has the first and the next the second.
+    config_trial((last_second + last_any) / 2, bands, taken);
+    if (taken != TAKES_FIRST)
+      fail("the period between two writes did not take the first");
     model_cfg = config_of(model_config_register);
-    send_snapshots(15, SNAP_SIGNAL);
-    drain("period between two writes");
-    wait_status_latest("period between two writes");
     send_snapshots(16, SNAP_SIGNAL);
     drain("period after two writes");
     wait_status_latest("period after two writes");
@@ -1390,7 +1601,12 @@ module kinkajou_tb;
     repeat (4)
       void'(random32());
     ring_phase = 0.5 + real'(random_range(0, 700)) / 100.0;
-    watchdog_ns = test_name == "reset_transfer" ? 300000.0 : 60000.0;
+    case (test_name)
+      "reset_transfer": watchdog_ns = 300000.0;
+      "exact": watchdog_ns = 100000.0;
+      "config": watchdog_ns = 150000.0;
+      default: watchdog_ns = 60000.0;
+    endcase
 
     errors = 0;
     summary_request = 0;
@@ -1414,6 +1630,7 @@ module kinkajou_tb;
     source_limit = 0;
     source_gap_percent = 0;
     source_hold = 0;
+    source_release = 0;
     epoch_committed = 0;
     poll_address = -1;
     poll_value = 0;
@@ -1425,6 +1642,9 @@ module kinkajou_tb;
     sink_beat = 0;
     frames_received = 0;
     frames_started = 0;
+    hold_last_until = 0;
+    last_beat_promised = 0;
+    longest_frame_delay = 0;
     previous_valid = 0;
     previous_ready = 0;
     model_cfg = config_of(CONFIG_RESET);
