@@ -241,6 +241,18 @@ passes wrote them. A period whose pass found the previous frame not yet sent
 (an overrun) produces no frame, and its sums and ratio still reach the
 registers. The arithmetic is defined in the specification (Eigen and OSNR).
 
+The latency from a snapshot to its frame is not specified, and it changes
+when the pipeline is re-timed. A bound is specified so that the result sink
+and software can size their waits. With ``res_ready`` held high and no frame
+waiting at the port, the first beat of a period's frame is offered at most
+2,048 ``core_clk`` cycles after the ``snap_last`` handshake of the period's
+last snapshot. Capture holds eight snapshots, so a snapshot taken into the
+last free slot is presented at most seven snapshot times (896 cycles) after
+its handshake. A lone snapshot's frame then follows its presentation by the
+FFT, the spectral matrix, the accumulators and an eigen pass of 256 bins
+with its pipeline, 579 cycles in release 1.1 (exact run of the top testbench).
+The bound leaves about 570 cycles of that sum for re-pipelining.
+
 
 Ring
 ====
@@ -437,6 +449,16 @@ Addresses 11 and above are unmapped.
      - band_hi
      - upper band limit of the last period
 
+A value stored in CONFIG reaches the core, where the next period start takes
+it, at most 16 ``ring_clk`` periods after the response of the write that
+stored it leaves ``ring_out``, or after ``ring_rst_n`` rises for the reset
+value, while ``core_rst_n`` stays high. The value may wait for one
+configuration transfer in flight, and each transfer takes at most six
+``ring_clk`` and six ``core_clk`` periods (specification, Clock-domain
+crossings). Two transfers and the cycle that loads the held word take
+2 x (6 x 8 + 6 x 0.714) + 8 = 113 ns, which is rounded up to 16 ``ring_clk``
+periods (128 ns).
+
 The signed bin number of bin k is k below 128 and k - 256 from 128 on. A bin
 is in the band when ``band_lo`` <= signed bin <= ``band_hi``, and
 ``band_lo`` above ``band_hi`` gives an empty band. The reset value selects
@@ -487,7 +509,11 @@ The second revision changes two reserved fields and nothing else in the map.
    * - STATUS[3]
      - sticky, W1C
      - REJECT, set by a status reporting a rejected snapshot. Such a status
-       is sent at every rejection and leaves registers 3 to 10 unchanged
+       is sent at every rejection and leaves registers 3 to 10 unchanged.
+       REJECT is set at most 16 ``ring_clk`` periods after the ``snap_last``
+       handshake of the rejected snapshot, or after ``ring_rst_n`` rises if
+       the ring was in reset then. The status may wait for one transfer in
+       flight, so the bound follows as for CONFIG
 
 
 Resets at the ports
