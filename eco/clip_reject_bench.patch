@@ -1,7 +1,7 @@
 diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 --- a/tb/kinkajou_clip_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/kinkajou_clip_tb.sv	2026-12-23 07:47:40.044293892 +0000
-@@ -0,0 +1,1119 @@
++++ b/tb/kinkajou_clip_tb.sv	2026-12-23 23:42:47.533820614 +0000
+@@ -0,0 +1,1132 @@
 +`timescale 1ns/1ps
 +
 +module kinkajou_clip_tb;
@@ -13,10 +13,12 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +  // a word launched at edge n is on ring_out after edge n + 2, seen here at edge n + 3
 +  localparam int RING_LATENCY = 3;
 +  localparam int RESET_RING_CYCLES = 12;
-+  // ring edges after a CONFIG write response by which the core holds the new value
-+  localparam int CONFIG_SETTLE = 12;
-+  // core cycles for every buffered snapshot to reach the accumulators
-+  localparam int SETTLE_CYCLES = 2000;
++  // interface bounds: ring edges from a CONFIG write response until the core holds the value,
++  // and from a rejected snapshot's handshake until REJECT is set; core cycles from a snapshot's
++  // handshake until its frame could start, by which it has reached the accumulators
++  localparam int CONFIG_SETTLE = 16;
++  localparam int REJECT_SETTLE = 16;
++  localparam int FRAME_LATENCY = 2048;
 +  localparam int ERROR_LIMIT = 20;
 +  localparam longint NEVER = 64'h0000_0FFF_FFFF_FFFF;
 +
@@ -217,6 +219,7 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +  int port_flagged;
 +  int taken;
 +  longint last_times[$];
++  real last_take_time;
 +
 +  // sink
 +  bit sink_stalled;
@@ -350,6 +353,7 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +        if (snap_last) begin
 +          taken++;
 +          last_times.push_back(core_cycle);
++          last_take_time = $realtime;
 +          if (port_count == 16)
 +            model_commit(port_beats, port_flagged);
 +          port_count = 0;
@@ -721,16 +725,20 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +    expect_register(REG_CONFIG, config_register, what);
 +  endtask
 +
-+  // REJECT within a bound that no period end could meet, and nothing else changed
++  // REJECT within the interface bound after the rejected snapshot's handshake, which no period
++  // end could meet, and nothing else changed
 +  task automatic wait_reject(string what);
 +    bit [31:0] value;
-+    longint limit = ring_cycle + 60;
++    real deadline = last_take_time + REJECT_SETTLE * RING_PERIOD;
++    real launch;
 +    forever begin
++      launch = $realtime;
 +      ring_read(REG_STATUS, value);
 +      if (value[3])
 +        break;
-+      if (ring_cycle > limit) begin
-+        fail($sformatf("%s: REJECT not set %0d ring cycles after the rejection", what, 60));
++      if (launch > deadline) begin
++        fail($sformatf("%s: REJECT not set %0d ring cycles after the rejected snapshot", what,
++                       REJECT_SETTLE));
 +        finish_run();
 +      end
 +    end
@@ -806,7 +814,7 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +    if (accepted != 20 || rejected != 3)
 +      fail($sformatf("threshold 15: model accepted %0d and rejected %0d", accepted, rejected));
 +    wait_registers("first period at threshold 15");
-+    wait_core(SETTLE_CYCLES);
++    wait_core(FRAME_LATENCY);
 +
 +    // the second period keeps its band
 +    set_config(5, -50, 70, 0);
@@ -927,7 +935,7 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +
 +    // the threshold crosses again after a core reset; the registers keep the last period
 +    set_config(4, -128, 127, 3);
-+    wait_core(SETTLE_CYCLES);
++    wait_core(FRAME_LATENCY);
 +    core_reset();
 +    source_items.push_back(new_snapshot(4));
 +    wait_source("rejection after core reset");
@@ -963,20 +971,25 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +    wait_ring(RESET_RING_CYCLES);
 +    source_items.push_back(new_snapshot(4));
 +    wait_source("rejection during a ring reset");
-+    wait_core(40);
++
++    // by the frame bound the snapshot has passed capture, where it was rejected
++    wait_core(FRAME_LATENCY);
 +    @(posedge ring_clk);
 +    #1;
 +    ring_rst_n = 1;
 +    ring_rise_cycle = ring_cycle;
-+    wait_ring(6);
 +    begin
-+      longint limit = ring_cycle + 60;
++      real deadline = $realtime + REJECT_SETTLE * RING_PERIOD;
++      real launch;
++      wait_ring(6);
 +      forever begin
++        launch = $realtime;
 +        ring_read(REG_STATUS, value);
 +        if (value[3])
 +          break;
-+        if (ring_cycle > limit) begin
-+          fail("a rejection during a ring reset: REJECT not set 60 ring cycles after the reset");
++        if (launch > deadline) begin
++          fail($sformatf("a rejection during a ring reset: REJECT not set %0d ring cycles after the reset",
++                         REJECT_SETTLE));
 +          break;
 +        end
 +      end
@@ -1122,8 +1135,8 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +
 +endmodule
 diff -ruN a/tb/kinkajou_model.sv b/tb/kinkajou_model.sv
---- a/tb/kinkajou_model.sv	2026-12-23 07:31:38.081652469 +0000
-+++ b/tb/kinkajou_model.sv	2026-12-23 07:31:46.070645134 +0000
+--- a/tb/kinkajou_model.sv	2026-12-23 23:42:31.299216916 +0000
++++ b/tb/kinkajou_model.sv	2026-12-23 23:42:31.305592220 +0000
 @@ -349,7 +349,8 @@
        k = 4;
      if (k > 16)
@@ -1135,9 +1148,9 @@ diff -ruN a/tb/kinkajou_model.sv b/tb/kinkajou_model.sv
  
    function automatic config_t config_of(bit [31:0] value);
 diff -ruN a/tb/kinkajou_tb.sv b/tb/kinkajou_tb.sv
---- a/tb/kinkajou_tb.sv	2026-12-23 07:31:38.081806938 +0000
-+++ b/tb/kinkajou_tb.sv	2026-12-23 07:31:46.071014967 +0000
-@@ -1295,9 +1295,9 @@
+--- a/tb/kinkajou_tb.sv	2026-12-23 23:42:31.299296625 +0000
++++ b/tb/kinkajou_tb.sv	2026-12-23 23:42:31.306116203 +0000
+@@ -1506,9 +1506,9 @@
  
      // register rules while idle
      ring_write(REG_CONFIG, 32'hFFFF_FF03);
