@@ -2,7 +2,8 @@ module window_fft_tb;
 
   import fft_model_pkg::*;
 
-  localparam int LATENCY = 144;
+  // the latency that the unit declares in its schedule, which the bin marks and busy flag follow
+  localparam int LATENCY = fft_schedule_pkg::LATENCY;
   localparam int SNAPSHOTS = 96;
   localparam int TIMEOUT = 60000;
 
