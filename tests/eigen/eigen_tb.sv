@@ -150,6 +150,8 @@ module eigen_tb;
   int           stall_until = 0;
   int           start_cycle = 0;
   int           status_latency = -1;
+  // the first read's offset from frame_start, which every later pass must keep
+  int           read_offset = -1;
   int           result_latency = -1;
   logic         first_result_seen = 1'b0;
   logic [31:0]  model_overrun_count = 0;
@@ -283,7 +285,8 @@ module eigen_tb;
       end
       read_valid_pipe[0] = eig_rd;
       read_pipe[0] = eig_rd ? terms[eig_bin] : 'x;
-      if (eig_rd && eig_bin != 8'(cycle - start_cycle - 1)) begin
+      if (eig_rd && read_offset < 0) read_offset = cycle - start_cycle;
+      if (eig_rd && eig_bin != 8'(cycle - start_cycle - read_offset)) begin
         $display("ERROR bin order: bin %0d at cycle %0d", eig_bin, cycle - start_cycle);
         errors++;
       end

@@ -167,7 +167,11 @@ module xprop_tb;
     join_any
     disable fork;
 
-    ring_access(2'd0, 16'd3, 32'd0, value);
+    // the order of the frame and the status is free, so PERIOD_COUNT is polled
+    for (int poll = 0; poll < 40; poll++) begin
+      ring_access(2'd0, 16'd3, 32'd0, value);
+      if (value === 32'd1) break;
+    end
     if (value !== 32'd1) $error("PERIOD_COUNT reads %h", value);
     ring_access(2'd0, 16'd2, 32'd0, value);
     repeat (100) @(posedge ring_clk);
