@@ -101,7 +101,8 @@ Bench runs are named by their ``+test`` argument.
      - serious
      - The configuration loads only at a period start, and a finished set
        carries its own k and limits to the eigen unit.
-     - ``+test=config``
+     - ``+test=config``, with two writes queued where the run has found
+       that the period start falls between their arrivals
    * - R10
      - A snapshot can have 16 flagged beats. A 4-bit count wraps to 0 or
        stops at 15, so threshold 15 accepts it.
@@ -167,7 +168,10 @@ Bench runs are named by their ``+test`` argument.
      - serious
      - The FFT runs until the last marked pair has left, and snapshots start
        only on the 128-cycle grid.
-     - ``+test=exact`` (exactly 2^k snapshots, then a pause)
+     - ``+test=exact`` (exactly 2^k snapshots, then a pause). The run
+       finds the end of the flush from the frames and checks that a
+       snapshot waiting for it starts as it ends, and that it ends before
+       the flushed period's pass starts
    * - R18
      - A core reset could reload a held status word while the ring side
        samples it.
