@@ -1155,13 +1155,21 @@ module kinkajou_tb;
       fail("no commit found that starts without waiting for the flush");
     $display("the flush ends with a start %0d cycles after the lone snapshot's", flush_end);
 
-    // one cycle earlier the snapshot still waits for that cycle, and the frame held until it
-    // still leaves the lone snapshot's pass its frame
+    // one cycle earlier the snapshot still waits for that cycle
     if (flush_end > 0) begin
-      flush_trial(flush_end - lead - 1, flush_end, start, lone_delay);
+      flush_trial(flush_end - lead - 1, -1, start, lone_delay);
       if (start != flush_end)
         fail($sformatf("snapshot committed just before the flush end started %0d cycles after the lone one, expected %0d",
                        start, flush_end));
+    end
+
+    // the grid is idle by then, so a frame held until that cycle still leaves the lone
+    // snapshot's pass its frame
+    if (flush_end > 0) begin
+      flush_trial(flush_end - lead + 1, flush_end, start, lone_delay);
+      if (start != flush_end + 1)
+        fail($sformatf("snapshot committed just after the flush end started %0d cycles after the lone one, expected %0d",
+                       start, flush_end + 1));
     end
     wait_status_latest("two periods across a flush");
 
