@@ -358,45 +358,53 @@ period's last snapshot, more than 1400".
 Coverage and mutants
 --------------------
 
-Sign-off's function checks, ``--only lock,design,bench,coverage,mutants
--j 4``, on release 1.1's testbench (commit a5b4445, in a copy of the tree)
-and on this testbench (commit 6f62ec1):
+Sign-off's function checks, ``--only lock,design,bench,coverage,mutants``,
+ran on release 1.1's testbench (commit a5b4445, in a copy of the tree,
+where the lock check had nothing to compare) and on this testbench (commit
+6f62ec1 for the base, e46f877 for the clipped-snapshot revision, whose
+configuration needs only the patched copy for these checks):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 20 20 20 20 20
 
    * - Figure
-     - Release 1.1 testbench
-     - This testbench
-     - Clipped-snapshot revision, this testbench
+     - Base, release 1.1 testbench
+     - Base, this testbench
+     - Clipped-snapshot, release 1.1 testbench
+     - Clipped-snapshot, this testbench
    * - Lines
      - 99.405 % (668 of 672)
      - 99.405 % (668 of 672)
+     - 99.424 % (691 of 695)
      - 99.424 % (691 of 695)
    * - Branches
      - 99.127 % (227 of 229)
      - 99.127 % (227 of 229)
      - 99.578 % (236 of 237)
+     - 99.578 % (236 of 237)
    * - Mutants, all
      - 93.333 % (28 of 30)
      - 90.000 % (27 of 30)
+     - 93.333 % (28 of 30)
      - 90.000 % (27 of 30)
    * - Mutants, control
      - 80 % (16 of 20)
      - 80 % (16 of 20)
      - 85 % (17 of 20)
-   * - Bench time
+     - 85 % (17 of 20)
+   * - Bench check
      - 684 s
      - 1,146 s
+     - 212 s
      - 499 s
 
 The bench time is almost all the build of the testbench. The twelve runs
 took 2.9 s of simulation together; the exact run (0.31 s) and the config
 run (0.45 s) are the longest after reset_transfer (1.49 s).
 
-The clipped-snapshot revision's checks ran on the patched copy of commit
-e46f877 with its four runs and the twelve top runs as the extra bench.
+The clipped-snapshot revision's checks ran its four runs and the twelve
+top runs as the extra bench.
 Six survivors of the base are release 1.1's, with the reasons of the
 function checks record, which still hold: 5, 31, 93, 102, 108 and 110. The
 revision's survivors 5, 32, 94 and 104 are their twins, as the
