@@ -1126,51 +1126,72 @@ module kinkajou_tb;
     int lone_delay;
     int lead;
     int waiting;
-    int commit;
+    int offset;
+    int held;
     int flush_end = -1;
+    int step = 0;
     start_run(100.0);
 
-    flush_trial(32, -1, waiting, lone_delay);
-    flush_trial(lone_delay + 16, -1, start, lone_delay);
-    lead = start - (lone_delay + 16);
-    $display("a snapshot on an idle grid starts %0d cycles after its commit gap", lead);
-    if (waiting <= 32 + lead)
-      fail("a snapshot committed just after the lone one did not wait for it");
+    // steps: a commit just after the lone snapshot, one on an idle grid, the search, then
+    // one cycle before and one after the flush end; one call site keeps the build small
+    for (int trial = 0; trial < 12 && step < 5; trial++) begin
+      held = -1;
+      case (step)
+        0: offset = 32;
+        1: offset = lone_delay + 16;
+        2: offset = waiting - lead + 1;
+        3: offset = flush_end - lead - 1;
+        default: begin
+          offset = flush_end - lead + 1;
+          held = flush_end;
+        end
+      endcase
+      flush_trial(offset, held, start, lone_delay);
 
-    for (int trial = 0; trial < 8; trial++) begin
-      commit = waiting - lead + 1;
-      flush_trial(commit, -1, start, lone_delay);
-      if (start == commit + lead) begin
-        flush_end = waiting;
-        break;
-      end
-      if (start < commit + lead) begin
-        fail($sformatf("snapshot committed %0d cycles after the lone one started before an immediate start",
-                       commit));
-        break;
-      end
-      waiting = start;
+      case (step)
+        0: begin
+          waiting = start;
+          step = 1;
+        end
+        1: begin
+          lead = start - offset;
+          $display("a snapshot on an idle grid starts %0d cycles after its commit gap", lead);
+          if (waiting <= 32 + lead)
+            fail("a snapshot committed just after the lone one did not wait for it");
+          step = 2;
+        end
+        2: begin
+          if (start == offset + lead) begin
+            flush_end = waiting;
+            $display("the flush ends with a start %0d cycles after the lone snapshot's", flush_end);
+            step = 3;
+          end else if (start < offset + lead) begin
+            fail($sformatf("snapshot committed %0d cycles after the lone one started before an immediate start",
+                           offset));
+            step = 5;
+          end else begin
+            waiting = start;
+          end
+        end
+        3: begin
+          // one cycle earlier the snapshot still waits for that cycle
+          if (start != flush_end)
+            fail($sformatf("snapshot committed just before the flush end started %0d cycles after the lone one, expected %0d",
+                           start, flush_end));
+          step = 4;
+        end
+        default: begin
+          // the grid is idle by then, so the frame held until that cycle still leaves the
+          // lone snapshot's pass its frame
+          if (start != flush_end + 1)
+            fail($sformatf("snapshot committed just after the flush end started %0d cycles after the lone one, expected %0d",
+                           start, flush_end + 1));
+          step = 5;
+        end
+      endcase
     end
     if (flush_end < 0)
       fail("no commit found that starts without waiting for the flush");
-    $display("the flush ends with a start %0d cycles after the lone snapshot's", flush_end);
-
-    // one cycle earlier the snapshot still waits for that cycle
-    if (flush_end > 0) begin
-      flush_trial(flush_end - lead - 1, -1, start, lone_delay);
-      if (start != flush_end)
-        fail($sformatf("snapshot committed just before the flush end started %0d cycles after the lone one, expected %0d",
-                       start, flush_end));
-    end
-
-    // the grid is idle by then, so a frame held until that cycle still leaves the lone
-    // snapshot's pass its frame
-    if (flush_end > 0) begin
-      flush_trial(flush_end - lead + 1, flush_end, start, lone_delay);
-      if (start != flush_end + 1)
-        fail($sformatf("snapshot committed just after the flush end started %0d cycles after the lone one, expected %0d",
-                       start, flush_end + 1));
-    end
     wait_status_latest("two periods across a flush");
 
     set_config(5, -100, 100);
@@ -1424,6 +1445,7 @@ module kinkajou_tb;
     int last_any;
     int last_second;
     int first_seen;
+    int step;
     start_run(100.0);
     set_config(4, -30, 30);
 
@@ -1462,51 +1484,74 @@ module kinkajou_tb;
     // Where the period start falls among write offsets: writes queued a frame delay ahead both
     // arrive first, so the period takes the second, and writes queued a frame delay late arrive
     // after the start. Two searches find the last offset that the period takes one of the writes
-    // and the last that it takes the second.
-    config_trial(-int'(frame_delay), bands, taken);
-    if (taken != TAKES_SECOND)
-      fail("writes queued a frame delay ahead did not both reach the period");
-    config_trial(int'(frame_delay), bands, taken);
-    if (taken != TAKES_NEITHER)
-      fail("writes queued a frame delay late reached the period");
+    // and the last that it takes the second. Then two writes go with the period start between
+    // their arrivals. The second is sent only when the first's handshake has completed, so the
+    // period has the first and the next the second. One call site keeps the build small.
     low = -int'(frame_delay);
     high = int'(frame_delay);
     last_second = low;
     first_seen = high;
-    while (high - low > 8) begin
-      middle = (low + high) / 2;
+    step = 0;
+    while (step < 5) begin
+      case (step)
+        0: middle = low;
+        1: middle = high;
+        default: middle = (low + high) / 2;
+      endcase
+      if (step == 4)
+        middle = (last_second + last_any) / 2;
       config_trial(middle, bands, taken);
-      if (taken == TAKES_NEITHER)
-        high = middle;
-      else
-        low = middle;
-      if (taken == TAKES_SECOND && middle > last_second)
-        last_second = middle;
-      if (taken != TAKES_SECOND && middle < first_seen)
-        first_seen = middle;
-    end
-    last_any = low;
-    low = last_second;
-    high = first_seen < last_any ? first_seen : last_any;
-    while (high - low > 8) begin
-      middle = (low + high) / 2;
-      config_trial(middle, bands, taken);
-      if (taken == TAKES_SECOND)
-        low = middle;
-      else
-        high = middle;
-    end
-    last_second = low;
-    $display("the period takes the second write up to offset %0d and the first up to %0d",
-             last_second, last_any);
-    if (last_any - last_second < 8)
-      fail("no write offset found at which the period takes the first of two writes");
 
-    // Two writes with the period start between their arrivals. The second is sent only when
-    // the first's handshake has completed, so the period has the first and the next the second.
-    config_trial((last_second + last_any) / 2, bands, taken);
-    if (taken != TAKES_FIRST)
-      fail("the period between two writes did not take the first");
+      case (step)
+        0: begin
+          if (taken != TAKES_SECOND)
+            fail("writes queued a frame delay ahead did not both reach the period");
+          step = 1;
+        end
+        1: begin
+          if (taken != TAKES_NEITHER)
+            fail("writes queued a frame delay late reached the period");
+          step = 2;
+        end
+        2: begin
+          if (taken == TAKES_NEITHER)
+            high = middle;
+          else
+            low = middle;
+          if (taken == TAKES_SECOND && middle > last_second)
+            last_second = middle;
+          if (taken != TAKES_SECOND && middle < first_seen)
+            first_seen = middle;
+        end
+        3: begin
+          if (taken == TAKES_SECOND)
+            low = middle;
+          else
+            high = middle;
+        end
+        default: begin
+          if (taken != TAKES_FIRST)
+            fail("the period between two writes did not take the first");
+          step = 5;
+        end
+      endcase
+
+      if (step == 2 && high - low <= 8) begin
+        last_any = low;
+        low = last_second;
+        high = first_seen < last_any ? first_seen : last_any;
+        step = 3;
+      end
+      if (step == 3 && high - low <= 8) begin
+        last_second = low;
+        $display("the period takes the second write up to offset %0d and the first up to %0d",
+                 last_second, last_any);
+        if (last_any - last_second < 8)
+          fail("no write offset found at which the period takes the first of two writes");
+        step = 4;
+      end
+    end
+
     model_cfg = config_of(model_config_register);
     send_snapshots(16, SNAP_SIGNAL);
     drain("period after two writes");
