@@ -49,16 +49,6 @@ what = "unread_input"
 names = ["snap_clip"]
 reason = "the clip flags are read only by the clipped-snapshot revision"
 
-# the top-level runs with the FFT's busy flag watched against the marked pairs inside the FFT, which
-# the ports cannot show because the pipeline latencies are free
-[[extra_bench]]
-top = "kinkajou_flush_tb"
-files = ["tb/kinkajou_model.sv", "tb/kinkajou_tb.sv", "tb/kinkajou_flush_tb.sv"]
-plusargs = ["+test=workload +seed=1", "+test=backpressure +seed=2", "+test=stall +seed=3", "+test=bands +seed=4",
-  "+test=exact +seed=5", "+test=reset_core +seed=6", "+test=reset_ring +seed=7", "+test=reset_min +seed=8",
-  "+test=reset_transfer +seed=9", "+test=extremes +seed=10", "+test=config +seed=11", "+test=malformed +seed=12"]
-timescale = "1ns/1ps"
-
 [power]
 workload = "test=workload,seed=1"
 

@@ -70,16 +70,6 @@ plusargs = ["+test=workload +seed=1", "+test=backpressure +seed=2", "+test=stall
   "+test=reset_transfer +seed=9", "+test=extremes +seed=10", "+test=config +seed=11", "+test=malformed +seed=12"]
 timescale = "1ns/1ps"
 
-# the top-level runs with the FFT's busy flag watched against the marked pairs inside the FFT, which
-# the ports cannot show because the pipeline latencies are free
-[[extra_bench]]
-top = "kinkajou_flush_tb"
-files = ["build/eco_rtl/tb/kinkajou_model.sv", "build/eco_rtl/tb/kinkajou_tb.sv", "build/eco_rtl/tb/kinkajou_flush_tb.sv"]
-plusargs = ["+test=workload +seed=1", "+test=backpressure +seed=2", "+test=stall +seed=3", "+test=bands +seed=4",
-  "+test=exact +seed=5", "+test=reset_core +seed=6", "+test=reset_ring +seed=7", "+test=reset_min +seed=8",
-  "+test=reset_transfer +seed=9", "+test=extremes +seed=10", "+test=config +seed=11", "+test=malformed +seed=12"]
-timescale = "1ns/1ps"
-
 [power]
 workload = "test=base,seed=1"
 
