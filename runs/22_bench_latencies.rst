@@ -324,6 +324,12 @@ copies here. The others were made for this record.
        ``config_taken_at_period_end``)
      - exact, reset_min, config (latency probe record)
      - exact, reset_min, config
+   * - configuration request dropped after one ring cycle (mutant 20)
+     - config (sign-off's mutant run at 0.714 ns)
+     - config at 0.714 ns only
+   * - ``fft_busy`` one cycle longer (mutant 21)
+     - exact (sign-off's mutant run at 0.714 ns)
+     - none
 
 The faults fail as follows with this testbench (0.714 ns):
 
@@ -341,9 +347,9 @@ the lone snapshot's start with the FFT register and 276 with the others.
 The first write's window moved from 38..104 cycles (unchanged RTL) to
 103..172 with the 64-register delay line. The longest frame delay was
 1,414 to 1,416 cycles on the short registers and 1,478 on the delay line,
-inside the 2,048 bound. On the
-patched copy of the clipped-snapshot revision, ``make eco-bench`` passes
-its four runs, and the twelve top runs pass at both periods.
+inside the 2,048 bound. On the patched copy of the clipped-snapshot
+revision, ``make eco-bench`` passes its four runs, which also pass at
+0.625 ns, and the twelve top runs pass at both periods.
 
 The unit benches pass on the FFT register, on two product registers and on
 the 64-register line inside ``spectral`` (accumulator bench: spectral
@@ -361,7 +367,7 @@ Coverage and mutants
 Sign-off's function checks, ``--only lock,design,bench,coverage,mutants``,
 ran on release 1.1's testbench (commit a5b4445, in a copy of the tree,
 where the lock check had nothing to compare) and on this testbench (commit
-6f62ec1 for the base, e46f877 for the clipped-snapshot revision, whose
+88e2577 for the base, 3f7375f for the clipped-snapshot revision, whose
 configuration needs only the patched copy for these checks):
 
 .. list-table::
@@ -395,13 +401,16 @@ configuration needs only the patched copy for these checks):
      - 85 % (17 of 20)
    * - Bench check
      - 684 s
-     - 1,146 s
+     - 704 s
      - 212 s
      - 499 s
 
-The bench time is almost all the build of the testbench. The twelve runs
-took 2.9 s of simulation together; the exact run (0.31 s) and the config
-run (0.45 s) are the longest after reset_transfer (1.49 s).
+The bench check's time is almost all the build of the testbench. A first
+version that called the trial tasks from several places generated 13.5 MB
+of C++ for the testbench and took 1,146 s. With one call site for each
+task it generates 9.9 MB, as release 1.1 does (9.7 MB). The twelve runs
+took 3.0 s of simulation together. The exact run (0.33 s) and the config
+run (0.49 s) are the longest after reset_transfer (1.57 s).
 
 The clipped-snapshot revision's checks ran its four runs and the twelve
 top runs as the extra bench.
@@ -446,7 +455,10 @@ took the second write:
    the period takes the second write up to offset 82 and the first up to 104
    BENCH FAIL ...: the period between two writes did not take the first
 
-The catch comes from that spread, not from a property at the ports.
+The catch comes from that spread, not from a property at the ports. The
+same copy passes the config run at 0.625 ns, where the window falls
+differently against the ring edges. Sign-off times the base at 0.714 ns
+only, so it counts the mutant as caught.
 
 Not checked
 -----------
