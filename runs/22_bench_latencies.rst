@@ -409,8 +409,8 @@ The bench check's time is almost all the build of the testbench. A first
 version that called the trial tasks from several places generated 13.5 MB
 of C++ for the testbench and took 1,146 s. With one call site for each
 task it generates 9.9 MB, as release 1.1 does (9.7 MB). The twelve runs
-took 3.0 s of simulation together. The exact run (0.33 s) and the config
-run (0.49 s) are the longest after reset_transfer (1.57 s).
+took 4.1 s of simulation together. The exact run (0.45 s) and the config
+run (0.67 s) are the longest after reset_transfer (2.10 s).
 
 The clipped-snapshot revision's checks ran its four runs and the twelve
 top runs as the extra bench.
