@@ -157,14 +157,13 @@ The unchanged RTL passes all twelve runs at 0.625 ns with this testbench.
 New testbench
 -------------
 
-The testbench of commit f108d0a, which finds the end of the flush and the
-window of write offsets from the run, was copied to
-``build/bench_f108d0a/tb`` and run on the same cases (its ``design.json``
-lists the same runs and files, and neither had changed by commit 2ef306f). The probe passes, 168 runs in 21 s:
+The testbench as merged, which finds the end of the flush and the window of
+write offsets from the run, was run on the same cases on commit 3d96772
+with the target's defaults. The probe passes, 168 runs in 20 s:
 
 .. code-block:: text
 
-   make latency-probe LATENCY_PROBE_TB=build/bench_f108d0a/tb LATENCY_PROBE_DIR=build/latency_probe_f108d0a
+   make latency-probe
 
    latency probe: unchanged, expected pass: ok, passes every run
    latency probe: fft_output_register, expected pass: ok, passes every run
@@ -173,7 +172,10 @@ lists the same runs and files, and neither had changed by commit 2ef306f). The p
    latency probe: product_delay_line, expected pass: ok, passes every run
    latency probe: flush_extra_slot, expected fail in exact: ok, caught by exact
    latency probe: config_taken_at_period_end, expected fail in config: ok, caught by exact, reset_min, config
-   latency probe: PASS, 168 runs in 21 s
+   latency probe: PASS, 168 runs in 20 s
+
+An earlier state of the testbench (commit f108d0a, run from a copy) gave
+the same verdicts and the same failing runs.
 
 .. list-table::
    :header-rows: 1
