@@ -442,6 +442,22 @@ the unit:
 
    cycle 1559: fft_busy 1 with 0 marked pairs inside
 
+A second bench of the top was tried as a better test (commit 9e41a88): the
+twelve top runs again, with the FFT's busy flag compared in every cycle with
+the marked pairs between the FFT's input and its bins, read from the
+design's internal nets. It passed on the unchanged RTL and on the FFT
+register copy and failed on mutant 21 in the simulator. Sign-off's mutant
+check could not build it, because it simulates each mutant in a flattened
+netlist whose internal nets have lost their names:
+
+.. code-block:: text
+
+   error run: the bench does not build: %Error: tb/kinkajou_flush_tb.sv:14:16: Can't find definition
+   of 'core_reset' in dotted variable/method: 'tb.dut.core_reset'
+
+That bench was taken out again (commit 958c81f). The mutant check builds
+only benches of the top, so the unit bench's catch is not counted.
+
 Mutant 20 (``cfg_sender.sv:39``, the configuration request dropped after
 one ring cycle instead of at its acknowledge) is still caught by the config
 run, with a caveat. It only shortens the handshake, so the second write
@@ -465,7 +481,7 @@ Not checked
 
 * The mutant figure for all mutants fell from 93.3 % to 90.0 % with mutant
   21, and no better test at the ports exists for it, so release 1.1's
-  figure is not reached.
+  figure is not reached. Sign-off's own bar (26 of 30, 14 of 20) is met.
 * The held frame check bounds the flush by the start of the flushed
   period's pass. A flush that runs up to about ten cycles longer than the
   FFT passes. The probe found that ``fft_busy`` loaded with ``LATENCY`` + 9
