@@ -51,13 +51,14 @@ run function signoff_run function --only lock,design,bench,coverage,mutants -j 5
 run four_state make xprop-sim NUM_THREADS=1
 run clip_bench make eco-bench NUM_THREADS=1
 run gate_count make gate-count NUM_THREADS=1
+run latency_probe make latency-probe
 wait
 echo "all done after $(( $(date +%s) - started )) s"
 
 passed=0
 failed=0
 listed_misses=0
-for key in flow function four_state clip_bench gate_count early routing routed equivalence scan_shift floorplan_check grid_check; do
+for key in flow function four_state clip_bench gate_count latency_probe early routing routed equivalence scan_shift floorplan_check grid_check; do
   echo "== $key"
   tail -n 25 "build/ci/$key.log" 2>/dev/null
   status=$(cat "build/ci/$key.status" 2>/dev/null || echo "not run")
