@@ -403,7 +403,7 @@ configuration needs only the patched copy for these checks):
      - 684 s
      - 704 s
      - 212 s
-     - 499 s
+     - 150 s
 
 The bench check's time is almost all the build of the testbench. A first
 version that called the trial tasks from several places generated 13.5 MB
