@@ -334,3 +334,48 @@ record beside this table.
      - 0
      - 79,024 and 79,150
      - 21_release_1_1
+   * - Function checks with the testbench that measures the free latencies (88e2577, clipped-snapshot 3f7375f)
+     - sign-off lock, design, bench, coverage, mutants; mutants 90.0% (release 1.1 bench 93.3%)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 22_bench_latencies
+   * - Latency probe, release 1.1 bench and the new bench on four legal and two faulty RTL copies (3d96772)
+     - 168 simulator runs a bench at 0.714 and 0.625 ns; new bench passes the legal copies and fails both faults
+     -
+     -
+     -
+     -
+     -
+     -
+     - 23_latency_probe
+   * - Release 1.1 base and clipped-snapshot layouts timed at 625 ps (signoff/kinkajou_1600.toml, timing only)
+     - sign-off timing, slack fails; 1,244 failing endpoints in each
+     - -55.1, -51.8
+     - -33.57 ns (base)
+     - +9.3 (FF)
+     -
+     - 0
+     - 79,024 and 79,150
+     - 24_timing_1600
+   * - Trial: release 1.1 RTL synthesized and laid out against 625 ps, constraints swapped at run time, not committed
+     - sign-off timing at 625 ps, all eight checks pass
+     - +22.3
+     - 0
+     - +9.5 (FF)
+     -
+     - 0
+     - 83,033, 12,177 um2, SLVT 24.6%
+     - 24_timing_1600
+   * - make signoff from an empty build (3d96772), both revisions, testbench of the free latencies
+     - sign-off, SIGNOFF PASS for both, own checks pass; 215.4 and 211.3 mW; mutants 90.0%
+     - +33.9, +37.2
+     - 0
+     - +9.3, +6.6 (FF)
+     - 41
+     - 0
+     - 79,024 and 79,150
+     - 25_signoff_new_bench

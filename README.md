@@ -31,8 +31,38 @@ a clean checkout of that commit ended with SIGNOFF PASS for the base
 (`kinkajou`, 29 checks passed) and for the clipped-snapshot revision
 (`kinkajou_eco`, 30 passed), and every one of the project's own checks
 passed (release 1.1 run record in `runs/`). The figures below come from that
-run. Later commits change only the layout picture, documents and run
-records.
+run unless a row says otherwise.
+
+Commit 3d96772 prepares the 1.6 GHz grade (625 ps core period) and changes
+no RTL, no layout script and no constraint of the 1.4 GHz grade, so the
+layout of release 1.1 stands. The testbench changed, because release 1.1's
+bench timed its flush and configuration runs against the 1.1 pipeline
+latency, which the interface leaves free, and would have failed a
+re-pipelined design that meets the interface. The flush run now finds the
+end of the flush and the start of an immediate snapshot in the run and
+checks exactly that no grid slot goes idle across the flush. The
+configuration run finds the window of write times in which a period takes
+the first of two writes and checks that the period takes it there. The
+figures that integration relies on are now bounds in the interface, each
+with its derivation, and the bench checks them: a frame comes at most 2,048
+core cycles after its period's last snapshot, and a stored configuration
+reaches the core, or REJECT is set, within 16 ring cycles. A latency probe
+(`make latency-probe`) runs the bench at 0.714 and 0.625 ns on four legal
+re-pipelined copies of the RTL and on two faulty ones: release 1.1's bench
+fails two of the legal copies, and the new bench passes all four and fails
+both faults (testbench latency and latency probe records).
+
+`make signoff` from an empty build folder on a clean checkout of 3d96772
+ended with SIGNOFF PASS for both revisions (29 and 30 checks) and every own
+check passed, with the layouts and figures of release 1.1. Only the mutant
+share moved, to 90.0% in each revision (record of the sign-off with the
+latency-free testbench). Later commits change only documents, run records and CI.
+
+The 1.6 GHz grade is open and not yet built. Timed against the grade's
+constraints (`constraints/func_1600.sdc`, `signoff/kinkajou_1600.toml`),
+release 1.1's base layout misses 625 ps by 55.1 ps at SS on 1,244
+endpoints (total -33.57 ns), all in logic-bound arithmetic, with hold and
+`shift` unchanged (1.6 GHz timing record).
 
 Release 1.0 is commit 7d5587b, whose `make signoff` ended with SIGNOFF PASS
 for both revisions (release run record). Rebuilt from a clean checkout of
@@ -72,8 +102,10 @@ activity of the workload's gate-level simulation.
 | DRC and LVS | no class of error beyond a stock block's | 0 markers outside the 14 stock rules; LVS passes | same | same | sign-off drc, lvs |
 | Scan | full scan | 13,841 flops in 17 chains | 13,863 flops in 17 chains | same | `make check`, `make scan-sim`, `make eco-scan-sim` |
 | Equivalence | netlist equal to RTL | routed netlist equal to RTL (scan_en = 0) | equal to the patched RTL | same | `make equivalence`, `make eco-equivalence`, sign-off equiv |
-| Coverage and mutants | at least as in 1.0 | lines 99.4%, branches 99.1%, mutants 93.3% (control 80%) | lines 99.4%, branches 99.6%, mutants 93.3% (control 85%) | the same figures | sign-off coverage, mutants |
+| Coverage and mutants | at least as in 1.0 and 1.1 | lines 99.4%, branches 99.1%, mutants 93.3% (control 80%); with the bench of 3d96772 the same but mutants 90.0% (not met) | lines 99.4%, branches 99.6%, mutants 93.3% (control 85%); with the bench of 3d96772 mutants 90.0% (not met) | the same figures as 1.1 | sign-off coverage, mutants |
 | Memory clock gates | each gate opens only on its memory's enabled cycles | 41 gates, pulses equal to the schedule in the four memory units' benches | same gates | no gates | `make gate-count` |
+| Bench and free latencies | the bench passes a legal re-pipelining | bench of 3d96772: four legal copies pass at 0.714 and 0.625 ns, both faulty copies fail (release 1.1 bench: two legal copies fail) | bench patch passes its runs at both periods | | `make latency-probe` |
+| 1.6 GHz grade, core_clk 625 ps (analysis only) | setup slack >= 0 at SS | -55.1 ps, 1,244 endpoints, -33.57 ns; hold +9.3 ps FF | -51.8 ps, 1,244 endpoints | | sign-off timing with `signoff/kinkajou_1600.toml` |
 
 ## Closed and open
 
@@ -98,12 +130,41 @@ Closed:
   scan check, scan shift simulation through all 17 chains, four-state
   simulation after reset, floorplan grid analysis, memory clock gate count
   and equivalence proofs;
-- CI in a clean checkout with an empty HOME (12 steps, 29 minutes on 577a7d9).
+- a testbench that takes every latency the interface leaves free from the
+  run, the interface's bounds on frame, configuration and REJECT latency,
+  and the latency probe on re-pipelined and faulty copies of the RTL;
+- the 1.6 GHz grade's functional constraints and sign-off configuration,
+  and the timing record of release 1.1's layouts at 625 ps with the failing
+  paths by class and unit;
+- CI in a clean checkout with an empty HOME (12 steps, 29 minutes on
+  577a7d9; the latency probe is a thirteenth step since).
 
 Open:
 
+The 1.6 GHz grade is not built. Release 1.1's layout misses its 625 ps by
+55.1 ps (1.6 GHz timing record). A trial that synthesized and laid out the
+same RTL against 625 ps passed sign-off timing at +22.3 ps with the SLVT
+share at 24.6% of the 25% allowed, but its constraints were swapped in at
+run time and it is not a committed build. The clipped-snapshot revision has
+no 1.6 GHz configuration yet, and neither grade's 1.6 GHz run is in CI or
+`make signoff`.
+
 Nothing is listed in `signoff/pending`. These limits of what was checked
 remain:
+
+- with the bench of 3d96772, 27 of 30 drawn mutants are caught in each
+  revision (90.0%, release 1.1: 93.3%), short of the figure of 1.1 and
+  above sign-off's bar of 26. The new survivor keeps the FFT's busy flag
+  one cycle longer, which at the ports only delays a snapshot that waits
+  for a flush by one cycle, as a legal design with a slower FFT and a
+  faster spectral stage would. The FFT unit bench catches it, but sign-off
+  counts only benches of the top, and a top bench that reads internal nets
+  cannot be built by its mutant check (testbench latency record);
+- the flush run lets a flush outlast the FFT by up to nine cycles, the
+  stages between the FFT and the eigen pass; the mutant that shortens the
+  configuration handshake is caught only at 0.714 ns, by where its
+  narrowed write window falls against the ring edges;
+- the latency probe's copies were simulated only, and not synthesized;
 
 - DRC runs the kit's deck on 77 of the die's 384 windows, drawn by seed;
   89,954 markers (90,129 in the clipped-snapshot revision) lie in 14 rules
@@ -134,8 +195,8 @@ that decided something, and the runs table there lists them.
 The test command is `make ci` (run by `.ci/run`, about 26 minutes on 15
 cores). It runs the flow at full size through detailed routing and the hold
 fix, and beside it the sign-off command's lock, design, bench, coverage and
-mutant checks, the four-state simulation, the clipped-snapshot bench and
-the memory clock gate count.
+mutant checks, the four-state simulation, the clipped-snapshot bench, the
+memory clock gate count and the latency probe.
 Once the flow has ended it runs the early sign-off on the placed design, the
 sign-off routing check, the sign-off layout and timing checks on the routed
 design (placement, macros, grid, antenna, slack, electrical, constrained),
@@ -160,6 +221,8 @@ step fails.
 | `make check` | outline, utilization, pin sides and order, macro orientation and keep-outs, taps, SLVT share, scan chains, on the placed and the routed DEF |
 | `make scan-sim`, `xprop-sim`, `equivalence` | scan shift through every chain, four-state run after reset, netlist against RTL |
 | `make gate-count` | pulses at every memory clock pin in the four memory units' benches against the schedule (memory clock gate count record in `runs/`) |
+| `make latency-probe` | the top-level bench on the legal and faulty RTL copies of `tests/cases/` at 0.714 and 0.625 ns; fails if a legal copy fails or a faulty one passes |
+| `make path-classes` | setup paths of a routed database under the 1.6 GHz constraints, grouped by class and unit (1.6 GHz timing record) |
 | `make eco-rtl`, `eco-bench` | the clipped-snapshot revision as a patched copy, and its bench |
 | `make eco`, `eco-check`, `eco-equivalence`, `eco-scan-sim` | the clipped-snapshot layout on the routed base, and its floorplan, equivalence and scan checks |
 
@@ -183,12 +246,12 @@ flow scripts in place.
 |---|---|
 | `rtl/` | the RTL, one module per file; `models/` holds simulation models of the kit macros and the clock gate |
 | `tb/` | the top-level testbench and its bit-exact reference model |
-| `tests/` | unit testbenches, the scan and four-state benches |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `tests/` | unit testbenches, the scan and four-state benches, and the RTL copies of the latency probe (`tests/cases/`) |
+| `constraints/` | SDC for the `func` and `shift` modes, and `func` of the 1.6 GHz grade |
 | `flow/` | the layout scripts, one a stage, and their settings |
 | `scripts/` | the floorplan check, the ECO patch, the IR map, CI and other helpers |
 | `tools/` | tool-specific make rules, the synthesis script and the equivalence job |
-| `signoff/` | the sign-off configurations of both revisions, the locked limits and the list of open items |
+| `signoff/` | the sign-off configurations of both revisions and of the 1.6 GHz base, the locked limits of both grades and the list of open items |
 | `eco/` | the clipped-snapshot revision as patches to the RTL and the bench, and its design description |
 | `doc/` | specification, interface, design review and integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, the recorded figures, the layout and IR pictures |
