@@ -136,8 +136,8 @@ Closed:
 - the 1.6 GHz grade's functional constraints and sign-off configuration,
   and the timing record of release 1.1's layouts at 625 ps with the failing
   paths by class and unit;
-- CI in a clean checkout with an empty HOME (12 steps, 29 minutes on
-  577a7d9; the latency probe is a thirteenth step since).
+- CI in a clean checkout with an empty HOME (13 steps, the latency probe
+  among them, 31 minutes on e21a1b9).
 
 Open:
 
@@ -192,7 +192,7 @@ that decided something, and the runs table there lists them.
 
 ## Building and testing
 
-The test command is `make ci` (run by `.ci/run`, about 26 minutes on 15
+The test command is `make ci` (run by `.ci/run`, about 31 minutes on 15
 cores). It runs the flow at full size through detailed routing and the hold
 fix, and beside it the sign-off command's lock, design, bench, coverage and
 mutant checks, the four-state simulation, the clipped-snapshot bench, the
