@@ -165,7 +165,6 @@ remain:
   configuration handshake is caught only at 0.714 ns, by where its
   narrowed write window falls against the ring edges;
 - the latency probe's copies were simulated only, and not synthesized;
-
 - DRC runs the kit's deck on 77 of the die's 384 windows, drawn by seed;
   89,954 markers (90,129 in the clipped-snapshot revision) lie in 14 rules
   that stock blocks break too and are not judged;
@@ -176,9 +175,10 @@ remain:
   specification state;
 - sign-off's equivalence compares with `scan_en` held at 0 and leaves the
   scan outputs out; the scan shift simulation covers the chains;
-- six mutants survive in the base and five in the clipped-snapshot revision,
-  each with a written reason (function checks and clipped-snapshot change
-  records). The one in the memory clock gates, an inverted write clock of
+- seven mutants survive in the base and six in the clipped-snapshot
+  revision with the bench of 3d96772 (six and five with release 1.1's),
+  each with a written reason (function checks, clipped-snapshot change and
+  testbench latency records). The one in the memory clock gates, an inverted write clock of
   the FFT's 64-sample delay, shows only in timing, and the gate count bench
   fails on it;
 - the gate count benches run at the unit level on the base RTL; the
