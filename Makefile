@@ -2,6 +2,9 @@ DESIGN = kinkajou
 BUILD_DIR ?= build/$(DESIGN)
 ECO_BUILD_DIR = build/$(DESIGN)_eco
 NUM_THREADS = 4
+# synthesis and layout close against the faster grade; func.sdc stays the 1.4 GHz grade's sign-off
+# constraint and shift.sdc serves both grades
+FLOW_SDC = constraints/func_1600.sdc
 # parallel checks of a sign-off run; the layout's thread count above stays fixed so that runs repeat
 SIGNOFF_JOBS ?= 8
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
@@ -11,13 +14,13 @@ RTL_SOURCES = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv))
 RTL_LIST ?= $(BUILD_DIR)/rtl.f
 FLOORPLAN_SCRIPTS = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   flow/scan_swap.tcl
-PLACE_SCRIPTS = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc
-ROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/route.tcl scripts/clock_report.tcl constraints/func.sdc
-REROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/reroute.tcl constraints/func.sdc
-HOLD_SCRIPTS = flow/settings.tcl flow/hold_pins.tcl constraints/func.sdc
-VIEW_SCRIPTS = flow/settings.tcl flow/views.tcl constraints/func.sdc
+PLACE_SCRIPTS = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC)
+ROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/route.tcl scripts/clock_report.tcl $(FLOW_SDC)
+REROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/reroute.tcl $(FLOW_SDC)
+HOLD_SCRIPTS = flow/settings.tcl flow/hold_pins.tcl $(FLOW_SDC)
+VIEW_SCRIPTS = flow/settings.tcl flow/views.tcl $(FLOW_SDC)
 VIEW_SDC_SCRIPTS = flow/settings.tcl flow/view_sdc.tcl
-CTS_SCRIPTS = flow/settings.tcl flow/report.tcl flow/cts.tcl scripts/clock_report.tcl constraints/func.sdc
+CTS_SCRIPTS = flow/settings.tcl flow/report.tcl flow/cts.tcl scripts/clock_report.tcl $(FLOW_SDC)
 
 GRID_CHECK = $(BUILD_DIR)/grid_check.log
 
@@ -55,7 +58,7 @@ runs/kinkajou_routed.png: $(BUILD_DIR)/final.def flow/picture.tcl
 
 # both revisions get the same views, each from its own build folder
 VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN)_slow.lib $(DESIGN)_fast.lib \
-  $(DESIGN)_slow.spef $(DESIGN)_fast.spef func.sdc shift.sdc
+  $(DESIGN)_slow.spef $(DESIGN)_fast.spef func.sdc func_1600.sdc shift.sdc
 VIEW_CHECKS = lef.txt timing.txt
 
 views: $(addprefix $(BUILD_DIR)/views/,$(VIEW_FILES)) $(addprefix $(BUILD_DIR)/view_checks/,$(VIEW_CHECKS))
@@ -71,15 +74,15 @@ eco-views: $(addprefix $(ECO_BUILD_DIR)/views/,$(VIEW_FILES)) $(addprefix $(ECO_
 	python3 scripts/check_lef_pins.py $< $*/final.def > $@.tmp || { cat $@.tmp; exit 1; }
 	mv $@.tmp $@ && cat $@
 
-# every mode at both corners in a fresh timer, from the delivered files alone. Every run goes ahead
+# every mode of both grades at both corners in a fresh timer, from the delivered files alone. Every run goes ahead
 # when one fails, and the check fails at the end.
 VIEW_UNCONSTRAINED = constraints/unconstrained.txt
 
-%/view_checks/timing.txt: $(addprefix %/views/,$(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spef func.sdc shift.sdc) \
+%/view_checks/timing.txt: $(addprefix %/views/,$(DESIGN).v $(DESIGN)_slow.spef $(DESIGN)_fast.spef func.sdc func_1600.sdc shift.sdc) \
   scripts/view_timing.tcl $(VIEW_UNCONSTRAINED)
 	mkdir -p $(@D)
 	rm -f $@.tmp
-	status=0; for mode in func shift; do for corner in slow fast; do \
+	status=0; for mode in func func_1600 shift; do for corner in slow fast; do \
 	  log=$*/view_checks/$${mode}_$$corner.log; \
 	  $(VIEW_ENV) VIEW_DIR=$*/views VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_UNCONSTRAINED=$(VIEW_UNCONSTRAINED) \
 	    sta -no_init -no_splash -exit scripts/view_timing.tcl > $$log 2>&1 \

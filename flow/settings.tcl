@@ -22,7 +22,8 @@ foreach macro $macro_cells {
   lappend slow_libs $platform/lib/NLDM/$macro.lib
   lappend fast_libs $platform/lib/NLDM/$macro.lib
 }
-set func_sdc $::env(SDC_DIR)/func.sdc
+# the constraint that synthesis and layout close against (the Makefile's FLOW_SDC)
+set func_sdc $::env(FLOW_SDC)
 set threads $::env(NUM_THREADS)
 
 # floorplan

@@ -30,7 +30,7 @@ set listed [dict create]
 set file [open $::env(VIEW_UNCONSTRAINED)]
 foreach line [split [read $file] \n] {
   if {[regexp {^\s*(#|$)} $line]} { continue }
-  if {![regexp {^(\w+)\s+(\S+)\s+(\S.*)$} $line -> listed_mode endpoint reason] || $listed_mode ni {func shift}} {
+  if {![regexp {^(\w+)\s+(\S+)\s+(\S.*)$} $line -> listed_mode endpoint reason] || $listed_mode ni {func func_1600 shift}} {
     error "$::env(VIEW_UNCONSTRAINED): unparsed line: $line"
   }
   if {$listed_mode eq $mode} { dict set listed $endpoint $reason }
