@@ -1,15 +1,15 @@
 # the clipped-snapshot revision: gatesyn resynthesizes the patched RTL, laypnr patches the routed base
 
-ECO_SCRIPTS = flow/settings.tcl flow/report.tcl flow/eco.tcl constraints/func.sdc
+ECO_SCRIPTS = flow/settings.tcl flow/report.tcl flow/eco.tcl $(FLOW_SDC)
 
-$(ECO_BUILD_DIR)/synth.v: $(ECO_BUILD_DIR)/rtl.f constraints/func.sdc tools/synth.tcl
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_SDC=$(CURDIR)/constraints/func.sdc \
+$(ECO_BUILD_DIR)/synth.v: $(ECO_BUILD_DIR)/rtl.f $(FLOW_SDC) tools/synth.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_SDC=$(CURDIR)/$(FLOW_SDC) \
 	  $(SYNTH_TOOL) tools/synth.tcl $< $@.tmp $(NUM_THREADS) > $(ECO_BUILD_DIR)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD_DIR)/logs/1_synth.log; exit 1; }
 	mv $@.tmp $@
 	grep -E 'FLOW-040|Chip area' $(ECO_BUILD_DIR)/logs/1_synth.log
 
-$(ECO_BUILD_DIR)/base_slack.txt: $(ECO_BUILD_DIR)/base.id flow/settings.tcl flow/eco_timing.tcl constraints/func.sdc
+$(ECO_BUILD_DIR)/base_slack.txt: $(ECO_BUILD_DIR)/base.id flow/settings.tcl flow/eco_timing.tcl $(FLOW_SDC)
 	$(LAYOUT_ENV) TIMING_DB=$(abspath $(BUILD_DIR))/5_route.odb TIMING_OUT=$(abspath $@) \
 	  $(LAYOUT_TOOL) -exit flow/eco_timing.tcl > $(ECO_BUILD_DIR)/logs/5_base_timing.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD_DIR)/logs/5_base_timing.log; exit 1; }

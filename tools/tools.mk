@@ -4,15 +4,15 @@ SYNTH_TOOL ?= gatesyn
 LAYOUT_TOOL ?= laypnr
 
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) BUILD_DIR=$(abspath $(BUILD_DIR)) FLOW_DIR=$(CURDIR)/flow \
-  SDC_DIR=$(CURDIR)/constraints SCRIPTS_DIR=$(CURDIR)/scripts NUM_THREADS=$(NUM_THREADS)
+  SDC_DIR=$(CURDIR)/constraints FLOW_SDC=$(CURDIR)/$(FLOW_SDC) SCRIPTS_DIR=$(CURDIR)/scripts NUM_THREADS=$(NUM_THREADS)
 
 # base flow, RTL to routed database
 # a make pointed at the clipped-snapshot folder reads none of it, so that folder's netlist and
 # database come from eco.mk alone and are never resynthesized or rerouted from scratch
 ifneq ($(abspath $(BUILD_DIR)),$(abspath $(ECO_BUILD_DIR)))
 
-$(BUILD_DIR)/synth.v: $(RTL_LIST) $(RTL_SOURCES) constraints/func.sdc tools/synth.tcl | $(BUILD_DIR)/logs
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_SDC=$(CURDIR)/constraints/func.sdc \
+$(BUILD_DIR)/synth.v: $(RTL_LIST) $(RTL_SOURCES) $(FLOW_SDC) tools/synth.tcl | $(BUILD_DIR)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_SDC=$(CURDIR)/$(FLOW_SDC) \
 	  $(SYNTH_TOOL) tools/synth.tcl $(RTL_LIST) $@.tmp $(NUM_THREADS) > $(BUILD_DIR)/logs/1_synth.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/1_synth.log; exit 1; }
 	mv $@.tmp $@
@@ -79,6 +79,10 @@ VIEW_ENV = $(LAYOUT_ENV) BUILD_DIR=$(abspath $*)
 %/views/func.sdc: %/5_route.odb %/views/$(DESIGN)_slow.spef %/views/$(DESIGN)_fast.spef constraints/func.sdc $(VIEW_SDC_SCRIPTS)
 	$(VIEW_ENV) VIEW_MODE=func $(LAYOUT_TOOL) -exit flow/view_sdc.tcl > $*/logs/7_views_func.log 2>&1 \
 	  || { tail -30 $*/logs/7_views_func.log; exit 1; }
+
+%/views/func_1600.sdc: %/5_route.odb %/views/$(DESIGN)_slow.spef %/views/$(DESIGN)_fast.spef constraints/func_1600.sdc $(VIEW_SDC_SCRIPTS)
+	$(VIEW_ENV) VIEW_MODE=func_1600 $(LAYOUT_TOOL) -exit flow/view_sdc.tcl > $*/logs/7_views_func_1600.log 2>&1 \
+	  || { tail -30 $*/logs/7_views_func_1600.log; exit 1; }
 
 %/views/shift.sdc: %/5_route.odb %/views/$(DESIGN)_slow.spef %/views/$(DESIGN)_fast.spef constraints/shift.sdc $(VIEW_SDC_SCRIPTS)
 	$(VIEW_ENV) VIEW_MODE=shift $(LAYOUT_TOOL) -exit flow/view_sdc.tcl > $*/logs/7_views_shift.log 2>&1 \
