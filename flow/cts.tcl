@@ -17,6 +17,8 @@ set_false_path -setup -from [get_ports scan_en]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
+# the placement's setting is stored in the database
+set_opt_config -keep_sizing_vt 0
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]

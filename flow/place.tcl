@@ -15,6 +15,10 @@ set_false_path -setup -from [get_ports scan_en]
 
 source $platform/setRC.tcl
 set_dont_use $dont_use
+# placement repair keeps each cell's threshold voltage, which is chosen after the tree on propagated
+# clocks. At 625 ps the ideal-clock repair here otherwise swapped 16,908 cells to SLVT, leaving 32% of
+# the placed cells SLVT against the quarter allowed.
+set_opt_config -keep_sizing_vt 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set db [ord::get_db]
