@@ -104,28 +104,47 @@ ci:
 	bash scripts/ci.sh
 
 # the whole sign-off: every check of the command, then the project's own scripts
-# both revisions from the sources: the base to GDS with its whole sign-off and own checks, then the
-# clipped-snapshot layout on the base's routed database with its own. Every step runs, and the
-# status fails if any one did.
-SIGNOFF_ECO_CONFIG = signoff/kinkajou_eco.toml
+# both revisions from the sources: the base to GDS with its whole sign-off under both grades and its
+# own checks, then the clipped-snapshot layout on the base's routed database with its own. Every step
+# runs, and the status fails if any one did.
+SIGNOFF_BASE_CONFIGS = kinkajou kinkajou_1600
+SIGNOFF_ECO_CONFIGS = kinkajou_eco kinkajou_eco_1600
 
 SIGNOFF_BASE_CHECKS = check grid equivalence scan-sim xprop-sim eco-bench gate-count
 SIGNOFF_ECO_CHECKS = eco-check eco-equivalence eco-scan-sim
 
+# the two grades of a revision are signed off side by side, each on half the jobs; with
+# SIGNOFF_SIDE_BY_SIDE=0 they run one after another on all of them
+SIGNOFF_SIDE_BY_SIDE ?= 1
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs, after a change that moves the figures
+SIGNOFF_ARGS ?=
+SIGNOFF_RUN_JOBS = $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),$(shell expr $(SIGNOFF_JOBS) / 2),$(SIGNOFF_JOBS))
+
+# signoff_runs FOLDER CONFIGS: each log in FOLDER/logs, each exit status in FOLDER/signoff_CONFIG.status
+define signoff_runs
+rm -f $(foreach config,$(2),$(1)/signoff_$(config).status)
+for config in $(2); do \
+	  ( signoff run signoff/$$config.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_ARGS) > $(1)/logs/8_signoff_$$config.log 2>&1; \
+	    echo $$? > $(1)/signoff_$$config.status ) & \
+	  test $(SIGNOFF_SIDE_BY_SIDE) = 1 || wait; done; wait
+for config in $(2); do echo "== $$config"; tail -n 45 $(1)/logs/8_signoff_$$config.log; done
+endef
+
 # make runs every line that calls make even under -n, so those lines hold nothing else that works
 signoff: final views
 	rm -f $(BUILD_DIR)/checks.failed
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) > $(BUILD_DIR)/logs/8_signoff.log 2>&1; \
-	  echo $$? > $(BUILD_DIR)/signoff.status; tail -n 60 $(BUILD_DIR)/logs/8_signoff.log
+	$(call signoff_runs,$(BUILD_DIR),$(SIGNOFF_BASE_CONFIGS))
 	for step in $(SIGNOFF_BASE_CHECKS); do \
 	  $(MAKE) $$step || { echo "signoff: $$step failed"; touch $(BUILD_DIR)/checks.failed; }; done
 	$(MAKE) eco eco-views
-	signoff run $(SIGNOFF_ECO_CONFIG) -j $(SIGNOFF_JOBS) > $(ECO_BUILD_DIR)/logs/8_signoff.log 2>&1; \
-	  echo $$? > $(ECO_BUILD_DIR)/signoff.status; tail -n 60 $(ECO_BUILD_DIR)/logs/8_signoff.log
+	$(call signoff_runs,$(ECO_BUILD_DIR),$(SIGNOFF_ECO_CONFIGS))
 	for step in $(SIGNOFF_ECO_CHECKS); do \
 	  $(MAKE) $$step || { echo "signoff: $$step failed"; touch $(BUILD_DIR)/checks.failed; }; done
-	test ! -e $(BUILD_DIR)/checks.failed -a "$$(cat $(BUILD_DIR)/signoff.status)" = 0 \
-	  -a "$$(cat $(ECO_BUILD_DIR)/signoff.status)" = 0
+	status=0; for config in $(SIGNOFF_BASE_CONFIGS) $(SIGNOFF_ECO_CONFIGS); do \
+	  case $$config in *_eco*) folder=$(ECO_BUILD_DIR);; *) folder=$(BUILD_DIR);; esac; \
+	  result=$$(cat $$folder/signoff_$$config.status 2>/dev/null || echo "not run"); \
+	  echo "signoff: $$config exit $$result"; test "$$result" = 0 || status=1; done; \
+	  test ! -e $(BUILD_DIR)/checks.failed -a $$status = 0
 
 # the clipped-snapshot revision: its RTL and bench are patches applied to a copy
 ECO_DIR = build/eco_rtl

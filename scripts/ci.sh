@@ -25,6 +25,13 @@ signoff_run() {
   signoff run "$config" "$@" --out "build/signoff/$out"
 }
 
+# the same layout under the 1.6 GHz grade's limits and constraints
+signoff_run_1600() {
+  local out=$1
+  shift
+  signoff run signoff/kinkajou_1600.toml "$@" --out "build/signoff/$out"
+}
+
 started=$(date +%s)
 
 # the layout's checks, each as soon as the flow has written what it reads
@@ -38,6 +45,7 @@ layout_checks() {
   run early signoff_run early --early build/kinkajou/placed.def -j 2
   run routing signoff_run routing --only routing -j 3
   run routed signoff_run routed --only placement,macros,grid,antenna,slack,electrical,constrained -j 3
+  run routed_1600 signoff_run_1600 routed_1600 --only slack,electrical,constrained -j 2
   run equivalence make equivalence NUM_THREADS=3
   run scan_shift make scan-sim NUM_THREADS=2
   run floorplan_check make check
@@ -48,6 +56,7 @@ layout_checks() {
 # the flow and its checks beside the function checks and the RTL simulations, which need no layout
 layout_checks &
 run function signoff_run function --only lock,design,bench,coverage,mutants -j 5
+run function_1600 signoff_run_1600 function_1600 --only lock,design,bench,mutants -j 4
 run four_state make xprop-sim NUM_THREADS=1
 run clip_bench make eco-bench NUM_THREADS=1
 run gate_count make gate-count NUM_THREADS=1
@@ -58,7 +67,7 @@ echo "all done after $(( $(date +%s) - started )) s"
 passed=0
 failed=0
 listed_misses=0
-for key in flow function four_state clip_bench gate_count latency_probe early routing routed equivalence scan_shift floorplan_check grid_check; do
+for key in flow function function_1600 four_state clip_bench gate_count latency_probe early routing routed routed_1600 equivalence scan_shift floorplan_check grid_check; do
   echo "== $key"
   tail -n 25 "build/ci/$key.log" 2>/dev/null
   status=$(cat "build/ci/$key.status" 2>/dev/null || echo "not run")
