@@ -15,12 +15,12 @@ RTL_LIST ?= $(BUILD_DIR)/rtl.f
 FLOORPLAN_SCRIPTS = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   flow/scan_swap.tcl
 PLACE_SCRIPTS = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC)
-ROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/route.tcl scripts/clock_report.tcl $(FLOW_SDC)
-REROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/reroute.tcl $(FLOW_SDC)
-HOLD_SCRIPTS = flow/settings.tcl flow/hold_pins.tcl $(FLOW_SDC)
+ROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/timing.tcl flow/route.tcl scripts/clock_report.tcl $(FLOW_SDC)
+REROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/timing.tcl flow/reroute.tcl $(FLOW_SDC)
+HOLD_SCRIPTS = flow/settings.tcl flow/timing.tcl flow/hold_pins.tcl $(FLOW_SDC)
 VIEW_SCRIPTS = flow/settings.tcl flow/views.tcl $(FLOW_SDC)
 VIEW_SDC_SCRIPTS = flow/settings.tcl flow/view_sdc.tcl
-CTS_SCRIPTS = flow/settings.tcl flow/report.tcl flow/cts.tcl scripts/clock_report.tcl $(FLOW_SDC)
+CTS_SCRIPTS = flow/settings.tcl flow/report.tcl flow/timing.tcl flow/cts.tcl scripts/clock_report.tcl $(FLOW_SDC)
 
 GRID_CHECK = $(BUILD_DIR)/grid_check.log
 

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/timing.tcl
 set started [clock seconds]
 set_thread_count $threads
 
@@ -118,14 +119,10 @@ dict for {name iterms} $memory_sinks {
   puts [format "cts: %s on %s (%.1f ps), %.0f um away" $name [$net getName] $arrival [expr {$best / 1000.0}]]
 }
 
-# port budgets follow the built tree
-set ::clock_tree_built 1
-read_sdc $func_sdc
-unset_case_analysis [get_ports scan_en]
-# scan_en changes only while the tester waits, so its own setup is left out here.
-set_false_path -setup -from [get_ports scan_en]
+# port budgets follow the built tree and its estimated wires
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+read_constraints
 report_stage "cts, before repair" $started
 
 # repair at both corners. Clock inverters stay in the tree.

@@ -4,28 +4,18 @@
 # same tree with some skew between them) lose a few picoseconds in detailed routing. This session
 # only reads: extraction leaves the database unfit to be written again.
 source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/timing.tcl
 set_thread_count $threads
 
 define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $build/5_1_route.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-# the flow's timing view: scan_en runs free, so that the shift paths are judged too
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-
 source $platform/setRC.tcl
-# the cuts' resistance, as the views stage sets it, since the technology LEF gives them none
-foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
-}
 # extracted once and read back for each corner, as sign-off reads one extraction at each
-extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
-write_spef $build/5_2_hold_pins.spef
-foreach corner {slow fast} { read_spef -corner $corner $build/5_2_hold_pins.spef }
+extract_routed $build/5_2_hold_pins.spef
+# the flow's timing view: scan_en runs free, so that the shift paths are judged too
+read_constraints
 foreach corner {slow fast} {
   puts [format "hold pins: %s corner, worst setup %.2f ps, worst hold %.2f ps" $corner \
     [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/timing.tcl
 set started [clock seconds]
 set_thread_count $threads
 
@@ -12,15 +13,12 @@ set source_db [expr {[info exists ::env(REROUTE_IN)] ? $::env(REROUTE_IN) : "5_r
 lassign [expr {[info exists ::env(REROUTE_OUT)] ? $::env(REROUTE_OUT) : "5_reroute.odb reroute.def reroute.v"}] \
   out_db out_def out_v
 read_db $build/$source_db
-set ::clock_tree_built 1
-read_sdc $func_sdc
-
-# same timing view as the route stage
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# same timing view as the route stage
+read_constraints
 set_routing_layers -signal $route_layers -clock $clock_layers
 set_global_routing_layer_adjustment $route_layers $route_layer_adjustment
 
@@ -124,7 +122,8 @@ write_db $build/$out_db
 write_def $build/$out_def
 write_verilog -remove_cells $fill_cells $build/$out_v
 
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_routed $build/[file rootname $out_db].spef
+read_constraints
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 foreach corner {slow fast} {

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/timing.tcl
 set started [clock seconds]
 set_thread_count $threads
 
@@ -7,17 +8,12 @@ define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $build/4_cts.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-
-# scan_en is left free as in placement, so that the shift paths keep their hold repair.
-unset_case_analysis [get_ports scan_en]
-# scan_en changes only while the tester waits, so its own setup is left out here.
-set_false_path -setup -from [get_ports scan_en]
-set_propagated_clock [all_clocks]
-
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_constraints
+
 set_dont_use [concat $dont_use $repair_dont_use]
 set_routing_layers -signal $route_layers -clock $clock_layers
 set_global_routing_layer_adjustment $route_layers $route_layer_adjustment
@@ -58,7 +54,8 @@ check_placement
 write_db $build/5_1_route.odb
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $rc_rules
+extract_routed $build/5_1_route.spef
+read_constraints
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -digits 1

@@ -125,6 +125,9 @@ set route_layer_adjustment 0.25
 set route_time_limit 3000
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set rc_rules $platform/rcx_patterns.rules
+# the technology LEF gives the cuts no resistance; these are the platform's via values, which sign-off
+# also sets before it extracts
+set cut_resistance {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # layout stream
 set klayout_tech $platform/KLayout/asap7.lyt
