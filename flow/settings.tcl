@@ -105,11 +105,18 @@ set memory_gate_cells ICG*
 set memory_gate_cell ICGx8DC_ASAP7_75t_L
 set memory_gate_delay 35
 
-# timing repair after the tree
-set setup_margin 10
+# timing repair after the tree. Each stage repairs setup to the sign-off aim plus the offset of its own
+# view of the wires against sign-off, measured on release 1.1's base at 625 ps over the register
+# endpoints within 50 ps of failing (flow minus sign-off slack, in ps). The tree stage takes the median
+# of its placement estimates and leaves the tail to the route stage, which takes the 99th percentile of
+# its global route estimates.
+set setup_aim 10
+set placed_view_offset -8.6
+set routed_view_offset -2.3
+set setup_margin [expr {int(ceil($setup_aim + $placed_view_offset))}]
 set hold_margin 10
 set route_hold_margin 5
-set route_setup_margin 20
+set route_setup_margin [expr {int(ceil($setup_aim + $routed_view_offset))}]
 # hold fix on the routed database: register inputs under this hold slack on extracted wires get a
 # buffer, if their setup slack at the slow corner leaves this much room for it
 set post_route_hold_margin 10
