@@ -9,7 +9,7 @@ $(ECO_BUILD_DIR)/synth.v: $(ECO_BUILD_DIR)/rtl.f $(FLOW_SDC) tools/synth.tcl
 	mv $@.tmp $@
 	grep -E 'FLOW-040|Chip area' $(ECO_BUILD_DIR)/logs/1_synth.log
 
-$(ECO_BUILD_DIR)/base_slack.txt: $(ECO_BUILD_DIR)/base.id flow/settings.tcl flow/eco_timing.tcl $(FLOW_SDC)
+$(ECO_BUILD_DIR)/base_slack.txt: $(ECO_BUILD_DIR)/base.id flow/settings.tcl flow/timing.tcl flow/eco_timing.tcl $(FLOW_SDC)
 	$(LAYOUT_ENV) TIMING_DB=$(abspath $(BUILD_DIR))/5_route.odb TIMING_OUT=$(abspath $@) \
 	  $(LAYOUT_TOOL) -exit flow/eco_timing.tcl > $(ECO_BUILD_DIR)/logs/5_base_timing.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD_DIR)/logs/5_base_timing.log; exit 1; }

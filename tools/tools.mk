@@ -241,3 +241,27 @@ latency-probe latency-probe-report:
 	  -- $(SIMULATOR) sim --top kinkajou_tb --timescale 1ns/1ps --threads 1 --build-threads 1 --seed 1
 
 .PHONY: latency-probe latency-probe-report
+
+# setup slack of the flow's timing view against sign-off's, endpoint by endpoint. TIMER_SIGNOFF is
+# sign-off's listing of func at SS (timing/func/SS/sta.tsv in its output folder), TIMER_WIRES the view
+# of a stage (extracted, global_route or placement), TIMER_SPEF another extraction of the same layout.
+TIMER_DB ?= $(BUILD_DIR)/5_route.odb
+TIMER_SIGNOFF ?=
+TIMER_WIRES ?= extracted
+TIMER_SPEF ?=
+TIMER_NEAR ?= 50
+TIMER_DIR ?= $(BUILD_DIR)/timer_$(TIMER_WIRES)
+
+timer-agreement:
+	@test -f $(TIMER_DB) || { echo "timer agreement: no $(TIMER_DB)" >&2; exit 1; }
+	@test -f "$(TIMER_SIGNOFF)" || { echo "timer agreement: no sign-off listing '$(TIMER_SIGNOFF)'" >&2; exit 1; }
+	mkdir -p $(TIMER_DIR)
+	$(LAYOUT_ENV) TIMER_DB=$(abspath $(TIMER_DB)) TIMER_DIR=$(abspath $(TIMER_DIR)) TIMER_WIRES=$(TIMER_WIRES) \
+	  TIMER_SPEF=$(if $(TIMER_SPEF),$(abspath $(TIMER_SPEF))) \
+	  $(LAYOUT_TOOL) -exit scripts/timer_endpoints.tcl > $(TIMER_DIR)/timer.log 2>&1 \
+	  || { tail -20 $(TIMER_DIR)/timer.log; exit 1; }
+	python3 scripts/timer_agreement.py $(TIMER_DIR)/endpoints.txt $(TIMER_SIGNOFF) --near $(TIMER_NEAR) \
+	  --label "$(TIMER_DB), $(TIMER_WIRES) wires" > $(TIMER_DIR)/agreement.txt || { cat $(TIMER_DIR)/agreement.txt; exit 1; }
+	cat $(TIMER_DIR)/agreement.txt
+
+.PHONY: timer-agreement
