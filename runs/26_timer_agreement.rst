@@ -1,0 +1,363 @@
+Timer agreement at 625 ps
+=========================
+
+The flow repairs setup with the layout tool's timer on its own view of the wires: placement
+estimates at the clock tree stage, global route estimates at the route stage and its own
+extraction after detailed routing. Sign-off times the same layout in a fresh timer on a fresh
+extraction. Every picosecond by which the flow reads worse than sign-off is repaired for
+nothing, and at the tree stage the repair pays for it in SLVT cells. This record compares the
+two timers endpoint by endpoint at 625 ps, gives the cause of each part of the difference, and
+states what the flow now does about it.
+
+Method
+------
+
+``make timer-agreement TIMER_SIGNOFF=...`` times a routed database in the flow's own timing view
+(``scripts/timer_endpoints.tcl``, the worst setup path of every endpoint at the slow corner) and
+compares the list with sign-off's listing of ``func`` at SS (``scripts/timer_agreement.py``).
+``TIMER_WIRES`` selects the wires: ``extracted`` (the view after routing), ``global_route`` or
+``placement`` (the views in which the route and tree stages repair, rebuilt on the routed
+database). ``TIMER_SPEF`` reads sign-off's own extraction instead, which separates the extractors
+from the timers. The comparison gives worst slack, failing count and the spread of flow minus
+sign-off slack by endpoint type, over all endpoints and over those with less than 50 ps of
+sign-off slack, which are the ones that repair works on. It fails on a missing file, an unparsed
+line, an unknown record, a listing without its end record, and an endpoint that only one side
+times. It was seen to fail on each of these:
+
+.. code-block:: text
+
+   timer agreement: build/diag/bad_endpoints.txt:2: not 'endpoint startpoint slack_ps': this line has four words
+   timer agreement: build/diag/no_such_file.txt: no such file
+   timer agreement: build/diag/bad_listing.tsv:1001: unknown record 'mystery'
+   timer agreement: build/diag/cut_listing.tsv: no end record, the listing is cut off
+
+The layouts are release 1.1's base (commit 57a9737, laid out at 714 ps) with sign-off's timing
+at 625 ps from the 1.6 GHz timing record, and the base rebuilt by the current flow at 625 ps
+before and after the change below.
+
+Causes
+------
+
+The difference has three parts: a timer effect of the scan-enable case analysis, the extraction,
+and the clock arrival that output budgets count from. On register paths the clock-path derate
+and the reconvergence credit agree.
+
+**Register paths.** The twiddle path of release 1.1's base that differs most on sign-off's
+parasitics, stage by stage (ps):
+
+.. list-table:: ``u_fft_y.g_lane[0].u_twiddle_2.factor[3]`` to ``product_im_im[21]``, SS, 625 ps
+   :header-rows: 1
+
+   * - Stage
+     - Sign-off
+     - Flow timer, sign-off's parasitics, ``scan_en`` held at 0
+     - Flow timer, own extraction, ``scan_en`` held at 0
+   * - Launch clock latency (late)
+     - 305.66
+     - 305.66
+     - 304.76
+   * - Data path, clock to D
+     - 620.33
+     - 641.23
+     - 644.85
+   * - Capture clock latency (early)
+     - 261.68
+     - 261.69
+     - 260.84
+   * - Reconvergence credit
+     - 37.26
+     - 37.24
+     - 37.21
+   * - Uncertainty, setup time
+     - 21.00, 23.28
+     - 21.00, 23.28
+     - 21.00, 23.29
+   * - Slack
+     - -46.34
+     - -67.24
+     - -70.84
+   * - Slack with ``scan_en`` free, as the flow repairs
+     -
+     - -46.55
+     - -49.78
+
+Both timers derate the clock paths by 5% early and late and credit the common part of the tree
+in the same way (37.2 ps here). The 21 ps of the second column are three gates on the data path
+(``_097393_``, ``_097400_``, ``_097848_``, 18.9 to 23.3, 18.5 to 24.5 and 32.5 to 41.9 ps) whose
+delay the layout tool's timer raises while ``scan_en`` is held at 0 by case analysis, with the
+same loads, slews and parasitics. With ``scan_en`` free the same session reads -46.55 ps. The
+flow's repair view leaves ``scan_en`` free, so this does not reach repair. It does reach the
+sessions that time ``func`` exactly as signed off, which is where the 1.6 GHz timing record's
+figure of 12 ps worse on sign-off's parasitics came from: in the repair view on sign-off's
+parasitics, 25,716 of 27,640 register endpoints agree within 0.5 ps, the median differs by
+0.0 ps, and the worst slack reads -55.7 against sign-off's -55.1.
+
+**Extraction.** The flow's extraction gives 10% more capacitance in total over the 87,096 nets
+that both extractions hold (14% at the median net) and 2% less resistance than sign-off's, from
+the same rules file, cut resistances and model. On the register endpoints within 50 ps of
+failing it moves the flow's reading from a median of -0.2 ps against sign-off (sign-off's
+parasitics) to -5.0 ps (own extraction), and never makes the flow optimistic there. The layout
+tool's extraction options tried (neighbour reach, context depth, coupling threshold, resistance
+limit) left its result unchanged.
+
+**Output ports: the reference arrival.** Both timers count an output budget from the register
+that ``at_mean_arrival`` picks, but they take different arrivals of it. Sign-off's timer takes
+the reference register's late clock arrival without credit. The layout tool's timer takes its
+early arrival and credits the clock path it shares with the launching register:
+
+.. list-table:: ``scan_out[12]`` from ``u_accumulator.sum_word[349]``, SS, 625 ps, sign-off's parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+     - Flow, constraints read before the wires
+     - Flow, constraints read after the wires
+   * - Reference register
+     - ``u_fft_y.g_lane[0].u_stage_16.delay[238]``
+     - ``u_fft_y.g_lane[1].u_stage_16.delay[101]``
+     - ``u_fft_x.g_lane[0].u_twiddle_0.product_re_re[12]``
+   * - Its late, early clock arrival (ps)
+     - 308.6, 261.7
+     - 310.1, 262.8
+     - 308.0, 262.4
+   * - Arrival used, credit (ps)
+     - 308.6, 0
+     - 262.8, 8.8
+     - 262.4, 14.5
+   * - Data arrival, required (ps)
+     - 540.1, 662.6
+     - 540.2, 625.6
+     - 540.2, 631.0
+   * - Slack (ps)
+     - +122.6
+     - +85.3
+     - +90.7
+
+The reference register itself is nearly the same in all three (late arrivals within 2 ps), so
+the choice is not the cause. The 30 to 38 ps are the clock derate between the reference
+register's late and early arrival, less the credit. Input ports count from the same register's
+late arrival in both timers and agree within 0.7 ps. The spread over the 213 output ports on
+sign-off's parasitics is -37.4 to -18.2 ps.
+
+Fix
+---
+
+``flow/timing.tcl`` holds the timing setup that the clock tree, route, hold, reroute and
+clipped-snapshot timing sessions share:
+
+* The constraints are read after the tree's wires are estimated or extracted (and read again
+  after the extraction of the routed wires), so that the port budgets' reference register is
+  chosen on the tree as it is timed. Before, the route, hold and reroute sessions read them
+  before any wire, and the choice rested on bare pins.
+* Routed wires are extracted with the platform's cut resistances on every cut layer and the
+  rules' first model, as sign-off extracts, written out and read back for each corner.
+
+On release 1.1's base the two changes move no register figure by more than 0.5 ps (table below),
+since the reference register chosen on bare pins happened to lie near the mean. On the base of the
+current flow they remove the flow's optimistic tail on registers. The two remaining parts (extraction and output reference) cannot be
+removed with the flow's commands. The flow is pessimistic in both, so they are taken into the
+repair margins, which were guesses (10 ps at the tree, 20 ps at the route stage) and are now
+derived in ``flow/settings.tcl`` from the sign-off aim (``setup_aim``, +10 ps) and the measured
+offset of each stage's view against sign-off:
+
+.. list-table:: Register endpoints within 50 ps of failing, flow minus sign-off in ps: median, 99th percentile, most optimistic
+   :header-rows: 1
+
+   * - Flow view
+     - Release 1.1's base (2,295 endpoints)
+     - Base of the current flow before the change (799)
+     - Setting
+   * - Placement estimates (tree stage)
+     - -8.6, +6.6, +32.5
+     - -4.8, -0.8, +1.8
+     - ``placed_view_offset`` -8.6, so ``setup_margin`` 2
+   * - Global route estimates (route stage)
+     - -9.5, -2.3, +6.6
+     - -7.1, +1.5, +3.8
+     - ``routed_view_offset`` -2.3, so ``route_setup_margin`` 8
+   * - Own extraction (after routing)
+     - -5.0, -2.1, -0.5
+     - -3.8, -1.6, +4.4
+     -
+   * - Sign-off's parasitics
+     - -0.2, +0.1, +0.1
+     -
+     -
+
+The tree stage takes the median, since its repair sizes every cell and decides the SLVT count,
+and the route stage, which repairs last and swaps no threshold voltage, takes the 99th
+percentile so that its tail still meets the aim. The settings were taken from release 1.1's
+base, the only layout with a sign-off listing when they were set. The base of the current flow
+gives offsets about 4 ps less pessimistic at both stages (margins of 6 and 12 ps by the same rule), and
+the rebuilt base below met the aim with 2 and 8. In the global route view, gate enables read 12 ps
+and macro inputs 11 ps worse than sign-off at the median on that base, and output ports 39 ps.
+These stay on the flow's side of pessimism and are not taken into the margins.
+
+Results
+-------
+
+.. list-table:: Release 1.1's base at 625 ps, flow's view after routing against sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Flow before
+     - Flow after
+     - Sign-off
+   * - Worst setup (ps)
+     - -60.8
+     - -60.8
+     - -55.1
+   * - Failing endpoints
+     - 1,368
+     - 1,368
+     - 1,244
+   * - Registers, flow minus sign-off: mean, 1st, 50th, 99th percentile (ps)
+     - -2.5, -14.4, -1.5, +1.3
+     - -2.4, -14.5, -1.5, +1.3
+     -
+   * - Registers, extremes (ps)
+     - -28.9, +3.8
+     - -29.3, +3.8
+     -
+   * - Output ports: worst (ps), median difference (ps)
+     - +44.6, -37.8
+     - +49.4, -38.7
+     - +82.4
+   * - Macro pins, gate enables: median difference (ps)
+     - -3.6, -6.2
+     - -3.6, -6.2
+     -
+
+.. list-table:: Base at 625 ps from the current RTL, flow's view after routing against sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Before the change, old view
+     - Before the change, new view
+     - Rebuilt with the change (aa56020)
+   * - Repair margins, tree and route stage (ps)
+     - 10, 20
+     - 10, 20
+     - 2, 8
+   * - Flow worst setup (ps)
+     - +19.0
+     - +19.0
+     - +5.6
+   * - Sign-off worst setup, SS ``func`` (ps)
+     - +22.3
+     - +22.3
+     - +10.3
+   * - Failing endpoints, flow and sign-off
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - Registers, flow minus sign-off: mean, 1st, 50th, 99th percentile (ps)
+     - -2.1, -14.6, -1.4, +4.7
+     - -2.3, -14.5, -1.4, +1.9
+     - -2.3, -15.9, -1.4, +1.8
+   * - Registers, extremes (ps)
+     - -29.7, +7.6
+     - -29.7, +5.0
+     - -26.7, +4.7
+   * - Registers within 50 ps of failing: median, 99th percentile, most optimistic (ps)
+     - -3.8, -1.6, +4.4
+     - -3.8, -1.6, -0.9
+     - -3.8, -1.8, -1.3
+   * - Output ports: flow worst (ps), median difference (ps)
+     - +72.5, -38.2
+     - +76.2, -38.4
+     - +71.8, -38.2
+   * - Macro pins, gate enables: median difference (ps)
+     - -3.8, -4.6
+     - -3.8, -4.6
+     - -3.5, -2.7
+
+On this layout the new view removes the flow's optimistic tail on registers (99th percentile
++4.7 to +1.9 ps, most optimistic endpoint +7.6 to +5.0 ps), which came from the extraction
+setup. The rebuilt base closes with fewer cells and fewer SLVT cells, and sign-off's worst setup
+lands on the aim:
+
+.. list-table:: Rebuilt base against the base of the current flow, 625 ps
+   :header-rows: 1
+
+   * - Figure
+     - Before the change
+     - With the change
+   * - Placed cells, cell area (flow's count)
+     - 83,033, 12,177 um2
+     - 81,534, 12,054 um2
+   * - SLVT cells, share (limit 25%)
+     - 20,395, 24.6%
+     - 18,705, 22.9%
+   * - Setup, worst (SS ``func``, ``shift``)
+     - +22.3, +524.8 ps
+     - +10.3, +524.4 ps
+   * - Hold, worst (SS, TT, FF)
+     - +23.6, +16.9, +9.5 ps
+     - +25.2, +14.6, +9.5 ps
+   * - Router violations
+     - 0
+     - 0
+
+.. code-block:: text
+
+   cts: cells 80647, cell area 11934 um2, SLVT 18705 (23.2%), runtime 32 s
+   global route, repaired: cells 81477, cell area 12050 um2, SLVT 18705 (23.0%), runtime 45 s
+   reroute: slow corner, worst setup 5.56 ps, worst hold 24.75 ps
+   reroute: cells 81534, cell area 12054 um2, SLVT 18705 (22.9%), runtime 16 s
+   PASS  slack        36 of 36 items passed, 404 s
+   figures: period_ns=0.625 setup_slack_ns=0.010292 hold_slack_ns=0.009455 timed_endpoints=60502 ...
+   SIGNOFF PARTIAL kinkajou_1600 (not signed off): 8 passed; not run: lock, design, bench, ...
+
+The SLVT count is set at the tree stage, where repair sizes every cell: with a margin of 2 ps
+instead of 10 it leaves 1,690 fewer SLVT cells. The route stage added 830 cells instead of 1,917.
+The stage views of the rebuilt base read, on its 958 register endpoints within 50 ps of failing,
+-5.6 ps (placement) and -7.5 ps (global route) at the median, -0.2 and -0.3 ps at the 99th
+percentile, and at most +0.9 and +2.3 ps optimistic.
+
+Residual
+--------
+
+Three parts of the difference stay, since no command of the flow removes them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Size on the rebuilt base
+     - Handled by
+   * - The layout tool's extraction
+     - -3.8 ps at the median on registers within 50 ps of failing, never optimistic there
+     - ``placed_view_offset`` and ``routed_view_offset`` in ``flow/settings.tcl``
+   * - Reference arrival of the output budgets
+     - -38.2 ps at the median over the output ports, -44.2 to +0.8 ps
+     - nothing: the output ports keep +71.8 ps in the flow, so no repair is spent on them
+   * - Scan-enable case analysis
+     - on the twiddle path above, 20 ps
+     - the repair view leaves ``scan_en`` free
+
+The scan-enable effect stays in every session that holds ``scan_en`` at 0 as ``func`` is signed
+off. The clipped-snapshot stage's timing of the base (``flow/eco_timing.tcl``) reads the rebuilt
+base at -3.4 ps at the slow corner, where sign-off reads +10.3 ps, and its figures before and
+after the patch carry the same offset. They are reports and gate nothing. The path-class figures
+of the 1.6 GHz timing record carry it too, which is why that record took its class slacks from
+sign-off's listing.
+
+What was run and what was not
+-----------------------------
+
+Run: the flow's views of release 1.1's base and of both rebuilt bases through
+``scripts/timer_endpoints.tcl`` (extracted, global route and placement wires, and on sign-off's
+extraction), ``scripts/timer_agreement.py`` on each against sign-off's listing, and the failing
+inputs shown above. Single paths were reported in the layout tool's timer and in a timer session
+built like sign-off's on its own database and parasitics (outside the project), which reproduces
+sign-off's slacks to the picosecond. ``make final`` with the change (flow at aa56020), and
+sign-off's timing group on it (``signoff run signoff/kinkajou_1600.toml --only timing -j 4``,
+1,142 s, all eight timing checks pass). The base of the current flow before the change was
+timed by a whole sign-off run of the 1.6 GHz configuration made outside this work, whose
+timing listing was read. The clipped-snapshot stage's base timing
+(``flow/eco_timing.tcl``) was run once on the rebuilt base.
+
+Not run: sign-off's timing at 714 ps on the rebuilt base, so the aim of +20 ps there is not
+measured; the other sign-off groups; the clipped-snapshot revision (``make eco``) on the rebuilt
+base; CI and equivalence of the rebuilt netlist.
