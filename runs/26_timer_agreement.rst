@@ -133,11 +133,17 @@ early arrival and credits the clock path it shares with the launching register:
      - +85.3
      - +90.7
 
-The reference register itself is nearly the same in all three (late arrivals within 2 ps), so
-the choice is not the cause. The 30 to 38 ps are the clock derate between the reference
-register's late and early arrival, less the credit. Input ports count from the same register's
-late arrival in both timers and agree within 0.7 ps. The spread over the 213 output ports on
+The reference registers' late arrivals lie within 2 ps of each other here, so the choice is not
+what costs the output ports. The 30 to 38 ps are the clock derate between the reference
+register's late and early arrival, less the credit. The spread over the 213 output ports on
 sign-off's parasitics is -37.4 to -18.2 ps.
+
+Input ports count from the reference register's late arrival in both timers, so for them the
+choice is what matters. Read before any wire, the constraints pick the register from arrivals
+without wires, and the input-port paths (668 register endpoints from the snapshot, result-ready
+and scan ports) read a median of -3.1 ps against sign-off on release 1.1's base and +4.5 ps on
+the base of the current flow, where they were the flow's most optimistic endpoints (up to
++7.6 ps). Read after the wires, they read -0.2 and -1.6 ps at the median.
 
 Fix
 ---
@@ -152,9 +158,9 @@ clipped-snapshot timing sessions share:
 * Routed wires are extracted with the platform's cut resistances on every cut layer and the
   rules' first model, as sign-off extracts, written out and read back for each corner.
 
-On release 1.1's base the two changes move no register figure by more than 0.5 ps (table below),
-since the reference register chosen on bare pins happened to lie near the mean. On the base of the
-current flow they remove the flow's optimistic tail on registers. The two remaining parts (extraction and output reference) cannot be
+The first change brings the input-port paths into agreement, which on the base of the current
+flow removes the flow's optimistic tail (tables below). The second moves no figure by more than
+0.5 ps. The two remaining parts (extraction and output reference) cannot be
 removed with the flow's commands. The flow is pessimistic in both, so they are taken into the
 repair margins, which were guesses (10 ps at the tree, 20 ps at the route stage) and are now
 derived in ``flow/settings.tcl`` from the sign-off aim (``setup_aim``, +10 ps) and the measured
@@ -273,8 +279,7 @@ Results
      - -3.5, -2.7
 
 On this layout the new view removes the flow's optimistic tail on registers (99th percentile
-+4.7 to +1.9 ps, most optimistic endpoint +7.6 to +5.0 ps), which came from the extraction
-setup. The rebuilt base closes with fewer cells and fewer SLVT cells, and sign-off's worst setup
++4.7 to +1.9 ps, most optimistic endpoint +7.6 to +5.0 ps), which was the input-port paths. The rebuilt base closes with fewer cells and fewer SLVT cells, and sign-off's worst setup
 lands on the aim:
 
 .. list-table:: Rebuilt base against the base of the current flow, 625 ps
