@@ -159,9 +159,10 @@ clipped-snapshot timing sessions share:
   rules' first model, as sign-off extracts, written out and read back for each corner.
 
 The first change brings the input-port paths into agreement, which on the base of the current
-flow removes the flow's optimistic tail (tables below). The second moves no figure by more than
-0.5 ps. The two remaining parts (extraction and output reference) cannot be
-removed with the flow's commands. The flow is pessimistic in both, so they are taken into the
+flow removes the flow's optimistic tail (tables below). Apart from those paths and the worst output
+port (4 to 5 ps better, from the credit of another reference register), no summary figure of
+either base moved by more than 0.5 ps. The two remaining parts (extraction and output
+reference) cannot be removed with the flow's commands. The flow is pessimistic in both, so they are taken into the
 repair margins, which were guesses (10 ps at the tree, 20 ps at the route stage) and are now
 derived in ``flow/settings.tcl`` from the sign-off aim (``setup_aim``, +10 ps) and the measured
 offset of each stage's view against sign-off:
@@ -194,8 +195,10 @@ The tree stage takes the median, since its repair sizes every cell and decides t
 and the route stage, which repairs last and swaps no threshold voltage, takes the 99th
 percentile so that its tail still meets the aim. The settings were taken from release 1.1's
 base, the only layout with a sign-off listing when they were set. The base of the current flow
-gives offsets about 4 ps less pessimistic at both stages (margins of 6 and 12 ps by the same rule), and
-the rebuilt base below met the aim with 2 and 8. In the global route view, gate enables read 12 ps
+gives offsets about 4 ps less pessimistic at both stages (margins of 6 and 12 ps by the same rule),
+and the rebuilt base itself -5.6 and -0.3 ps (margins of 5 and 10 ps). The rebuilt base met the aim
+with 2 and 8, by 0.3 ps, so the settings keep no reserve: a base that misses +10 ps at sign-off
+should take the offsets of the latest layout. In the global route view, gate enables read 12 ps
 and macro inputs 11 ps worse than sign-off at the median on that base, and output ports 39 ps.
 These stay on the flow's side of pessimism and are not taken into the margins.
 
@@ -297,6 +300,9 @@ lands on the aim:
    * - Setup, worst (SS ``func``, ``shift``)
      - +22.3, +524.8 ps
      - +10.3, +524.4 ps
+   * - Setup, worst at 714 ps (SS ``func``)
+     - not timed
+     - +99.3 ps
    * - Hold, worst (SS, TT, FF)
      - +23.6, +16.9, +9.5 ps
      - +25.2, +14.6, +9.5 ps
@@ -359,10 +365,19 @@ built like sign-off's on its own database and parasitics (outside the project), 
 sign-off's slacks to the picosecond. ``make final`` with the change (flow at aa56020), and
 sign-off's timing group on it (``signoff run signoff/kinkajou_1600.toml --only timing -j 4``,
 1,142 s, all eight timing checks pass). The base of the current flow before the change was
-timed by a whole sign-off run of the 1.6 GHz configuration made outside this work, whose
-timing listing was read. The clipped-snapshot stage's base timing
+timed by a whole sign-off run of the 1.6 GHz configuration on that base, whose timing
+listing was read. The clipped-snapshot stage's base timing
 (``flow/eco_timing.tcl``) was run once on the rebuilt base.
 
-Not run: sign-off's timing at 714 ps on the rebuilt base, so the aim of +20 ps there is not
-measured; the other sign-off groups; the clipped-snapshot revision (``make eco``) on the rebuilt
+The rebuilt base was also timed at 714 ps (``signoff run signoff/kinkajou.toml --only timing
+-j 4``): setup +99.3 ps at SS in ``func`` on a twiddle product, the result port's paths +128.3 ps
+(74.3 at 625 ps) and the snapshot port's +129.1 ps (80.1 at 625 ps), hold +9.5 ps at FF. All
+eight timing checks pass (1,120 s):
+
+.. code-block:: text
+
+   figures: period_ns=0.714 setup_slack_ns=0.099292 hold_slack_ns=0.009455 timed_endpoints=60502 ...
+   SIGNOFF PARTIAL kinkajou (not signed off): 8 passed; not run: lock, design, bench, ...
+
+Not run: the other sign-off groups; the clipped-snapshot revision (``make eco``) on the rebuilt
 base; CI and equivalence of the rebuilt netlist.
