@@ -379,5 +379,10 @@ eight timing checks pass (1,120 s):
    figures: period_ns=0.714 setup_slack_ns=0.099292 hold_slack_ns=0.009455 timed_endpoints=60502 ...
    SIGNOFF PARTIAL kinkajou (not signed off): 8 passed; not run: lock, design, bench, ...
 
+``make check`` passes on the rebuilt base's ``final.def`` (utilization 66.2%, SLVT 22.9%) and fails on
+its ``placed.def``, whose SLVT share is synthesis's (``FAIL SLVT share: 24214 of 74974 cells,
+32.3%``). The base of the current flow before the change fails the same way on its
+``placed.def``, so this comes with the 1.6 GHz synthesis and not with the timer change.
+
 Not run: the other sign-off groups; the clipped-snapshot revision (``make eco``) on the rebuilt
 base; CI and equivalence of the rebuilt netlist.
