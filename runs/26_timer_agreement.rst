@@ -326,8 +326,29 @@ The stage views of the rebuilt base read, on its 958 register endpoints within 5
 -5.6 ps (placement) and -7.5 ps (global route) at the median, -0.2 and -0.3 ps at the 99th
 percentile, and at most +0.9 and +2.3 ps optimistic.
 
-Residual
---------
+Clipped-snapshot patch on the rebuilt base
+------------------------------------------
+
+``make eco`` on the rebuilt base fails its budget:
+
+.. code-block:: text
+
+   eco: patch: 154 cells added (22 flops), 39 removed
+   eco: cells added 214, removed 39, resized 62, moved 15
+   Error: eco.tcl, 585 eco: over the budget of 200 added and 1000 moved cells
+
+On the base of the current flow before the change the same patch adds 175 cells and passes. The
+difference is the patch stage's own repair. On the rebuilt base it finds 9 setup endpoints below
+0 ps in its global route view and adds 27 buffers, most of them on accumulate adder endpoints
+(``u_accumulator.sum_word``) that the rebuilt base left near the route stage's new margin, and it
+adds 31 hold buffers against 14. The patch stage repairs to 0 ps in a view that reads a median of
+7.5 ps below sign-off on these endpoints, while sign-off reads the rebuilt base at +10.3 ps. A
+patch-stage margin of -2 ps (the route stage's offset applied to a floor of 0) was tried and
+added 213 cells, so it does not cure this. The margins of this record therefore cost the
+clipped-snapshot revision its cell budget, and the base cannot be chosen with them as they stand.
+The rule of this record with the offsets of the later layouts (margins of 5 to 6 ps at the tree
+and 10 to 12 ps at the route stage) was not built.
+
 
 Three parts of the difference stay, since no command of the flow removes them:
 
@@ -379,10 +400,14 @@ eight timing checks pass (1,120 s):
    figures: period_ns=0.714 setup_slack_ns=0.099292 hold_slack_ns=0.009455 timed_endpoints=60502 ...
    SIGNOFF PARTIAL kinkajou (not signed off): 8 passed; not run: lock, design, bench, ...
 
+``make eco`` on the rebuilt base, and on the base of the current flow before the change with its
+build folder given (read only), as above.
+
 ``make check`` passes on the rebuilt base's ``final.def`` (utilization 66.2%, SLVT 22.9%) and fails on
 its ``placed.def``, whose SLVT share is synthesis's (``FAIL SLVT share: 24214 of 74974 cells,
 32.3%``). The base of the current flow before the change fails the same way on its
 ``placed.def``, so this comes with the 1.6 GHz synthesis and not with the timer change.
 
-Not run: the other sign-off groups; the clipped-snapshot revision (``make eco``) on the rebuilt
-base; CI and equivalence of the rebuilt netlist.
+Not run: the other sign-off groups; sign-off of the clipped-snapshot revision, which failed its
+cell budget in the patch stage; CI and equivalence of the rebuilt netlist; a base built with margins from
+the later layouts' offsets.
