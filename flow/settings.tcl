@@ -106,13 +106,15 @@ set memory_gate_cell ICGx8DC_ASAP7_75t_L
 set memory_gate_delay 35
 
 # timing repair after the tree. Each stage repairs setup to the sign-off aim plus the offset of its own
-# view of the wires against sign-off, measured on release 1.1's base at 625 ps over the register
-# endpoints within 50 ps of failing (flow minus sign-off slack, in ps). The tree stage takes the median
-# of its placement estimates and leaves the tail to the route stage, which takes the 99th percentile of
-# its global route estimates.
+# view of the wires against sign-off, over the register endpoints within 50 ps of failing (flow minus
+# sign-off slack, in ps). The tree stage takes the median of its placement estimates on release 1.1's
+# base at 625 ps and leaves the tail to the route stage. The route stage takes the 99th percentile of
+# its global route estimates on the first base laid out at 625 ps, the larger of the two layouts
+# measured: with release 1.1's -2.3 the clipped-snapshot patch had to repair the base's own paths and
+# overran its cell budget.
 set setup_aim 10
 set placed_view_offset -8.6
-set routed_view_offset -2.3
+set routed_view_offset 1.5
 set setup_margin [expr {int(ceil($setup_aim + $placed_view_offset))}]
 set hold_margin 10
 set route_hold_margin 5
