@@ -181,7 +181,7 @@ offset of each stage's view against sign-off:
    * - Global route estimates (route stage)
      - -9.5, -2.3, +6.6
      - -7.1, +1.5, +3.8
-     - ``routed_view_offset`` -2.3, so ``route_setup_margin`` 8
+     - ``routed_view_offset`` -2.3, so ``route_setup_margin`` 8, later +1.5 and 12 (below)
    * - Own extraction (after routing)
      - -5.0, -2.1, -0.5
      - -3.8, -1.6, +4.4
@@ -344,10 +344,65 @@ difference is the patch stage's own repair. On the rebuilt base it finds 9 setup
 adds 31 hold buffers against 14. The patch stage repairs to 0 ps in a view that reads a median of
 7.5 ps below sign-off on these endpoints, while sign-off reads the rebuilt base at +10.3 ps. A
 patch-stage margin of -2 ps (the route stage's offset applied to a floor of 0) was tried and
-added 213 cells, so it does not cure this. The margins of this record therefore cost the
-clipped-snapshot revision its cell budget, and the base cannot be chosen with them as they stand.
-The rule of this record with the offsets of the later layouts (margins of 5 to 6 ps at the tree
-and 10 to 12 ps at the route stage) was not built.
+added 213 cells, so it does not cure this. Margins of 2 and 8 ps therefore cost the
+clipped-snapshot revision its cell budget.
+
+Route stage margin from the 625 ps base
+---------------------------------------
+
+The route stage's offset was then taken from the first base laid out at 625 ps, the larger of the
+two layouts measured (+1.5 ps at the 99th percentile, so ``route_setup_margin`` 12), with the tree
+stage's margin kept at 2 ps. The base was rebuilt with it (``make final`` with
+``BUILD_DIR=build/kinkajou_r12``) and the patch applied:
+
+.. list-table:: Bases at 625 ps by repair margins (tree, route stage)
+   :header-rows: 1
+
+   * - Figure
+     - 10, 20 (before the change)
+     - 2, 8
+     - 2, 12
+   * - Placed cells, cell area (flow's count)
+     - 83,033, 12,177 um2
+     - 81,534, 12,054 um2
+     - 84,593, 12,353 um2
+   * - SLVT cells, share (limit 25%)
+     - 20,395, 24.6%
+     - 18,705, 22.9%
+     - 19,071, 22.5%
+   * - Utilization (floorplan check)
+     - 66.6%
+     - 66.2%
+     - 67.1%
+   * - Flow worst setup after routing (ps)
+     - +19.0
+     - +5.6
+     - +9.9
+   * - Sign-off worst setup, SS ``func`` (ps)
+     - +22.3
+     - +10.3
+     - +14.7
+   * - Clipped-snapshot patch: cells added (budget 200)
+     - 175
+     - 214 (fails)
+     - 168
+
+.. code-block:: text
+
+   global route, repaired: cells 84533, cell area 12349 um2, SLVT 19071 (22.6%), runtime 50 s
+   reroute: cells 84593, cell area 12353 um2, SLVT 19071 (22.5%), runtime 16 s
+   cells added 168, removed 39, resized 38, moved 19
+
+The route stage now adds 3,886 cells where it added 830 with a margin of 8 ps, because the tree
+stage's margin of 2 ps leaves it more to repair. Those cells are mostly LVT, so the SLVT share
+falls to 22.5%, but the cell area is the largest of the three. The patch stage's repair then finds
+the base's paths above 0 ps and adds 9 hold buffers and no setup buffer.
+
+Sign-off's timing group on this base (``signoff run signoff/kinkajou_1600.toml --only timing -j 4``)
+reads setup +14.7 ps at SS in ``func`` and +524.7 ps in ``shift``, and hold +21.3, +15.5 and
++7.5 ps at SS, TT and FF (``slack 36 of 36 items passed``). Its register endpoints within 50 ps
+of failing read -4.1 ps at the median against sign-off in the flow's view after routing, and at
+most -0.6 ps, so the flow is not optimistic on any of them.
 
 
 Three parts of the difference stay, since no command of the flow removes them:
@@ -408,6 +463,6 @@ its ``placed.def``, whose SLVT share is synthesis's (``FAIL SLVT share: 24214 of
 32.3%``). The base of the current flow before the change fails the same way on its
 ``placed.def``, so this comes with the 1.6 GHz synthesis and not with the timer change.
 
-Not run: the other sign-off groups; sign-off of the clipped-snapshot revision, which failed its
-cell budget in the patch stage; CI and equivalence of the rebuilt netlist; a base built with margins from
-the later layouts' offsets.
+Not run: the other sign-off groups on any of these bases; sign-off of the clipped-snapshot
+revision on any of them; CI and equivalence of the rebuilt netlists; the 714 ps timing of the base
+with margins of 2 and 12 ps.
