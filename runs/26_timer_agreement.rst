@@ -205,6 +205,10 @@ These stay on the flow's side of pessimism and are not taken into the margins.
 Results
 -------
 
+Two bases were rebuilt with the change: first with repair margins of 2 and 8 ps, then with 2 and
+12 ps, which the flow now uses (see the route stage margin below). The tables of this section are
+of the first.
+
 .. list-table:: Release 1.1's base at 625 ps, flow's view after routing against sign-off
    :header-rows: 1
 
@@ -411,7 +415,7 @@ Three parts of the difference stay, since no command of the flow removes them:
    :header-rows: 1
 
    * - Part
-     - Size on the rebuilt base
+     - Size on the base with margins of 2 and 8 ps
      - Handled by
    * - The layout tool's extraction
      - -3.8 ps at the median on registers within 50 ps of failing, never optimistic there
