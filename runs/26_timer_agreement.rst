@@ -404,10 +404,18 @@ the base's paths above 0 ps and adds 9 hold buffers and no setup buffer.
 
 Sign-off's timing group on this base (``signoff run signoff/kinkajou_1600.toml --only timing -j 4``)
 reads setup +14.7 ps at SS in ``func`` and +524.7 ps in ``shift``, and hold +21.3, +15.5 and
-+7.5 ps at SS, TT and FF (``slack 36 of 36 items passed``). Its register endpoints within 50 ps
-of failing read -4.1 ps at the median against sign-off in the flow's view after routing, and at
-most -0.6 ps, so the flow is not optimistic on any of them.
++7.5 ps at SS, TT and FF, and all eight timing checks pass (1,124 s):
 
+.. code-block:: text
+
+   figures: period_ns=0.625 setup_slack_ns=0.014717 hold_slack_ns=0.007495 timed_endpoints=60502 ...
+   SIGNOFF PARTIAL kinkajou_1600 (not signed off): 8 passed; not run: lock, design, bench, ...
+
+Its register endpoints within 50 ps of failing read -4.1 ps at the median against sign-off in the
+flow's view after routing, and at most -0.6 ps, so the flow is not optimistic on any of them.
+
+Residual
+--------
 
 Three parts of the difference stay, since no command of the flow removes them:
 
