@@ -105,11 +105,20 @@ set memory_gate_cells ICG*
 set memory_gate_cell ICGx8DC_ASAP7_75t_L
 set memory_gate_delay 35
 
-# timing repair after the tree
-set setup_margin 10
+# timing repair after the tree. Each stage repairs setup to the sign-off aim plus the offset of its own
+# view of the wires against sign-off, over the register endpoints within 50 ps of failing (flow minus
+# sign-off slack, in ps). The tree stage takes the median of its placement estimates on release 1.1's
+# base at 625 ps and leaves the tail to the route stage. The route stage takes the 99th percentile of
+# its global route estimates on the first base laid out at 625 ps, the larger of the two layouts
+# measured: with release 1.1's -2.3 the clipped-snapshot patch had to repair the base's own paths and
+# overran its cell budget.
+set setup_aim 10
+set placed_view_offset -8.6
+set routed_view_offset 1.5
+set setup_margin [expr {int(ceil($setup_aim + $placed_view_offset))}]
 set hold_margin 10
 set route_hold_margin 5
-set route_setup_margin 20
+set route_setup_margin [expr {int(ceil($setup_aim + $routed_view_offset))}]
 # hold fix on the routed database: register inputs under this hold slack on extracted wires get a
 # buffer, if their setup slack at the slow corner leaves this much room for it
 set post_route_hold_margin 10
@@ -125,6 +134,9 @@ set route_layer_adjustment 0.25
 set route_time_limit 3000
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set rc_rules $platform/rcx_patterns.rules
+# the technology LEF gives the cuts no resistance; these are the platform's via values, which sign-off
+# also sets before it extracts
+set cut_resistance {V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 
 # layout stream
 set klayout_tech $platform/KLayout/asap7.lyt
