@@ -179,3 +179,126 @@ Bench runs are named by their ``+test`` argument.
      - Held-data registers sit outside the reset-opened clock gates and load
        only while idle and out of reset.
      - ``+test=reset_transfer``
+
+The 1.6 GHz grade
+=================
+
+Rows R19 to R24 come from the review of the plan's section on the 1.6 GHz
+grade and its locked limits, held against release 1.1. Rows R25 to R30 were
+found while the bench was made free of internal latencies and while the
+grade was closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R19
+     - One register added to the worst 1.1 path, the twiddle multiply,
+       moves the frames of ``+test=exact`` one cycle apart, and the bench
+       expected exactly 17 x 128 + 20 cycles, built from 1.1's internal
+       latencies. ``+test=config`` timed two ring writes 78 cycles after a
+       commit for the same reason, so a locked bench would fail every legal
+       re-pipelining.
+     - serious
+     - The bench takes every latency that the interface leaves free from
+       the run itself and checks each property exactly against it. It was
+       locked before the speed work.
+     - ``make latency-probe`` on the release commit: four re-pipelined
+       copies pass the bench at both periods, the two faulty copies fail it
+   * - R20
+     - At release 1.1 the clipped-snapshot patch added 176 of its 200 cells
+       on a base with +33.9 ps. A base closed at 625 ps with about +10 ps
+       would leave the patch's repair of its changed endpoints few cells.
+     - serious
+     - The patch is rebased and built by ``make eco`` on each candidate
+       base, and its endpoints keep setup margin in the base.
+     - the ECO's added and moved cells on each candidate base, in the run
+       records of the grade's closure
+   * - R21
+     - Timing scan enable as a path at 625 ps invites a functional SDC
+       without case analysis on ``scan_en``, which would then have 250 ps to
+       reach about 13,900 scan enables and every clock gate (R12).
+     - serious
+     - The 1.6 GHz functional SDC holds ``scan_en`` at 0 by case analysis,
+       with its written reason. The scan ports' 40% share applies to
+       ``scan_in`` and ``scan_out``.
+     - sign-off's ``sdc`` and ``exceptions`` checks under the 1.6 GHz
+       configurations, in both modes
+   * - R22
+     - Cutting the 50 ps memory clock lead for macro input setup costs about
+       one hold buffer on each of about 2,400 macro inputs for every 10 ps,
+       in the channels that decide closure.
+     - serious
+     - The lead stays. Macro input and gate enable paths are fixed in
+       logic.
+     - hold at every corner in all four sign-off configurations, and the
+       placed cell count
+   * - R23
+     - Four whole sign-off runs side by side on 15 cores time out or run out
+       of memory, and a check that times out fails.
+     - serious
+     - The two grades of a revision are signed off side by side, each on
+       half the jobs, and the revisions one after the other. A measured
+       trial came first.
+     - the release run record
+   * - R24
+     - The plan said the 1.4 GHz grade gains about 90 ps everywhere. Port
+       paths gain 49 and 54 ps, and hold gains nothing.
+     - minor
+     - Restated by path type.
+     - none needed
+   * - R25
+     - The flow's timer read up to 21 ps worse than sign-off on register
+       endpoints and 30 to 38 ps worse on output ports, so a flow closed on
+       its own timer spends SLVT cells and area on slack that sign-off
+       already grants.
+     - serious
+     - The cause was found and corrected in the flow's timing setup. What
+       could not be removed stands as a named, measured repair margin.
+     - the timer agreement record: worst slack, failing count and spread
+       over all endpoints on the base
+   * - R26
+     - The latency probe's cases are patches of release 1.1's RTL. An RTL
+       change in the FFT, the spectral matrix or the eigen input makes them
+       fail to apply, and a case that does not apply fails.
+     - serious
+     - The cases are rebased on the new RTL with their meaning kept: four
+       legal re-pipelinings and two faults.
+     - ``make latency-probe`` on the release commit, also in CI
+   * - R27
+     - The 625 ps trial closed at 24.6% SLVT against the 25% limit, leaving
+       nothing for the clipped-snapshot patch, a late ECO or a corner
+       change.
+     - serious
+     - Restructuring before threshold swaps, aimed at 23% on the routed
+       base.
+     - the SLVT count per change in the restructuring records, and the
+       share in both revisions at release (``make check``)
+   * - R28
+     - Neither the workload nor the power had been run at 625 ps.
+     - serious
+     - The 1.6 GHz configurations run both at the grade's own period.
+     - the power record at both periods
+   * - R29
+     - At 0.625 ns the locked bench sits at sign-off's mutant bar, 26 of 30:
+       mutant 20, the shortened configuration handshake, is caught only at
+       0.714 ns.
+     - serious
+     - The mutant run at each period is listed with each survivor's
+       reason. Survivors keep unit-bench tests, and a miss is listed
+       plainly.
+     - the mutant checks of all four configurations at release
+   * - R30
+     - At 625 ps the placement's repair, on ideal clocks, swapped 16,908
+       cells to SLVT. The placed DEF then held 32.3% SLVT, over the limit
+       that applies to the placed DEF as well as the routed one. The 1.1
+       trial had reported the routed share alone.
+     - serious
+     - Placement repair keeps each cell's threshold voltage, and the
+       threshold voltages are chosen after the tree on propagated clocks.
+     - ``make check`` on the placed and the routed DEF of both revisions
