@@ -5,8 +5,10 @@
     "rtl/fft_tables_pkg.sv",
     "rtl/acc_bank.sv",
     "rtl/accumulator.sv",
+    "rtl/booth_partial_products.sv",
     "rtl/capture.sv",
     "rtl/capture_bank.sv",
+    "rtl/carry_save_tree.sv",
     "rtl/cfg_receiver.sv",
     "rtl/cfg_sender.sv",
     "rtl/clock_gate.sv",

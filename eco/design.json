@@ -5,8 +5,10 @@
     "build/eco_rtl/rtl/fft_tables_pkg.sv",
     "build/eco_rtl/rtl/acc_bank.sv",
     "build/eco_rtl/rtl/accumulator.sv",
+    "build/eco_rtl/rtl/booth_partial_products.sv",
     "build/eco_rtl/rtl/capture.sv",
     "build/eco_rtl/rtl/capture_bank.sv",
+    "build/eco_rtl/rtl/carry_save_tree.sv",
     "build/eco_rtl/rtl/cfg_receiver.sv",
     "build/eco_rtl/rtl/cfg_sender.sv",
     "build/eco_rtl/rtl/clock_gate.sv",
