@@ -5,6 +5,7 @@
     "rtl/fft_tables_pkg.sv",
     "rtl/acc_bank.sv",
     "rtl/accumulator.sv",
+    "rtl/booth_encoder.sv",
     "rtl/booth_partial_products.sv",
     "rtl/capture.sv",
     "rtl/capture_bank.sv",

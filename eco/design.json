@@ -5,6 +5,7 @@
     "build/eco_rtl/rtl/fft_tables_pkg.sv",
     "build/eco_rtl/rtl/acc_bank.sv",
     "build/eco_rtl/rtl/accumulator.sv",
+    "build/eco_rtl/rtl/booth_encoder.sv",
     "build/eco_rtl/rtl/booth_partial_products.sv",
     "build/eco_rtl/rtl/capture.sv",
     "build/eco_rtl/rtl/capture_bank.sv",

@@ -21,6 +21,32 @@ module fft_twiddle_multiply (
   assign factor_re = factor[23:12];
   assign factor_im = factor[11:0];
 
+  // booth digits of the factor, each set shared by two products
+  logic [5:0] factor_re_single;
+  logic [5:0] factor_re_double;
+  logic [5:0] factor_re_negative;
+  logic [5:0] factor_im_single;
+  logic [5:0] factor_im_double;
+  logic [5:0] factor_im_negative;
+
+  booth_encoder #(
+    .WIDTH (12)
+  ) u_re_digits (
+    .value    (factor_re),
+    .single   (factor_re_single),
+    .double   (factor_re_double),
+    .negative (factor_re_negative)
+  );
+
+  booth_encoder #(
+    .WIDTH (12)
+  ) u_im_digits (
+    .value    (factor_im),
+    .single   (factor_im_single),
+    .double   (factor_im_double),
+    .negative (factor_im_negative)
+  );
+
   // each part's two products, its rounding and the booth sign offsets share one carry-save
   // tree, and the product registers hold its sum and carry rows. the output takes bits 21 to
   // 10, so 22 bits are kept.
@@ -41,7 +67,9 @@ module fft_twiddle_multiply (
     .PRODUCT_WIDTH (KEPT)
   ) u_re_re (
     .a             (sample_re),
-    .b             (factor_re),
+    .single        (factor_re_single),
+    .double        (factor_re_double),
+    .negative      (factor_re_negative),
     .rows          (re_re_rows),
     .last_negative (re_re_negative)
   );
@@ -52,7 +80,9 @@ module fft_twiddle_multiply (
     .NEGATE        (1'b1)
   ) u_im_im (
     .a             (sample_im),
-    .b             (factor_im),
+    .single        (factor_im_single),
+    .double        (factor_im_double),
+    .negative      (factor_im_negative),
     .rows          (im_im_rows),
     .last_negative (im_im_negative)
   );
@@ -62,7 +92,9 @@ module fft_twiddle_multiply (
     .PRODUCT_WIDTH (KEPT)
   ) u_re_im (
     .a             (sample_re),
-    .b             (factor_im),
+    .single        (factor_im_single),
+    .double        (factor_im_double),
+    .negative      (factor_im_negative),
     .rows          (re_im_rows),
     .last_negative (re_im_negative)
   );
@@ -72,7 +104,9 @@ module fft_twiddle_multiply (
     .PRODUCT_WIDTH (KEPT)
   ) u_im_re (
     .a             (sample_im),
-    .b             (factor_re),
+    .single        (factor_re_single),
+    .double        (factor_re_double),
+    .negative      (factor_re_negative),
     .rows          (im_re_rows),
     .last_negative (im_re_negative)
   );

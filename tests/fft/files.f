@@ -10,6 +10,7 @@ rtl/fft_delay_64.sv
 rtl/fft_delay_32.sv
 rtl/fft_stage_64.sv
 rtl/fft_stage_32.sv
+rtl/booth_encoder.sv
 rtl/booth_partial_products.sv
 rtl/carry_save_tree.sv
 rtl/fft_twiddle_multiply.sv
