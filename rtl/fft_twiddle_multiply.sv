@@ -5,23 +5,32 @@ module fft_twiddle_multiply (
   output logic [23:0] sample_out
 );
 
-  logic [23:0] factor;
+  // the factor is held as booth digits, so that the product stage starts at the selects
+  logic [5:0] re_single;
+  logic [5:0] re_double;
+  logic [5:0] re_negative;
+  logic [5:0] im_single;
+  logic [5:0] im_double;
+  logic [5:0] im_negative;
 
-  always_ff @(posedge clk) begin
-    factor <= twiddle;
-  end
+  booth_encoder #(
+    .WIDTH (12)
+  ) u_re_digits (
+    .value    (twiddle[23:12]),
+    .single   (re_single),
+    .double   (re_double),
+    .negative (re_negative)
+  );
 
-  logic signed [11:0] sample_re;
-  logic signed [11:0] sample_im;
-  logic signed [11:0] factor_re;
-  logic signed [11:0] factor_im;
+  booth_encoder #(
+    .WIDTH (12)
+  ) u_im_digits (
+    .value    (twiddle[11:0]),
+    .single   (im_single),
+    .double   (im_double),
+    .negative (im_negative)
+  );
 
-  assign sample_re = sample_in[23:12];
-  assign sample_im = sample_in[11:0];
-  assign factor_re = factor[23:12];
-  assign factor_im = factor[11:0];
-
-  // booth digits of the factor, each set shared by two products
   logic [5:0] factor_re_single;
   logic [5:0] factor_re_double;
   logic [5:0] factor_re_negative;
@@ -29,23 +38,20 @@ module fft_twiddle_multiply (
   logic [5:0] factor_im_double;
   logic [5:0] factor_im_negative;
 
-  booth_encoder #(
-    .WIDTH (12)
-  ) u_re_digits (
-    .value    (factor_re),
-    .single   (factor_re_single),
-    .double   (factor_re_double),
-    .negative (factor_re_negative)
-  );
+  always_ff @(posedge clk) begin
+    factor_re_single <= re_single;
+    factor_re_double <= re_double;
+    factor_re_negative <= re_negative;
+    factor_im_single <= im_single;
+    factor_im_double <= im_double;
+    factor_im_negative <= im_negative;
+  end
 
-  booth_encoder #(
-    .WIDTH (12)
-  ) u_im_digits (
-    .value    (factor_im),
-    .single   (factor_im_single),
-    .double   (factor_im_double),
-    .negative (factor_im_negative)
-  );
+  logic signed [11:0] sample_re;
+  logic signed [11:0] sample_im;
+
+  assign sample_re = sample_in[23:12];
+  assign sample_im = sample_in[11:0];
 
   // each part's two products, its rounding and the booth sign offsets share one carry-save
   // tree, and the product registers hold its sum and carry rows. the output takes bits 21 to
