@@ -1,4 +1,7 @@
 rtl/clock_gate.sv
+rtl/booth_encoder.sv
+rtl/booth_partial_products.sv
+rtl/carry_save_tree.sv
 rtl/spectral.sv
 rtl/acc_bank.sv
 rtl/accumulator.sv
