@@ -32,35 +32,32 @@ module carry_save_tree #(
 
   localparam int LEVELS = tree_levels(ROWS);
 
-  logic [WIDTH-1:0] stage [LEVELS+1][ROWS];
+  // wallace tree: every level takes the rows three at a time into a sum and a carry row, and
+  // rows left over pass to the next level
+  logic [WIDTH-1:0] current [ROWS];
+  logic [WIDTH-1:0] next [ROWS];
+  logic [WIDTH-1:0] first;
+  logic [WIDTH-1:0] second;
+  logic [WIDTH-1:0] third;
 
-  assign stage[0] = rows;
-
-  // wallace tree of 3:2 compressors, rows left over pass to the next level
-  for (genvar level = 0; level < LEVELS; level++) begin : g_level
-    localparam int LEVEL_ROWS = rows_at(level);
-    localparam int GROUPS = LEVEL_ROWS / 3;
-
-    for (genvar group = 0; group < GROUPS; group++) begin : g_group
-      logic [WIDTH-1:0] first;
-      logic [WIDTH-1:0] second;
-      logic [WIDTH-1:0] third;
-      logic [WIDTH-1:0] majority;
-
-      assign first = stage[level][3*group];
-      assign second = stage[level][3*group+1];
-      assign third = stage[level][3*group+2];
-      assign majority = (first & second) | (third & (first ^ second));
-      assign stage[level+1][2*group] = first ^ second ^ third;
-      assign stage[level+1][2*group+1] = majority << 1;
+  always_comb begin
+    current = rows;
+    next = rows;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int group = 0; group < rows_at(level) / 3; group++) begin
+        first = current[3*group];
+        second = current[3*group+1];
+        third = current[3*group+2];
+        next[2*group] = first ^ second ^ third;
+        next[2*group+1] = ((first & second) | (third & (first ^ second))) << 1;
+      end
+      for (int rest = rows_at(level) / 3 * 3; rest < rows_at(level); rest++) begin
+        next[rest-rows_at(level)/3] = current[rest];
+      end
+      current = next;
     end
-
-    for (genvar rest = 3 * GROUPS; rest < LEVEL_ROWS; rest++) begin : g_rest
-      assign stage[level+1][rest-GROUPS] = stage[level][rest];
-    end
+    sum_row = current[0];
+    carry_row = current[1];
   end
-
-  assign sum_row = stage[LEVELS][0];
-  assign carry_row = stage[LEVELS][1];
 
 endmodule
