@@ -379,3 +379,12 @@ record beside this table.
      - 0
      - 79,024 and 79,150
      - 25_signoff_new_bench
+   * - Twiddle and spectral products as Booth carry-save trees with registered digits (d5acadb), routed against 625 ps
+     - routed; flow timer at 625 ps, SLVT 22.3%
+     - +7.3 (flow timer)
+     - 0
+     - +18.7 (SS, flow timer)
+     - 54
+     - 0
+     - 82,278, 12,432 um2, SLVT 22.3%
+     - 27_arith_restructure
