@@ -28,9 +28,11 @@ Method
 
 Every change was synthesized alone (``make synth``) and timed on the
 netlist with ideal clocks (``make path-classes`` with ``CLASS_NETLIST``).
-Changes that were not worse there were taken to a routed database with
-``make final`` at ``NUM_THREADS=4`` and timed by ``make path-classes``
-(flow timer, SS, 625 ps, extracted wires). Cells and SLVT counts are those
+Changes were then taken to a routed database with ``make final`` at
+``NUM_THREADS=4``, except where synthesis already showed a clear loss, and
+timed by ``make path-classes`` (flow timer, SS, 625 ps, extracted wires).
+D was stopped after the clock tree and L during placement, once their
+figures showed a loss. Cells and SLVT counts are those
 of the last line of ``5_3_hold_route.log`` (``reroute: cells N, ...``).
 The reference is the unchanged RTL built by the same flow into a separate
 folder.
@@ -145,7 +147,7 @@ routed run had a failing setup endpoint at 625 ps.
        and carry rows registered (on J)
      - Eigen class faster, as in H
      - 69,148, 7,940; eigen +0.5 (J: +23.6)
-     - stopped after synthesis
+     - stopped during placement
      -
      - Dropped: worse class, 2,331 more cells
    * - M. Spectral: as K, with the operands' Booth digits registered beside
@@ -221,13 +223,62 @@ The kept state (N) against the unchanged RTL, both routed by the same flow:
      - 65, 0
      - 54, 0
 
+Sign-off's timer (``signoff run signoff/kinkajou_1600.toml --only slack``,
+340 s) passes on the final layout and reads a smaller gain than the flow
+timer. Against the trial layout of the 625 ps timing record (+22.3 ps),
+which has the reference build's cell count, area and SLVT count, every
+class loses 3 to 14 ps while the SLVT count falls by 2,051:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 340 s
+   figures: period_ns=0.625 setup_slack_ns=0.00971 hold_slack_ns=0.008039
+
+.. list-table:: Sign-off setup at SS in ``func``, 625 ps, in ps
+   :header-rows: 1
+
+   * - Class
+     - Unchanged RTL (timing record)
+     - Kept changes
+   * - Window multiply
+     - +22.3
+     - +9.7, +11.7
+   * - Twiddle multipliers
+     - +26.1
+     - +19.8, +22.6
+   * - Eigen multipliers
+     - +26.7
+     - +16.9
+   * - Spectral products
+     - +27.8
+     - +21.6
+   * - Accumulate adders
+     - +31.1
+     - +17.1
+   * - Square root
+     - +31.3
+     - +28.3
+   * - Butterflies
+     - +35.4
+     - +31.5, +31.2
+
+At 714 ps the same layout passes sign-off's slack check
+(``signoff/kinkajou.toml``, 378 s) with +98.7 ps worst setup and +8.0 ps
+hold, above the aim of +20 ps.
+
+The two timers differ by 20 ps on the unchanged RTL's twiddle class (+5.8
+against +26.1) and by 5 ps on the final one, so the flow timer, by which
+the changes were chosen, overstates their gain. In sign-off terms the kept
+changes trade about 6 ps in their own classes for 2,051 fewer SLVT cells
+and 755 fewer cells.
+
 The worst path of the final state is in the window multiply, which this
 work did not change. Its
 class and the accumulate adders moved by 9 to 16 ps against the
 unchanged RTL although their RTL is the same, as synthesis and the
 layout's repair spread their effort differently over the block. The aim
-of +10 ps at 625 ps is therefore not met in the flow timer. The floorplan
-check passes on the final DEF.
+of +10 ps at 625 ps is missed by 0.3 ps in sign-off and by 2.7 ps in the
+flow timer. The floorplan check passes on the final DEF.
 
 Tests
 -----
@@ -250,4 +301,25 @@ signoff/kinkajou_1600.toml --only mutants -j 4``, 671 s) passes: 27 of the
 draw holds five mutants in the new arithmetic, all caught. In control
 logic 16 of 20 are caught (survivors 93, 102, 108 and 110 in the
 accumulators and the eigen unit).
+
+Sign-off coverage on the final state (``--only coverage``, 278 s) passes
+at 99.45% of lines and 99.13% of branches. The two points left uncovered
+are in the accumulators and the window unit. ``make equivalence`` proves
+the routed netlist of the final state equal to its RTL (EQUIVALENT, exit
+0, 20 s). ``make eco-bench`` (the four runs of the clipped-snapshot bench on
+the patched copy) and ``make xprop-sim`` (0 of 9,068 samples unknown) pass.
+
+Not run, or left open
+---------------------
+
+- The clipped-snapshot layout was not rebuilt or timed. Its patch does not
+  touch the changed files, and its file lists name the new ones.
+- The butterflies and the eigen multipliers keep their RTL: no structure
+  tried for them gained (A, E, G, L).
+- The routed database of the final state was timed as built from the
+  text before the partial products and the tree were written as loops.
+  Synthesis gives a byte-identical netlist for both texts, so the layout
+  was not rebuilt.
+- ``tests/accumulator`` prints its FAIL line but exits 0 on a wrong
+  spectral product, so only its last line tells a failure.
 

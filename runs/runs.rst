@@ -380,10 +380,10 @@ record beside this table.
      - 79,024 and 79,150
      - 25_signoff_new_bench
    * - Twiddle and spectral products as Booth carry-save trees with registered digits (d5acadb), routed against 625 ps
-     - routed; flow timer at 625 ps, SLVT 22.3%
-     - +7.3 (flow timer)
+     - routed; sign-off slack passes at 625 and 714 ps, SLVT 22.3%, mutants 27 of 30
+     - +9.7 at 625 ps, +98.7 at 714 ps
      - 0
-     - +18.7 (SS, flow timer)
+     - +8.0 (FF)
      - 54
      - 0
      - 82,278, 12,432 um2, SLVT 22.3%
