@@ -67,6 +67,11 @@ module capture (
   logic [2:0]   select_lane;
   logic         pair_clk;
   logic         presenting;
+  logic         presenting_read;
+  logic         presenting_phase;
+  logic         presenting_grid;
+  logic         read_grid_active;
+  logic         phase_grid_active;
   logic [6:0]   phase;
 
   logic [1:0]        bank_ce;
@@ -179,7 +184,8 @@ module capture (
   assign swap = (read_next == read_count) & read_done & (write_count != 3'd0) & (beat_count == 4'd0) & ~beat_valid;
 
   // read sequence, running three cycles ahead of the pair outputs
-  assign read_start = (read_next != read_count) & (~read_active | (read_pair == 7'd127)) & (~grid_active | (phase == 7'd124));
+  assign read_grid_active = presenting_read | fft_busy;
+  assign read_start = (read_next != read_count) & (~read_active | (read_pair == 7'd127)) & (~read_grid_active | (phase == 7'd124));
   assign read_word = read_active & (read_pair[2:0] == 3'd0);
   assign read_address = {read_slot, read_pair[6:3]};
 
@@ -250,12 +256,18 @@ module capture (
       fetch_word <= 1'b0;
       select_valid <= 1'b0;
       presenting <= 1'b0;
+      presenting_read <= 1'b0;
+      presenting_phase <= 1'b0;
+      presenting_grid <= 1'b0;
       pair_mark <= 1'b0;
     end else begin
       fetch_valid <= read_active;
       fetch_word <= read_word;
       select_valid <= fetch_valid;
       presenting <= select_valid;
+      presenting_read <= select_valid;
+      presenting_phase <= select_valid;
+      presenting_grid <= select_valid;
       pair_mark <= select_valid & select_mark;
     end
   end
@@ -298,14 +310,17 @@ module capture (
     end
   end
 
-  // grid
+  // Grid. The presenting flag has a copy for each group of its loads (the read sequence, the
+  // phase counter, the phase output and the active output), so that none of them waits for a
+  // buffer tree. The copies are equal registers, which synthesis is told to keep.
   assign grid_active = presenting | fft_busy;
-  assign grid_phase = grid_active ? phase : 7'd0;
+  assign grid_phase = (presenting_grid | fft_busy) ? phase : 7'd0;
+  assign phase_grid_active = presenting_phase | fft_busy;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= 7'd0;
-    end else if (grid_active) begin
+    end else if (phase_grid_active) begin
       phase <= phase + 7'd1;
     end else begin
       phase <= 7'd0;
