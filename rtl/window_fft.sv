@@ -108,7 +108,7 @@ module window_fft (
   end
 
   // tables shared by both polarizations
-  logic [1:0][10:0]      coefficient;
+  logic [1:0][1:0][10:0] coefficient;
   logic [2:0][1:0][23:0] twiddle;
 
   window_rom u_window_rom (
@@ -130,7 +130,7 @@ module window_fft (
     .scan_en     (scan_en),
     .active      (grid_active),
     .phase       (phase),
-    .coefficient (coefficient),
+    .coefficient (coefficient[0]),
     .sample_i    (pair_x_i),
     .sample_q    (pair_x_q),
     .twiddle     (twiddle),
@@ -144,7 +144,7 @@ module window_fft (
     .scan_en     (scan_en),
     .active      (grid_active),
     .phase       (phase),
-    .coefficient (coefficient),
+    .coefficient (coefficient[1]),
     .sample_i    (pair_y_i),
     .sample_q    (pair_y_q),
     .twiddle     (twiddle),
