@@ -14,17 +14,14 @@ module fft (
 
   import fft_schedule_pkg::*;
 
-  // input registers, two deep to meet the window coefficient
+  // Input registers. The second of the two stages that meet the window coefficient holds the
+  // recoded sample inside each window multiplier.
   logic [1:0][7:0] early_i;
   logic [1:0][7:0] early_q;
-  logic [1:0][7:0] input_i;
-  logic [1:0][7:0] input_q;
 
   always_ff @(posedge gated_clk) begin
     early_i <= sample_i;
     early_q <= sample_q;
-    input_i <= early_i;
-    input_q <= early_q;
   end
 
   // window
@@ -33,14 +30,14 @@ module fft (
   for (genvar lane = 0; lane < 2; lane++) begin : g_window
     window_multiply u_window_i (
       .clk         (gated_clk),
-      .sample      (input_i[lane]),
+      .sample      (early_i[lane]),
       .coefficient (coefficient[lane]),
       .windowed    (windowed[lane][23:12])
     );
 
     window_multiply u_window_q (
       .clk         (gated_clk),
-      .sample      (input_q[lane]),
+      .sample      (early_q[lane]),
       .coefficient (coefficient[lane]),
       .windowed    (windowed[lane][11:0])
     );
