@@ -67,11 +67,8 @@ module capture (
   logic [2:0]   select_lane;
   logic         pair_clk;
   logic         presenting;
-  logic         presenting_read;
-  logic         presenting_phase;
-  logic         presenting_grid;
-  logic         read_grid_active;
-  logic         phase_grid_active;
+  logic         presenting_local;
+  logic         local_grid_active;
   logic [6:0]   phase;
 
   logic [1:0]        bank_ce;
@@ -184,8 +181,7 @@ module capture (
   assign swap = (read_next == read_count) & read_done & (write_count != 3'd0) & (beat_count == 4'd0) & ~beat_valid;
 
   // read sequence, running three cycles ahead of the pair outputs
-  assign read_grid_active = presenting_read | fft_busy;
-  assign read_start = (read_next != read_count) & (~read_active | (read_pair == 7'd127)) & (~read_grid_active | (phase == 7'd124));
+  assign read_start = (read_next != read_count) & (~read_active | (read_pair == 7'd127)) & (~local_grid_active | (phase == 7'd124));
   assign read_word = read_active & (read_pair[2:0] == 3'd0);
   assign read_address = {read_slot, read_pair[6:3]};
 
@@ -256,18 +252,12 @@ module capture (
       fetch_word <= 1'b0;
       select_valid <= 1'b0;
       presenting <= 1'b0;
-      presenting_read <= 1'b0;
-      presenting_phase <= 1'b0;
-      presenting_grid <= 1'b0;
       pair_mark <= 1'b0;
     end else begin
       fetch_valid <= read_active;
       fetch_word <= read_word;
       select_valid <= fetch_valid;
       presenting <= select_valid;
-      presenting_read <= select_valid;
-      presenting_phase <= select_valid;
-      presenting_grid <= select_valid;
       pair_mark <= select_valid & select_mark;
     end
   end
@@ -278,6 +268,7 @@ module capture (
     fetch_lane <= read_pair[2:0];
     select_mark <= fetch_mark;
     select_lane <= fetch_lane;
+    presenting_local <= select_valid;
   end
 
   // read data registers
@@ -310,17 +301,17 @@ module capture (
     end
   end
 
-  // Grid. The presenting flag has a copy for each group of its loads (the read sequence, the
-  // phase counter, the phase output and the active output), so that none of them waits for a
-  // buffer tree. The copies are equal registers, which synthesis is told to keep.
+  // Grid. The presenting flag drives the grid outputs, and an equal copy drives the phase counter
+  // and the read sequence, so that neither group waits for the other's buffer tree. The copy has
+  // no reset of its own, since it follows select_valid, which reset clears.
   assign grid_active = presenting | fft_busy;
-  assign grid_phase = (presenting_grid | fft_busy) ? phase : 7'd0;
-  assign phase_grid_active = presenting_phase | fft_busy;
+  assign grid_phase = grid_active ? phase : 7'd0;
+  assign local_grid_active = presenting_local | fft_busy;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= 7'd0;
-    end else if (phase_grid_active) begin
+    end else if (local_grid_active) begin
       phase <= phase + 7'd1;
     end else begin
       phase <= 7'd0;
