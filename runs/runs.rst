@@ -379,3 +379,12 @@ record beside this table.
      - 0
      - 79,024 and 79,150
      - 25_signoff_new_bench
+   * - Accumulate, window and capture control restructured at 625 ps, seven trial layouts and the branch head
+     - route; sign-off slack at 625 ps passes on the branch head
+     - +21.3
+     - 0
+     - +9.4 (FF)
+     -
+     - 0
+     - 84,010, 12,255 um2, SLVT 25.6%
+     - 28_control_restructure
