@@ -189,13 +189,24 @@ Layouts
      - 84,010, 12,255
      - 21,520 (25.6%)
 
+``make eco`` on the branch head's layout adds 180 cells of the 200
+allowed and moves 14, with setup at +11.1 ps before and after on the flow
+timer:
+
+.. code-block:: text
+
+   cells added 180, removed 38, resized 23, moved 14
+   func slack before (ps): setup slow 11.1, fast 182.3; hold slow 23.3, fast 6.1
+   func slack after (ps): setup slow 11.1, fast 182.2; hold slow 23.3, fast 6.2
+
 The SLVT share of the whole block moved between 24.6% and 30.6% over
 these eight layouts, and the unchanged RTL gave the lowest. The spread
 comes from the classes that this work did not touch. Against the unchanged
 RTL the branch head has 1,606 more SLVT cells in the twiddle multipliers,
 236 more in the spectral products and 77 more in the accumulate adders,
 whose RTL is the same, and 722 fewer in the window multiply (955 against
-1,677). Synthesis is repeatable (the unchanged RTL gave the same netlist
+1,677). Synthesis and layout are repeatable (the unchanged RTL gave the same
+netlist twice, and the branch head the same routed cell and SLVT counts
 twice), but a change in one unit moves the mapping of the others, and the
 layout's repair then sizes and swaps 20,000 to 45,000 cells across the
 block. The share of the block is therefore not a measure of one change,
@@ -246,12 +257,9 @@ version removes.
 Not run
 -------
 
-The clipped-snapshot layout (``make eco``) was not rebuilt on the new
-base, so its cell budget there is not known, although its patch applies
-and its bench passes. Of sign-off, only the slack, coverage, mutant,
-design and bench checks ran, so clocks, electrical checks, power at the
-1.6 GHz workload and the layout groups are open on this base. No layout
-was repeated, so the spread between layouts of one RTL is known only from
-synthesis, which repeats exactly. The SLVT aim of 23% is left to the
+Of sign-off, only the slack, coverage, mutant, design and bench checks
+ran, so clocks, electrical checks, power at the 1.6 GHz workload and the
+layout groups are open on this base, and none ran on the clipped-snapshot
+layout. The SLVT aim of 23% is left to the
 classes that hold most SLVT cells, the twiddle multipliers (12,459 on the
 branch head) and the spectral products (2,484).
