@@ -113,9 +113,10 @@ SIGNOFF_ECO_CONFIGS = kinkajou_eco kinkajou_eco_1600
 SIGNOFF_BASE_CHECKS = check grid equivalence scan-sim xprop-sim eco-bench gate-count
 SIGNOFF_ECO_CHECKS = eco-check eco-equivalence eco-scan-sim
 
-# the two grades of a revision are signed off side by side, each on half the jobs; with
-# SIGNOFF_SIDE_BY_SIDE=0 they run one after another on all of them
-SIGNOFF_SIDE_BY_SIDE ?= 1
+# the four runs go one after another on all of SIGNOFF_JOBS. SIGNOFF_SIDE_BY_SIDE=1 runs the two grades
+# of a revision side by side on half the jobs each; two timing runs so, beside a layout, filled the
+# machine's 47 GB, so it is not the default.
+SIGNOFF_SIDE_BY_SIDE ?= 0
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the runs, after a change that moves the figures
 SIGNOFF_ARGS ?=
 SIGNOFF_RUN_JOBS = $(if $(filter 1,$(SIGNOFF_SIDE_BY_SIDE)),$(shell expr $(SIGNOFF_JOBS) / 2),$(SIGNOFF_JOBS))

@@ -242,9 +242,10 @@ grade was closed.
      - Four whole sign-off runs side by side on 15 cores time out or run out
        of memory, and a check that times out fails.
      - serious
-     - The two grades of a revision are signed off side by side, each on
-       half the jobs, and the revisions one after the other. A measured
-       trial came first.
+     - The four runs go one after another. A trial of two timing runs side
+       by side, at four jobs each beside a layout, filled the machine's
+       47 GB of memory, so running two at a time is an option of ``make
+       signoff`` and not its default.
      - the release run record
    * - R24
      - The plan said the 1.4 GHz grade gains about 90 ps everywhere. Port
