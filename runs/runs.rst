@@ -379,3 +379,57 @@ record beside this table.
      - 0
      - 79,024 and 79,150
      - 25_signoff_new_bench
+   * - Timer agreement: the flow's timing view against sign-off on release 1.1's base and on bases rebuilt at 625 ps with repair margins of 2 and 8, then 2 and 12 ps
+     - routed; sign-off timing at 625 ps passes on both rebuilt bases
+     - +10.3, +14.7
+     - 0
+     - +9.5, +7.5 (FF)
+     -
+     - 0
+     - 81,534 (22.9% SLVT) and 84,593 (22.5%)
+     - 26_timer_agreement
+   * - Restructured twiddle and spectral arithmetic (branch, not taken), routed against 625 ps
+     - routed; sign-off slack passes at 625 and 714 ps, mutants 27 of 30
+     - +9.7 at 625 ps, +98.7 at 714 ps
+     - 0
+     - +8.0 (FF)
+     - 54
+     - 0
+     - 82,278, 12,432 um2, SLVT 22.3%
+     - 27_arith_restructure
+   * - Accumulate, window and capture control restructured (branch, not taken), seven trial layouts and the branch head
+     - route; sign-off slack at 625 ps passes on the branch head
+     - +21.3
+     - 0
+     - +9.4 (FF)
+     -
+     - 0
+     - 84,010, 12,255 um2, SLVT 25.6%
+     - 28_control_restructure
+   * - Unchanged RTL at 625 ps, placement repair as in 1.1 (519b114); whole sign-off under the 1.6 GHz configuration
+     - sign-off, all checks pass but record; placed DEF at 32.3% SLVT fails make check
+     - +22.3
+     - 0
+     - +9.5 (FF)
+     -
+     - 0
+     - 83,033, SLVT 24.6%; 236.0 mW
+     - 29_grade_closure
+   * - Threshold voltages kept through placement, same netlist
+     - routed, clipped-snapshot patch 166 added
+     - +20.0 (flow)
+     - 0
+     - +10.0 (flow, FF)
+     -
+     - 0
+     - 83,811, SLVT 20.4%
+     - 29_grade_closure
+   * - Candidate bases on the release flow: unchanged RTL, window changes, window and twiddle changes with and without Booth digits
+     - routed with make eco; sign-off slack at 625 ps on the first two
+     - +19.7, +15.6, +20.2 (flow), +18.7 (flow)
+     - 0
+     - +9.2, +7.3 (FF)
+     -
+     - 0
+     - SLVT 20.9%, 20.8%, 16.1%, 26.4%; patch 165, 185, over, over
+     - 29_grade_closure
