@@ -45,11 +45,13 @@ layout_checks() {
   run early signoff_run early --early build/kinkajou/placed.def -j 2
   run routing signoff_run routing --only routing -j 3
   run routed signoff_run routed --only placement,macros,grid,antenna,slack,electrical,constrained -j 3
-  run routed_1600 signoff_run_1600 routed_1600 --only slack,electrical,constrained -j 2
   run equivalence make equivalence NUM_THREADS=3
   run scan_shift make scan-sim NUM_THREADS=2
   run floorplan_check make check
   run grid_check make grid
+  wait
+  # a second timing run beside the first took the machine's memory, so the faster grade's comes after
+  run routed_1600 signoff_run_1600 routed_1600 --only slack,electrical,constrained -j 3
   wait
 }
 
