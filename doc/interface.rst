@@ -39,7 +39,7 @@ The module header lists the ports in this order.
      - 1
      -
      - north
-     - core clock, 1.4 GHz (714 ps)
+     - core clock, 1.4 GHz (714 ps) or 1.6 GHz (625 ps) by speed grade
    * - ``ring_clk``
      - in
      - 1
@@ -163,9 +163,27 @@ The module header lists the ports in this order.
      - north
      - chain outputs, tied to 0 in the RTL
 
-The snapshot port's input budget (320 ps) also applies to ``snap_ready``, and
-the result port's output budget (285 ps) to ``res_ready``. The ring ports have
-4.0 ns in and out.
+The port budgets depend on the speed grade. Each is the delay taken outside
+the block, as input or output delay, counted from the mean clock arrival at
+the block's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Ports
+     - 1.4 GHz grade
+     - 1.6 GHz grade
+   * - ``snap_data``, ``snap_clip``, ``snap_last``, ``snap_valid``,
+       ``snap_ready``
+     - 320 ps
+     - 280 ps
+   * - ``res_data``, ``res_last``, ``res_valid``, ``res_ready``
+     - 285 ps
+     - 250 ps
+   * - ``ring_in_*``, ``ring_out_*``, ``ring_node_id``
+     - 4.0 ns
+     - 4.0 ns
 
 
 Snapshot port
@@ -250,8 +268,9 @@ last snapshot. Capture holds eight snapshots, so a snapshot taken into the
 last free slot is presented at most seven snapshot times (896 cycles) after
 its handshake. A lone snapshot's frame then follows its presentation by the
 FFT, the spectral matrix, the accumulators and an eigen pass of 256 bins
-with its pipeline, 579 cycles in release 1.1 (exact run of the top testbench).
-The bound leaves about 570 cycles of that sum for re-pipelining.
+with its pipeline, 579 cycles in release 1.1 (exact run of the top testbench),
+and release 1.2 has the same RTL. The bound leaves about 570 cycles of that
+sum for re-pipelining. It is the same number of cycles in both speed grades.
 
 
 Ring
@@ -456,8 +475,9 @@ value, while ``core_rst_n`` stays high. The value may wait for one
 configuration transfer in flight, and each transfer takes at most six
 ``ring_clk`` and six ``core_clk`` periods (specification, Clock-domain
 crossings). Two transfers and the cycle that loads the held word take
-2 x (6 x 8 + 6 x 0.714) + 8 = 113 ns, which is rounded up to 16 ``ring_clk``
-periods (128 ns).
+2 x (6 x 8 + 6 x 0.714) + 8 = 113 ns at 1.4 GHz and
+2 x (6 x 8 + 6 x 0.625) + 8 = 111.5 ns at 1.6 GHz, which is rounded up to
+16 ``ring_clk`` periods (128 ns) in both grades.
 
 The signed bin number of bin k is k below 128 and k - 256 from 128 on. A bin
 is in the band when ``band_lo`` <= signed bin <= ``band_hi``, and

@@ -10,11 +10,12 @@ bin's power is then split into signal and noise from the eigenvalues of the
 averaged matrix. Per-bin results leave on the result port, and the in-band
 sums and the ratio are read over the chip's register ring.
 
-The block is one flat level, ``kinkajou``, in ASAP7 at 1.4 GHz at the slow
-corner (SS, 0.63 V, 100 C). This document is the reference for the RTL, the
-reference model and the testbench. The ports, ring word, registers and result
-frame are specified in the interface document. It refines the Kinkajou-OPM
-architecture and meets the Kinkajou-OPM statement of work.
+The block is one flat level, ``kinkajou``, in ASAP7 at the slow corner (SS,
+0.63 V, 100 C). It comes in two speed grades, 1.4 GHz and 1.6 GHz, which
+share one layout of each revision. This document is the reference for the
+RTL, the reference model and the testbench. The ports, ring word, registers
+and result frame are specified in the interface document. It refines the
+Kinkajou-OPM architecture and meets the Kinkajou-OPM statement of work.
 
 
 Design and data flow
@@ -69,10 +70,11 @@ accumulators, since every snapshot visits the bins in the same order. The
 eigen unit reads a finished set in natural bin order, so the result macro and
 the result port are in natural order.
 
-Everything except the ring node runs on ``core_clk`` (1.4 GHz). The ring node
-and the ring registers run on ``ring_clk`` (125 MHz), which is asynchronous to
-``core_clk``. Configuration crosses from ring to core and status from core to
-ring by request and acknowledge handshakes with held data.
+Everything except the ring node runs on ``core_clk`` (1.4 or 1.6 GHz). The
+ring node and the ring registers run on ``ring_clk`` (125 MHz), which is
+asynchronous to ``core_clk``. Configuration crosses from ring to core and
+status from core to ring by request and acknowledge handshakes with held
+data.
 
 Sizing parameter
 ----------------
@@ -642,20 +644,30 @@ Clocks and clock gating
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 20 42
+   :widths: 14 17 17 12 40
 
    * - Clock
-     - Functional period
+     - Functional period, 1.4 GHz grade
+     - Functional period, 1.6 GHz grade
      - Shift period
      - Domain
    * - ``core_clk``
-     - 0.714 ns (1.4 GHz)
+     - 0.714 ns
+     - 0.625 ns
      - 10 ns
      - everything except the ring node
    * - ``ring_clk``
      - 8.0 ns (125 MHz)
+     - 8.0 ns (125 MHz)
      - 10 ns
      - ring node, ring registers, ring side of the crossings
+
+The 1.4 GHz grade takes a 179.2 GS/s ADC and the 1.6 GHz grade a
+204.8 GS/s ADC, both at 128 samples a cycle. The grades differ only in the
+period of ``core_clk`` and in the port budgets that scale with it (Timing
+budgets). The RTL is the same for both, so every pipeline and latency table
+of this document, which counts ``core_clk`` cycles, holds for both grades.
+Each revision has one layout, which is signed off under both grades.
 
 The clocks are asynchronous in every mode. Clock gates are ``clock_gate``
 instances (an ICGx1_ASAP7_75t_L cell) with ``test_enable`` on ``scan_en``.
@@ -796,10 +808,11 @@ Minimum length
 --------------
 
 Each reset pin must be held low for at least 8 ``ring_clk`` periods, 64 ns,
-which is 90 ``core_clk`` periods (64 / 0.714 = 89.6). The length is set by
-the slow domain's copy of the reset and the handshake signals that it clears,
-which must be seen cleared on the fast side before the fast side leaves
-reset. With T the period of the clock concerned:
+which is 90 ``core_clk`` periods at 1.4 GHz (64 / 0.714 = 89.6) and 103 at
+1.6 GHz (64 / 0.625 = 102.4). The length is set by the slow domain's copy of
+the reset and the handshake signals that it clears, which must be seen
+cleared on the fast side before the fast side leaves reset. With T the
+period of the clock concerned, and Tc that of ``core_clk`` at 1.4 GHz:
 
 .. list-table::
    :header-rows: 1
@@ -842,7 +855,9 @@ reset clears at the single clearing edge, so no further edges are needed.
 The specified 64 ns rounds the derived 40.7 ns up to whole ring periods and
 adds almost three periods (23 ns) of margin, so both domains and both
 cross-domain copies see every reset, alone or together, from any start state
-and in any cycle of a transfer.
+and in any cycle of a transfer. At 1.6 GHz the two rows in Tc give 1.9 ns and
+-1.25 ns and the derived minimum is 40.6 ns, so the same 64 ns serves both
+grades.
 
 
 Modes
@@ -858,18 +873,20 @@ Sign-off has two modes, ``func`` and ``shift``.
      - Clocks
      - ``scan_en``
    * - ``func``
-     - 1.4 GHz and 125 MHz
+     - 1.4 or 1.6 GHz, and 125 MHz
      - Held at 0 by case analysis. The tester holds ``scan_en`` low for
        several cycles before each capture, so its fan-out to about 14,000
-       scan enables and every clock gate is not timed at 1.4 GHz. Scan
-       capture runs at the functional clocks and is covered by this mode.
+       scan enables and every clock gate is not timed at the functional
+       clock. Scan capture runs at the functional clocks and is covered by
+       this mode.
    * - ``shift``
      - both 100 MHz
      - Held at 1 by case analysis. Every port has 4.0 ns of the 10 ns period.
 
 The ``scan_en`` tree reaches points up to 400 um from its pin in 350 to
-400 ps, which would not meet the 40% scan-port budget of 286 ps in ``func``.
-The 40% budget stays on ``scan_in`` and ``scan_out``.
+400 ps, which would not meet the 40% scan-port budget in ``func`` (286 ps at
+1.4 GHz, 250 ps at 1.6 GHz). The 40% budget stays on ``scan_in`` and
+``scan_out``.
 
 
 Scan and clock gating
@@ -912,8 +929,8 @@ macro.
 The power column gives the power that this specification assumes for each
 instance, which sign-off adds to the instance as a constant. On top of it,
 the views charge 1.345 pJ on every rising and falling edge at each clock pin
-(3.77 mW a pin clocked on every cycle at 1.4 GHz), so a macro's clock energy
-depends on how often its gates open.
+(3.77 mW a pin clocked on every cycle at 1.4 GHz, 4.30 mW at 1.6 GHz), so a
+macro's clock energy depends on how often its gates open.
 
 .. list-table::
    :header-rows: 1
@@ -1218,7 +1235,7 @@ The slow corner carries 5% on-chip variation on cells and nets and a further
 is about 47 ps, 5% of about 630 ps of launch and logic plus 5% of the
 uncommon 300 ps of a clock path. All figures are in ps.
 
-.. list-table::
+.. list-table:: 1.4 GHz grade
    :header-rows: 1
    :widths: 26 16 40 18
 
@@ -1261,9 +1278,12 @@ uncommon 300 ps of a clock path. All figures are in ps.
      - as flip-flop to flip-flop
      - relaxed
 
-The snapshot port's 320 ps also applies to ``snap_ready`` and the result
-port's 285 ps to ``res_ready``. In ``shift`` every port has 4.0 ns. Scan
-ports in ``func`` have 40% of their clock's period. Every input is driven by
+The snapshot port's budget also applies to ``snap_ready`` and the result
+port's to ``res_ready``. In ``shift`` every port has 4.0 ns. Scan ports in
+``func`` have 40% of their clock's period (286 ps at 1.4 GHz, 250 ps at
+1.6 GHz, 3.2 ns on ``ring_clk``). The reset pins have no port budget, and
+their wires to the first synchronizer stage are bounded to one ``core_clk``
+period, as is the held data of each crossing. Every input is driven by
 BUFx4_ASAP7_75t_L and every output drives 10 fF. Port budgets count from the
 mean clock arrival at the port registers.
 
@@ -1289,6 +1309,70 @@ multiplier, multipliers wider than about 12 by 12 split over two or more
 stages, 48-bit adders alone in a stage, and every macro read registered.
 Placed timing at the slow corner must be within about 5% of the period
 before routing starts.
+
+1.6 GHz grade
+-------------
+
+The 1.6 GHz grade keeps the corners, derates and uncertainties, and scales
+the snapshot and result port delays with the period (280 ps and 250 ps of
+625 ps). The fixed costs are those of the 1.4 GHz table. The derate, which
+shrinks a little on the shorter paths, is kept at its 1.4 GHz value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 26 18
+
+   * - Path
+     - Available
+     - Left
+     - Gain at 1.4 GHz
+   * - Flip-flop to flip-flop
+     - 625 - 21 = 604
+     - about 455
+     - 89
+   * - Flip-flop to clock gate enable
+     - 604
+     - about 350
+     - 89
+   * - Flip-flop to macro clock gate enable
+     - 604
+     - about 280
+     - 89
+   * - Flip-flop to macro input
+     - 604
+     - about 380
+     - 89
+   * - Macro read to the register beside it
+     - 604
+     - about 310, wire only
+     - 89
+   * - Snapshot pin to input register
+     - 625 - 280 - 21 = 324
+     - about 285, buffer and wire
+     - 49
+   * - Output register to result pin
+     - 625 - 250 - 21 = 354
+     - about 245, buffer and wire
+     - 54
+   * - Ring pins
+     - 8,000 - 4,000 - 21
+     - relaxed
+     - none
+
+Each revision has one layout for both grades, closed against the 1.6 GHz
+budgets. At 1.4 GHz the same layout therefore gains 89 ps on every internal
+path, 49 ps on the snapshot port and 54 ps on the result port, as the last
+column gives. Hold gains nothing, because it does not depend on the period,
+and the macro clock lead of 50 ps is the same in both grades.
+
+The RTL of release 1.1 meets these budgets unchanged, with no register added
+and no latency changed. Restructured arithmetic and control within the
+same latency were measured, and none was kept, because each lost slack at
+block level or took the clipped-snapshot revision past its cell budget.
+Synthesis and layout run against the 1.6 GHz functional constraints, the
+placement repair keeps each cell's threshold voltage until the clock tree is
+built, and the setup repair margins of the layout tool are set from its
+measured difference against sign-off.
 
 
 Throughput
