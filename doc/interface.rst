@@ -268,9 +268,9 @@ last snapshot. Capture holds eight snapshots, so a snapshot taken into the
 last free slot is presented at most seven snapshot times (896 cycles) after
 its handshake. A lone snapshot's frame then follows its presentation by the
 FFT, the spectral matrix, the accumulators and an eigen pass of 256 bins
-with its pipeline, 579 cycles in release 1.1 (exact run of the top testbench),
-and release 1.2 has the same RTL. The bound leaves about 570 cycles of that
-sum for re-pipelining. It is the same number of cycles in both speed grades.
+with its pipeline, 579 cycles in release 1.1 (exact run of the top
+testbench), whose RTL release 1.2 keeps. The bound leaves about 570 cycles of
+that sum for re-pipelining, and it is 2,048 cycles in both speed grades.
 
 
 Ring
