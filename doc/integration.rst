@@ -12,6 +12,11 @@ grid and clock tree. The base revision ignores the snapshot port's clip
 flags. The clipped-snapshot revision rejects snapshots with too many clipped
 beats, which changes two register fields and nothing else at the ports.
 
+Each revision serves two speed grades, 1.4 GHz and 1.6 GHz, with one layout
+and one set of views. The grade is set by the chip's core clock and selects
+the port budgets and the functional constraints that the chip times the
+block with.
+
 Copies and ring
 ===============
 
@@ -59,21 +64,67 @@ all 16 beats flagged, and no value accepts every snapshot. The chip drives
 ``snap_clip`` in both revisions (the base leaves it unread), so one chip
 netlist serves both.
 
+Speed grades
+============
+
+The 1.6 GHz grade serves a 204.8 GS/s ADC and the 1.4 GHz grade a
+179.2 GS/s ADC, both at 128 samples a ``core_clk`` cycle. The RTL and every
+cycle count are the same in both grades, so each latency in ``core_clk``
+cycles scales with the period, and the bounds in ``ring_clk`` periods do not
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   * - Figure
+     - Cycles
+     - 1.4 GHz grade
+     - 1.6 GHz grade
+   * - Sustained snapshot rate at the port
+     - 128 ``core_clk``
+     - 91.4 ns (10.9 million a second)
+     - 80.0 ns (12.5 million a second)
+   * - Shortest averaging period (k = 4)
+     - 2,048 ``core_clk``
+     - 1.46 us
+     - 1.28 us
+   * - First beat of a frame after the ``snap_last`` handshake of its
+       period's last snapshot, at most
+     - 2,048 ``core_clk``
+     - 1.46 us
+     - 1.28 us
+   * - Frame read-out, at least
+     - 256 ``core_clk``
+     - 183 ns
+     - 160 ns
+   * - CONFIG value in the core after the response of its write, and REJECT
+       after the rejected snapshot's ``snap_last`` handshake, at most
+     - 16 ``ring_clk``
+     - 128 ns
+     - 128 ns
+
+The frame bound holds with ``res_ready`` high and no frame waiting. The
+interface document (Result port, Registers) defines each bound.
+
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 62
+   :widths: 16 16 16 52
 
    * - Clock
-     - Functional
+     - 1.4 GHz grade
+     - 1.6 GHz grade
      - Notes
    * - ``core_clk``
-     - 1.4 GHz
+     - 1.4 GHz (714 ps)
+     - 1.6 GHz (625 ps)
      - the clock of the DSP data path that drives the snapshot port and
        takes the result port
    * - ``ring_clk``
+     - 125 MHz
      - 125 MHz
      - the ring's clock, asynchronous to ``core_clk``
 
@@ -85,28 +136,37 @@ boundary, since the ring port budgets refer to it.
 The block's port budgets assume the following at the boundary. The chip
 must meet them on its side.
 
-.. list-table::
+.. list-table:: Budget taken by the chip
    :header-rows: 1
-   :widths: 28 72
+   :widths: 28 36 36
 
    * - Ports
-     - Budget taken by the chip
+     - 1.4 GHz grade
+     - 1.6 GHz grade
    * - ``snap_*``
-     - 320 ps of input and output delay at 1.4 GHz
+     - 320 ps of input and output delay
+     - 280 ps of input and output delay
    * - ``res_*``
-     - 285 ps of input and output delay at 1.4 GHz
+     - 285 ps of input and output delay
+     - 250 ps of input and output delay
    * - ``ring_*``
      - 4.0 ns of input and output delay at 125 MHz
-   * - ``scan_*`` in function mode
-     - 40% of the clock period (286 ps on ``core_clk``, 3.2 ns on
-       ``ring_clk``), with ``scan_en`` held at 0
+     - the same
+   * - ``scan_*`` in function mode, with ``scan_en`` held at 0
+     - 40% of the clock period, 286 ps on ``core_clk`` and 3.2 ns on
+       ``ring_clk``
+     - 40% of the clock period, 250 ps on ``core_clk`` and 3.2 ns on
+       ``ring_clk``
    * - every port in scan shift
      - 4.0 ns of input and output delay at 100 MHz
+     - the same
    * - ``core_rst_n``, ``ring_rst_n``
      - no port budget. The wire to the first synchronizer stage is bounded
        to 714 ps
+     - no port budget. The wire is bounded to 625 ps
    * - every input, every output
      - driven by BUFx4_ASAP7_75t_L, loaded by 10 fF
+     - the same
 
 Each budget counts from the mean arrival of its clock at the block's
 registers, not from the clock pin, so that the chip sees the block's clock
@@ -156,7 +216,8 @@ Resets
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the
 pins. Each must be held low for at least 64 ns, which is 8 ``ring_clk``
-periods and 90 ``core_clk`` periods, with both clocks running. The
+periods and 90 ``core_clk`` periods at 1.4 GHz (103 at 1.6 GHz), with both
+clocks running. The
 specification (Resets) derives this length. The two may be asserted and
 released in any order, alone or together.
 
@@ -200,7 +261,8 @@ the netlist.
    * - Mode
      - Use
    * - Function
-     - Held at 0. The path from ``scan_en`` is not timed at 1.4 GHz.
+     - Held at 0. The path from ``scan_en`` is not timed at the functional
+       clock of either grade.
    * - Shift
      - Held at 1 with both clocks at 100 MHz. Every clock gate is open.
    * - Capture
@@ -320,18 +382,46 @@ the routed database in its own build folder.
    * - ``kinkajou_slow.spef``, ``kinkajou_fast.spef``
      - parasitics extracted from the routed layout. The kit has one set of
        extraction rules, so the two files hold the same parasitics
-   * - ``func.sdc``, ``shift.sdc``
-     - the block's constraints for each mode, as signed off, except that
-       ``shift.sdc`` leaves ``scan_en`` free
+   * - ``func.sdc``, ``func_1600.sdc``, ``shift.sdc``
+     - the block's constraints as signed off, for the function mode of the
+       1.4 GHz grade, the function mode of the 1.6 GHz grade and scan shift,
+       except that ``shift.sdc`` leaves ``scan_en`` free
+
+Both grades use the same layout, netlist, LEF, Liberty and SPEF. Only the
+functional constraints differ.
+
+.. list-table:: Views by grade
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Use
+     - 1.4 GHz grade
+     - 1.6 GHz grade
+   * - Layout, abstract, netlist
+     - ``kinkajou.gds``, ``kinkajou.lef``, ``kinkajou.v``
+     - the same
+   * - Timing models, parasitics
+     - ``kinkajou_slow.lib``, ``kinkajou_fast.lib``, ``kinkajou_slow.spef``,
+       ``kinkajou_fast.spef``
+     - the same
+   * - Function mode
+     - ``func.sdc``
+     - ``func_1600.sdc``
+   * - Scan shift
+     - ``shift.sdc``
+     - ``shift.sdc``
 
 Each Liberty view is written in a timing session with only its own corner
 loaded, so that the fast view never takes the slow corner's clock-to-output
-delays. The session reads the functional constraints without the ports'
-driving cell, which would otherwise be counted into every arc. The models
+delays. The session reads the 1.6 GHz functional constraints without the
+ports' driving cell, which would otherwise be counted into every arc. The
+arcs are delays and setup and hold times at the ports, which the clock
+period does not change, so the views serve both grades. The models
 leave out the path exceptions between the two clocks inside the block, which
 no port arc crosses.
 
-The delivered SDC files stand alone. The committed constraints place the
+The delivered SDC files stand alone, and ``func_1600.sdc`` is written in the
+same way as ``func.sdc``. The committed constraints place the
 port budgets with a procedure that the sign-off command installs, which
 measures the built clock tree. The delivered copies are written after the
 tree, with that procedure's result in its place (the ``-reference_pin``
@@ -345,9 +435,12 @@ clock gate untimed. The delivered ``shift.sdc`` therefore sets no case
 analysis on ``scan_en``, so both inputs of each scan multiplexer and the
 clock gates' test enables are timed at the 100 MHz shift clock. Read with
 the sign-off command's parasitics, it gives that command's shift setup
-slack. The views' check fails on any unconstrained endpoint outside a short
-list with reasons, which holds only the reset synchronizers' first stages in
-``func``.
+slack.
+
+The views' check times ``func.sdc``, ``func_1600.sdc`` and ``shift.sdc`` at
+both corners from the delivered files alone. It fails on any unconstrained
+endpoint outside a short list with reasons, which holds only the reset
+synchronizers' first stages in the two function modes.
 
 The memories have a typical timing view only (0.7 V, 25 C), which serves
 both corners with a 10% derate. Every timing figure of a path that touches
