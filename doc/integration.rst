@@ -171,45 +171,27 @@ must meet them on its side.
 Each budget counts from the mean arrival of its clock at the block's
 registers, not from the clock pin, so that the chip sees the block's clock
 tree as if it were part of its own. The delivered constraints name, for each
-clock, the register clock pin nearest that mean (``-reference_pin``). The
-mean arrival behind each clock pin of the base revision is:
+clock, the register clock pin nearest that mean (``-reference_pin``). Both
+revisions and both grades share one clock tree, so the chip sees the same
+arrivals in either grade. At the slow corner a snapshot input must arrive
+within the port budget plus the mean ``core_clk`` arrival of the edge at the
+pin, for example 320 + 285 = 605 ps at 1.4 GHz on release 1.1's tree. The
+Liberty views carry the tree in their arcs, so chip timing with the views
+needs no such sum.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20 20
+Release 1.2 lays the block out again against the 1.6 GHz constraints, so its
+tree and its arrivals are new. No sign-off run of the release 1.2 layout has
+finished, so these notes give only release 1.1's arrivals (Release 1.1
+figures).
 
-   * - Clock
-     - Slow corner
-     - Fast corner
-     - Release 1.0, slow
-     - Release 1.0, fast
-   * - ``core_clk``
-     - 285 ps
-     - 172 ps
-     - 264 ps
-     - 159 ps
-   * - ``ring_clk``
-     - 214 ps
-     - 134 ps
-     - 182 ps
-     - 114 ps
-
-Both revisions share the tree. At the slow corner a snapshot input must
-thus arrive within 320 + 285 = 605 ps of the edge at the ``core_clk`` pin.
-Release 1.1's tree, rebuilt with the memory clock gates, is about 21 ps
-longer at the slow corner than release 1.0's, which the chip's clock budget
-must take up. The Liberty views carry the
-same tree in their arcs, so chip timing with the views needs no such sum.
-
-The smallest hold slack of the base at the fast corner is +9.3 ps (+8.9 ps
-in release 1.0), on the
-paths from ``ring_in_data`` into the ring node's word register and on scan
-stitches from one flop to the next. A chip-level flat analysis can read
-hold inside a block a few picoseconds worse than the block alone, which
-this margin is meant to cover. The Liberty views read hold at the fast
+A chip-level flat analysis can read hold inside a block a few picoseconds
+worse than the block alone, which the block's fast-corner hold margin is
+meant to cover. Hold does not depend on the period, so that margin is the
+same in both grades. In release 1.1 the Liberty views read hold at the fast
 corner about 1 ps better than the block's sign-off, so chip-level hold
-closed on the views should keep that much in hand. The ring input hold at the pins is the
-chip's: the input budget's minimum is 0 ns from the reference pin.
+closed on the views should keep that much in hand. The ring input hold at
+the pins is the chip's, because the input budget's minimum is 0 ns from the
+reference pin.
 
 Resets
 ======
@@ -312,47 +294,41 @@ The specification limits the static IR drop inside the block to 2.5% of the
 supply on each rail (17.5 mV at the typical 0.7 V), at the workload's power.
 The block's analysis takes the supply at the M9 pins as ideal. The chip's
 own drop to those pins comes on top of it, so the chip's budget for each
-rail must hold its share apart from the block's 17.5 mV. The block uses
-about half of its share.
+rail must hold its share apart from the block's 17.5 mV in both grades.
 
-.. list-table:: Power and drop at the workload (TT, sign-off)
+The workload's power rises with the clock, and the chip sizes its supply
+for the grade that it runs. The goals below bound the block at the workload
+(TT), with the current a rail taken at 0.7 V.
+
+.. list-table:: Power goals at the workload
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - Figure
-     - Base
-     - Clipped-snapshot revision
-     - Release 1.0, base
-   * - Power
-     - 215.4 mW
-     - 211.3 mW
-     - 286.5 mW
-   * - Current a rail at 0.7 V
-     - 308 mA
-     - 302 mA
-     - 409 mA
-   * - Memories, of the power
-     - 159.4 mW
-     - 156.7 mW
-     - 229.7 mW
-   * - Static drop, VDD
-     - 1.22% (8.5 mV)
-     - 1.19% (8.3 mV)
-     - 1.32% (9.2 mV)
-   * - Static drop, VSS
-     - 1.15% (8.0 mV)
-     - 1.12% (7.8 mV)
-     - 1.24% (8.7 mV)
+     - 1.4 GHz grade
+     - 1.6 GHz grade
+   * - Power, at most
+     - 240 mW
+     - 250 mW
+   * - Current a rail, at most
+     - 343 mA
+     - 357 mA
+   * - Static drop inside the block, each rail, at most
+     - 2.5% (17.5 mV)
+     - 2.5% (17.5 mV)
+
+Release 1.2's power and drop at each grade have not been measured by a
+finished sign-off run of its layout. Release 1.1's base drew 215.4 mW at
+1.4 GHz with 8.5 mV of drop on VDD, about half of the block's share
+(Release 1.1 figures).
 
 The memories' power is made of two parts. The specification assumes a
 fixed power for each instance (72 mW for the 23), which sign-off adds as a
 constant. The kit's views add 1.345 pJ on every edge of every memory clock
-pin, 3.77 mW for a pin clocked on every cycle. In release 1.0 every memory
-clock pin ran on every cycle, and the 41 pins took 154.5 mW. Release 1.1
-gates each pin with its own enable, and they take 84.2 mW at the workload.
-The worst drop lies at the FFT's ``fakeregfile_32x46`` delay memories,
-which are busy 91% of the time. The release 1.1 run record gives each
-revision's sign-off figures.
+pin, 3.77 mW at 1.4 GHz and 4.30 mW at 1.6 GHz for a pin clocked on every
+cycle. Each pin is gated by its own enable, so that part follows the
+memories' activity. In release 1.1 the worst drop lay at the FFT's
+``fakeregfile_32x46`` delay memories, which are busy 91% of the time.
 
 Hand-off views
 ==============
@@ -450,3 +426,44 @@ port registers and pass through no memory.
 The clipped-snapshot revision keeps the macros, pins, power grid and clock
 tree of the base, so its LEF matches the base's and the chip floorplan does
 not change between them.
+
+Release 1.1 figures
+===================
+
+Release 1.1 had the 1.4 GHz grade only, on a layout closed at 714 ps. Its
+sign-off figures at the boundary were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Base
+     - Clipped-snapshot revision
+   * - Mean ``core_clk`` arrival, slow and fast corner
+     - 285 ps, 172 ps
+     - the same tree
+   * - Mean ``ring_clk`` arrival, slow and fast corner
+     - 214 ps, 134 ps
+     - the same tree
+   * - Smallest hold slack, fast corner
+     - +9.3 ps
+     -
+   * - Power at the workload (TT)
+     - 215.4 mW
+     - 211.3 mW
+   * - Current a rail at 0.7 V
+     - 308 mA
+     - 302 mA
+   * - Memories, of the power
+     - 159.4 mW
+     - 156.7 mW
+   * - Static drop, VDD
+     - 1.22% (8.5 mV)
+     - 1.19% (8.3 mV)
+   * - Static drop, VSS
+     - 1.15% (8.0 mV)
+     - 1.12% (7.8 mV)
+
+The smallest hold slack lay on the paths from ``ring_in_data`` into the ring
+node's word register and on scan stitches from one flop to the next.

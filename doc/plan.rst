@@ -1096,8 +1096,9 @@ The grid is sized for the workload's power with every memory clock pin
 clocked on every cycle, 285.6 mW or about 408 mA a rail. The memories took
 230 mW (328 mA) of it, made of the 72 mW that the Macros table assumes and
 the views' clock-pin energy, and the standard cells 56 mW (80 mA). With each
-memory clock pin gated by its enable, the workload draws about 215 mW, so
-the figures below bound the gated design.
+memory clock pin gated by its enable, the workload draws about 215 mW at
+1.4 GHz, and the 1.6 GHz grade's goal is at most 250 mW, so the grid's
+285.6 mW bounds the gated design in both grades.
 
 .. list-table::
    :header-rows: 1
