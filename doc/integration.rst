@@ -81,7 +81,7 @@ change.
      - Cycles
      - 1.4 GHz grade
      - 1.6 GHz grade
-   * - Sustained snapshot rate at the port
+   * - Sustained interval between snapshots at the port
      - 128 ``core_clk``
      - 91.4 ns (10.9 million a second)
      - 80.0 ns (12.5 million a second)
