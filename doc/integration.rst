@@ -12,6 +12,11 @@ grid and clock tree. The base revision ignores the snapshot port's clip
 flags. The clipped-snapshot revision rejects snapshots with too many clipped
 beats, which changes two register fields and nothing else at the ports.
 
+Each revision serves two speed grades, 1.4 GHz and 1.6 GHz, with one layout
+and one set of views. The grade is set by the chip's core clock and selects
+the port budgets and the functional constraints that the chip times the
+block with.
+
 Copies and ring
 ===============
 
@@ -59,21 +64,67 @@ all 16 beats flagged, and no value accepts every snapshot. The chip drives
 ``snap_clip`` in both revisions (the base leaves it unread), so one chip
 netlist serves both.
 
+Speed grades
+============
+
+The 1.6 GHz grade serves a 204.8 GS/s ADC and the 1.4 GHz grade a
+179.2 GS/s ADC, both at 128 samples a ``core_clk`` cycle. The RTL and every
+cycle count are the same in both grades, so each latency in ``core_clk``
+cycles scales with the period, and the bounds in ``ring_clk`` periods do not
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 21 21
+
+   * - Figure
+     - Cycles
+     - 1.4 GHz grade
+     - 1.6 GHz grade
+   * - Sustained interval between snapshots at the port
+     - 128 ``core_clk``
+     - 91.4 ns (10.9 million a second)
+     - 80.0 ns (12.5 million a second)
+   * - Shortest averaging period (k = 4)
+     - 2,048 ``core_clk``
+     - 1.46 us
+     - 1.28 us
+   * - First beat of a frame after the ``snap_last`` handshake of its
+       period's last snapshot, at most
+     - 2,048 ``core_clk``
+     - 1.46 us
+     - 1.28 us
+   * - Frame read-out, at least
+     - 256 ``core_clk``
+     - 183 ns
+     - 160 ns
+   * - CONFIG value in the core after the response of its write, and REJECT
+       after the rejected snapshot's ``snap_last`` handshake, at most
+     - 16 ``ring_clk``
+     - 128 ns
+     - 128 ns
+
+The frame bound holds with ``res_ready`` high and no frame waiting. The
+interface document (Result port, Registers) defines each bound.
+
 Clocks
 ======
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 62
+   :widths: 16 16 16 52
 
    * - Clock
-     - Functional
+     - 1.4 GHz grade
+     - 1.6 GHz grade
      - Notes
    * - ``core_clk``
-     - 1.4 GHz
+     - 1.4 GHz (714 ps)
+     - 1.6 GHz (625 ps)
      - the clock of the DSP data path that drives the snapshot port and
        takes the result port
    * - ``ring_clk``
+     - 125 MHz
      - 125 MHz
      - the ring's clock, asynchronous to ``core_clk``
 
@@ -85,78 +136,70 @@ boundary, since the ring port budgets refer to it.
 The block's port budgets assume the following at the boundary. The chip
 must meet them on its side.
 
-.. list-table::
+.. list-table:: Budget taken by the chip
    :header-rows: 1
-   :widths: 28 72
+   :widths: 28 36 36
 
    * - Ports
-     - Budget taken by the chip
+     - 1.4 GHz grade
+     - 1.6 GHz grade
    * - ``snap_*``
-     - 320 ps of input and output delay at 1.4 GHz
+     - 320 ps of input and output delay
+     - 280 ps of input and output delay
    * - ``res_*``
-     - 285 ps of input and output delay at 1.4 GHz
+     - 285 ps of input and output delay
+     - 250 ps of input and output delay
    * - ``ring_*``
      - 4.0 ns of input and output delay at 125 MHz
-   * - ``scan_*`` in function mode
-     - 40% of the clock period (286 ps on ``core_clk``, 3.2 ns on
-       ``ring_clk``), with ``scan_en`` held at 0
+     - the same
+   * - ``scan_*`` in function mode, with ``scan_en`` held at 0
+     - 40% of the clock period, 286 ps on ``core_clk`` and 3.2 ns on
+       ``ring_clk``
+     - 40% of the clock period, 250 ps on ``core_clk`` and 3.2 ns on
+       ``ring_clk``
    * - every port in scan shift
      - 4.0 ns of input and output delay at 100 MHz
+     - the same
    * - ``core_rst_n``, ``ring_rst_n``
      - no port budget. The wire to the first synchronizer stage is bounded
        to 714 ps
+     - no port budget. The wire is bounded to 625 ps
    * - every input, every output
      - driven by BUFx4_ASAP7_75t_L, loaded by 10 fF
+     - the same
 
 Each budget counts from the mean arrival of its clock at the block's
 registers, not from the clock pin, so that the chip sees the block's clock
 tree as if it were part of its own. The delivered constraints name, for each
-clock, the register clock pin nearest that mean (``-reference_pin``). The
-mean arrival behind each clock pin of the base revision is:
+clock, the register clock pin nearest that mean (``-reference_pin``). Both
+revisions and both grades share one clock tree, so the chip sees the same
+arrivals in either grade. At the slow corner a snapshot input must arrive
+within the port budget plus the mean ``core_clk`` arrival of the edge at the
+pin, for example 320 + 285 = 605 ps at 1.4 GHz on release 1.1's tree. The
+Liberty views carry the tree in their arcs, so chip timing with the views
+needs no such sum.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 20 20 20
+Release 1.2 lays the block out again against the 1.6 GHz constraints, so its
+tree and its arrivals are new. No sign-off run of the release 1.2 layout has
+finished, so these notes give only release 1.1's arrivals (Release 1.1
+figures).
 
-   * - Clock
-     - Slow corner
-     - Fast corner
-     - Release 1.0, slow
-     - Release 1.0, fast
-   * - ``core_clk``
-     - 285 ps
-     - 172 ps
-     - 264 ps
-     - 159 ps
-   * - ``ring_clk``
-     - 214 ps
-     - 134 ps
-     - 182 ps
-     - 114 ps
-
-Both revisions share the tree. At the slow corner a snapshot input must
-thus arrive within 320 + 285 = 605 ps of the edge at the ``core_clk`` pin.
-Release 1.1's tree, rebuilt with the memory clock gates, is about 21 ps
-longer at the slow corner than release 1.0's, which the chip's clock budget
-must take up. The Liberty views carry the
-same tree in their arcs, so chip timing with the views needs no such sum.
-
-The smallest hold slack of the base at the fast corner is +9.3 ps (+8.9 ps
-in release 1.0), on the
-paths from ``ring_in_data`` into the ring node's word register and on scan
-stitches from one flop to the next. A chip-level flat analysis can read
-hold inside a block a few picoseconds worse than the block alone, which
-this margin is meant to cover. The Liberty views read hold at the fast
+A chip-level flat analysis can read hold inside a block a few picoseconds
+worse than the block alone, which the block's fast-corner hold margin is
+meant to cover. Hold does not depend on the period, so that margin is the
+same in both grades. In release 1.1 the Liberty views read hold at the fast
 corner about 1 ps better than the block's sign-off, so chip-level hold
-closed on the views should keep that much in hand. The ring input hold at the pins is the
-chip's: the input budget's minimum is 0 ns from the reference pin.
+closed on the views should keep that much in hand. The ring input hold at
+the pins is the chip's, because the input budget's minimum is 0 ns from the
+reference pin.
 
 Resets
 ======
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and asynchronous at the
 pins. Each must be held low for at least 64 ns, which is 8 ``ring_clk``
-periods and 90 ``core_clk`` periods, with both clocks running. The
+periods and 90 ``core_clk`` periods at 1.4 GHz (103 at 1.6 GHz), with both
+clocks running. The
 specification (Resets) derives this length. The two may be asserted and
 released in any order, alone or together.
 
@@ -200,7 +243,8 @@ the netlist.
    * - Mode
      - Use
    * - Function
-     - Held at 0. The path from ``scan_en`` is not timed at 1.4 GHz.
+     - Held at 0. The path from ``scan_en`` is not timed at the functional
+       clock of either grade.
    * - Shift
      - Held at 1 with both clocks at 100 MHz. Every clock gate is open.
    * - Capture
@@ -250,47 +294,41 @@ The specification limits the static IR drop inside the block to 2.5% of the
 supply on each rail (17.5 mV at the typical 0.7 V), at the workload's power.
 The block's analysis takes the supply at the M9 pins as ideal. The chip's
 own drop to those pins comes on top of it, so the chip's budget for each
-rail must hold its share apart from the block's 17.5 mV. The block uses
-about half of its share.
+rail must hold its share apart from the block's 17.5 mV in both grades.
 
-.. list-table:: Power and drop at the workload (TT, sign-off)
+The workload's power rises with the clock, and the chip sizes its supply
+for the grade that it runs. The goals below bound the block at the workload
+(TT), with the current a rail taken at 0.7 V.
+
+.. list-table:: Power goals at the workload
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 40 30 30
 
    * - Figure
-     - Base
-     - Clipped-snapshot revision
-     - Release 1.0, base
-   * - Power
-     - 215.4 mW
-     - 211.3 mW
-     - 286.5 mW
-   * - Current a rail at 0.7 V
-     - 308 mA
-     - 302 mA
-     - 409 mA
-   * - Memories, of the power
-     - 159.4 mW
-     - 156.7 mW
-     - 229.7 mW
-   * - Static drop, VDD
-     - 1.22% (8.5 mV)
-     - 1.19% (8.3 mV)
-     - 1.32% (9.2 mV)
-   * - Static drop, VSS
-     - 1.15% (8.0 mV)
-     - 1.12% (7.8 mV)
-     - 1.24% (8.7 mV)
+     - 1.4 GHz grade
+     - 1.6 GHz grade
+   * - Power, at most
+     - 240 mW
+     - 250 mW
+   * - Current a rail, at most
+     - 343 mA
+     - 357 mA
+   * - Static drop inside the block, each rail, at most
+     - 2.5% (17.5 mV)
+     - 2.5% (17.5 mV)
+
+Release 1.2's power and drop at each grade have not been measured by a
+finished sign-off run of its layout. Release 1.1's base drew 215.4 mW at
+1.4 GHz with 8.5 mV of drop on VDD, about half of the block's share
+(Release 1.1 figures).
 
 The memories' power is made of two parts. The specification assumes a
 fixed power for each instance (72 mW for the 23), which sign-off adds as a
 constant. The kit's views add 1.345 pJ on every edge of every memory clock
-pin, 3.77 mW for a pin clocked on every cycle. In release 1.0 every memory
-clock pin ran on every cycle, and the 41 pins took 154.5 mW. Release 1.1
-gates each pin with its own enable, and they take 84.2 mW at the workload.
-The worst drop lies at the FFT's ``fakeregfile_32x46`` delay memories,
-which are busy 91% of the time. The release 1.1 run record gives each
-revision's sign-off figures.
+pin, 3.77 mW at 1.4 GHz and 4.30 mW at 1.6 GHz for a pin clocked on every
+cycle. Each pin is gated by its own enable, so that part follows the
+memories' activity. In release 1.1 the worst drop lay at the FFT's
+``fakeregfile_32x46`` delay memories, which are busy 91% of the time.
 
 Hand-off views
 ==============
@@ -320,18 +358,46 @@ the routed database in its own build folder.
    * - ``kinkajou_slow.spef``, ``kinkajou_fast.spef``
      - parasitics extracted from the routed layout. The kit has one set of
        extraction rules, so the two files hold the same parasitics
-   * - ``func.sdc``, ``shift.sdc``
-     - the block's constraints for each mode, as signed off, except that
-       ``shift.sdc`` leaves ``scan_en`` free
+   * - ``func.sdc``, ``func_1600.sdc``, ``shift.sdc``
+     - the block's constraints as signed off, for the function mode of the
+       1.4 GHz grade, the function mode of the 1.6 GHz grade and scan shift,
+       except that ``shift.sdc`` leaves ``scan_en`` free
+
+Both grades use the same layout, netlist, LEF, Liberty and SPEF. Only the
+functional constraints differ.
+
+.. list-table:: Views by grade
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Use
+     - 1.4 GHz grade
+     - 1.6 GHz grade
+   * - Layout, abstract, netlist
+     - ``kinkajou.gds``, ``kinkajou.lef``, ``kinkajou.v``
+     - the same
+   * - Timing models, parasitics
+     - ``kinkajou_slow.lib``, ``kinkajou_fast.lib``, ``kinkajou_slow.spef``,
+       ``kinkajou_fast.spef``
+     - the same
+   * - Function mode
+     - ``func.sdc``
+     - ``func_1600.sdc``
+   * - Scan shift
+     - ``shift.sdc``
+     - ``shift.sdc``
 
 Each Liberty view is written in a timing session with only its own corner
 loaded, so that the fast view never takes the slow corner's clock-to-output
-delays. The session reads the functional constraints without the ports'
-driving cell, which would otherwise be counted into every arc. The models
+delays. The session reads the 1.6 GHz functional constraints without the
+ports' driving cell, which would otherwise be counted into every arc. The
+arcs are delays and setup and hold times at the ports, which the clock
+period does not change, so the views serve both grades. The models
 leave out the path exceptions between the two clocks inside the block, which
 no port arc crosses.
 
-The delivered SDC files stand alone. The committed constraints place the
+The delivered SDC files stand alone, and ``func_1600.sdc`` is written in the
+same way as ``func.sdc``. The committed constraints place the
 port budgets with a procedure that the sign-off command installs, which
 measures the built clock tree. The delivered copies are written after the
 tree, with that procedure's result in its place (the ``-reference_pin``
@@ -345,9 +411,12 @@ clock gate untimed. The delivered ``shift.sdc`` therefore sets no case
 analysis on ``scan_en``, so both inputs of each scan multiplexer and the
 clock gates' test enables are timed at the 100 MHz shift clock. Read with
 the sign-off command's parasitics, it gives that command's shift setup
-slack. The views' check fails on any unconstrained endpoint outside a short
-list with reasons, which holds only the reset synchronizers' first stages in
-``func``.
+slack.
+
+The views' check times ``func.sdc``, ``func_1600.sdc`` and ``shift.sdc`` at
+both corners from the delivered files alone. It fails on any unconstrained
+endpoint outside a short list with reasons, which holds only the reset
+synchronizers' first stages in the two function modes.
 
 The memories have a typical timing view only (0.7 V, 25 C), which serves
 both corners with a 10% derate. Every timing figure of a path that touches
@@ -357,3 +426,44 @@ port registers and pass through no memory.
 The clipped-snapshot revision keeps the macros, pins, power grid and clock
 tree of the base, so its LEF matches the base's and the chip floorplan does
 not change between them.
+
+Release 1.1 figures
+===================
+
+Release 1.1 had the 1.4 GHz grade only, on a layout closed at 714 ps. Its
+sign-off figures at the boundary were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Base
+     - Clipped-snapshot revision
+   * - Mean ``core_clk`` arrival, slow and fast corner
+     - 285 ps, 172 ps
+     - the same tree
+   * - Mean ``ring_clk`` arrival, slow and fast corner
+     - 214 ps, 134 ps
+     - the same tree
+   * - Smallest hold slack, fast corner
+     - +9.3 ps
+     -
+   * - Power at the workload (TT)
+     - 215.4 mW
+     - 211.3 mW
+   * - Current a rail at 0.7 V
+     - 308 mA
+     - 302 mA
+   * - Memories, of the power
+     - 159.4 mW
+     - 156.7 mW
+   * - Static drop, VDD
+     - 1.22% (8.5 mV)
+     - 1.19% (8.3 mV)
+   * - Static drop, VSS
+     - 1.15% (8.0 mV)
+     - 1.12% (7.8 mV)
+
+The smallest hold slack lay on the paths from ``ring_in_data`` into the ring
+node's word register and on scan stitches from one flop to the next.
