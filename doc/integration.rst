@@ -180,9 +180,41 @@ Liberty views carry the tree in their arcs, so chip timing with the views
 needs no such sum.
 
 Release 1.2 lays the block out again against the 1.6 GHz constraints, so its
-tree and its arrivals are new. No sign-off run of the release 1.2 layout has
-finished, so these notes give only release 1.1's arrivals (Release 1.1
-figures).
+tree and its arrivals are new. Its mean register arrivals behind each clock
+pin, the same in both grades and both revisions, are:
+
+.. list-table:: Mean register clock arrival, release 1.2 (sign-off)
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Clock
+     - Slow corner
+     - Fast corner
+     - Release 1.1, slow
+     - Release 1.1, fast
+   * - ``core_clk``
+     - 272 ps
+     - 165 ps
+     - 285 ps
+     - 172 ps
+   * - ``ring_clk``
+     - 204 ps
+     - 129 ps
+     - 214 ps
+     - 134 ps
+
+At the slow corner a snapshot input must thus arrive within 320 + 272 =
+592 ps of the edge at the ``core_clk`` pin at 1.4 GHz, and within 280 + 272
+= 552 ps at 1.6 GHz. The registers on the port paths lie within 17.6 ps of
+the mean arrival, against the specification's 35.7 ps at 1.4 GHz and
+31.3 ps at 1.6 GHz.
+
+The smallest hold slack at the fast corner is +9.2 ps in the base and
++1.5 ps in the clipped-snapshot revision, in both grades. The base's
+lies on scan stitches from one flop to the next. The
+clipped-snapshot revision's lies on the scan stitch from a flop that its
+patch added (``u_ring_stop.u_status_sender.reject_pending``) to the next
+flop of its chain, and is the one endpoint under 5 ps.
 
 A chip-level flat analysis can read hold inside a block a few picoseconds
 worse than the block alone, which the block's fast-corner hold margin is
@@ -317,10 +349,45 @@ for the grade that it runs. The goals below bound the block at the workload
      - 2.5% (17.5 mV)
      - 2.5% (17.5 mV)
 
-Release 1.2's power and drop at each grade have not been measured by a
-finished sign-off run of its layout. Release 1.1's base drew 215.4 mW at
-1.4 GHz with 8.5 mV of drop on VDD, about half of the block's share
-(Release 1.1 figures).
+The release 1.2 run gave, at the workload (TT, sign-off):
+
+.. list-table:: Power and drop at the workload, release 1.2
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - Base, 1.4 GHz
+     - Base, 1.6 GHz
+     - Clipped-snapshot, 1.4 GHz
+     - Clipped-snapshot, 1.6 GHz
+   * - Power
+     - 218.0 mW
+     - 237.1 mW
+     - 213.7 mW
+     - 232.0 mW
+   * - Current a rail at 0.7 V
+     - 311 mA
+     - 339 mA
+     - 305 mA
+     - 331 mA
+   * - Memories, of the power
+     - 159.4 mW
+     - 170.7 mW
+     - 156.7 mW
+     - 167.5 mW
+   * - Static drop, VDD
+     - 1.22% (8.5 mV)
+     - 1.35% (9.4 mV)
+     - 1.19% (8.3 mV)
+     - 1.32% (9.2 mV)
+   * - Static drop, VSS
+     - 1.15% (8.0 mV)
+     - 1.27% (8.9 mV)
+     - 1.12% (7.8 mV)
+     - 1.24% (8.7 mV)
+
+The block thus uses a little over half of its 17.5 mV at 1.6 GHz, and the
+chip's budget to the M9 pins is the rest of each rail's share.
 
 The memories' power is made of two parts. The specification assumes a
 fixed power for each instance (72 mW for the 23), which sign-off adds as a

@@ -117,6 +117,11 @@ The static drop follows the power: 8.5 mV (1.22%) on VDD and 8.0 mV
 against 17.5 mV a rail. The current at the workload is 311 mA a rail at
 714 ps and 339 mA at 625 ps at 0.7 V.
 
+The clipped-snapshot revision draws 213.7 mW at 714 ps and 232.0 mW at
+625 ps (release 1.1: 211.3 mW), with 156.7 and 167.5 mW in the memories,
+and drops 8.3 and 9.2 mV on VDD. Every figure of this record comes from
+the release 1.2 run.
+
 The memories' power rests on the kit's typical views and the fixed power
 the specification assumes, so every figure that contains it is an
 estimate. Glitch power is left out, since the activity comes from a

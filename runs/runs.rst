@@ -433,3 +433,12 @@ record beside this table.
      - 0
      - SLVT 20.9%, 20.8%, 16.1%, 26.4%; patch 165, 185, over, over
      - 29_grade_closure
+   * - Release 1.2: make signoff SIGNOFF_ARGS=--record on a clean clone of db930dd, both revisions at both grades
+     - sign-off, SIGNOFF PASS in all four configurations, own checks pass; 218.0, 237.1, 213.7 and 232.0 mW
+     - +108.7 and +19.7 (base), +108.7 and +19.7 (clipped)
+     - 0
+     - +9.2, +1.5 (FF)
+     -
+     - 0
+     - 83,773 and 83,899, SLVT 20.9% and 21.0%
+     - 31_release_1_2, 30_power_both_grades
