@@ -14,9 +14,20 @@ $(ECO_BUILD_DIR)/base_slack.txt: $(ECO_BUILD_DIR)/base.id flow/settings.tcl flow
 	  $(LAYOUT_TOOL) -exit flow/eco_timing.tcl > $(ECO_BUILD_DIR)/logs/5_base_timing.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD_DIR)/logs/5_base_timing.log; exit 1; }
 
+# the stepping: laypnr rewires the base's spares and routes the touched nets again
+STEPPING_SCRIPTS = flow/settings.tcl flow/report.tcl flow/stepping.tcl $(FLOW_SDC)
+
 $(ECO_BUILD_DIR)/5_route.odb $(ECO_BUILD_DIR)/final.def $(ECO_BUILD_DIR)/final.v $(ECO_BUILD_DIR)/eco_report.txt &: \
-    $(ECO_BUILD_DIR)/patch.txt $(ECO_BUILD_DIR)/base.id $(ECO_BUILD_DIR)/base_slack.txt $(ECO_SCRIPTS)
+    $(ECO_BUILD_DIR)/patch.txt $(ECO_BUILD_DIR)/base.id $(STEPPING_SCRIPTS)
 	$(LAYOUT_ENV) BUILD_DIR=$(abspath $(ECO_BUILD_DIR)) BASE_DIR=$(abspath $(BUILD_DIR)) ECO_PATCH=$(abspath $<) \
+	  $(LAYOUT_TOOL) -exit flow/stepping.tcl > $(ECO_BUILD_DIR)/logs/5_stepping.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD_DIR)/logs/5_stepping.log; exit 1; }
+
+# the all-layer change, from the same patch, in a folder of its own
+$(CELLS_BUILD_DIR)/5_route.odb $(CELLS_BUILD_DIR)/final.def $(CELLS_BUILD_DIR)/final.v $(CELLS_BUILD_DIR)/eco_report.txt &: \
+    $(ECO_BUILD_DIR)/patch.txt $(ECO_BUILD_DIR)/base.id $(ECO_BUILD_DIR)/base_slack.txt $(ECO_SCRIPTS)
+	mkdir -p $(CELLS_BUILD_DIR)/logs
+	$(LAYOUT_ENV) BUILD_DIR=$(abspath $(CELLS_BUILD_DIR)) BASE_DIR=$(abspath $(BUILD_DIR)) ECO_PATCH=$(abspath $<) \
 	  BASE_SLACK=$(abspath $(ECO_BUILD_DIR))/base_slack.txt \
-	  $(LAYOUT_TOOL) -exit flow/eco.tcl > $(ECO_BUILD_DIR)/logs/5_eco.log 2>&1 \
-	  || { tail -30 $(ECO_BUILD_DIR)/logs/5_eco.log; exit 1; }
+	  $(LAYOUT_TOOL) -exit flow/eco.tcl > $(CELLS_BUILD_DIR)/logs/5_eco.log 2>&1 \
+	  || { tail -30 $(CELLS_BUILD_DIR)/logs/5_eco.log; exit 1; }
