@@ -1,6 +1,7 @@
 DESIGN = kinkajou
 BUILD_DIR ?= build/$(DESIGN)
 ECO_BUILD_DIR = build/$(DESIGN)_eco
+CELLS_BUILD_DIR = build/$(DESIGN)_eco_cells
 NUM_THREADS = 4
 # synthesis and layout close against the faster grade; func.sdc stays the 1.4 GHz grade's sign-off
 # constraint and shift.sdc serves both grades
@@ -14,7 +15,7 @@ RTL_SOURCES = $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/*.sv))
 RTL_LIST ?= $(BUILD_DIR)/rtl.f
 FLOORPLAN_SCRIPTS = flow/settings.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
   flow/scan_swap.tcl
-PLACE_SCRIPTS = flow/settings.tcl flow/place.tcl flow/scan_stitch.tcl $(FLOW_SDC)
+PLACE_SCRIPTS = flow/settings.tcl flow/place.tcl flow/spares.tcl flow/spare_mix.tcl flow/scan_stitch.tcl $(FLOW_SDC)
 ROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/timing.tcl flow/route.tcl scripts/clock_report.tcl $(FLOW_SDC)
 REROUTE_SCRIPTS = flow/settings.tcl flow/report.tcl flow/timing.tcl flow/reroute.tcl $(FLOW_SDC)
 HOLD_SCRIPTS = flow/settings.tcl flow/timing.tcl flow/hold_pins.tcl $(FLOW_SDC)
@@ -25,7 +26,7 @@ CTS_SCRIPTS = flow/settings.tcl flow/report.tcl flow/timing.tcl flow/cts.tcl scr
 GRID_CHECK = $(BUILD_DIR)/grid_check.log
 
 .PHONY: grid synth floorplan place cts route reroute final views eco-views picture early check ci signoff eco-rtl clean \
-  eco eco-check eco-equivalence eco-scan-sim
+  eco stepping eco-check eco-equivalence eco-scan-sim
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -137,7 +138,7 @@ signoff: final views
 	$(call signoff_runs,$(BUILD_DIR),$(SIGNOFF_BASE_CONFIGS))
 	for step in $(SIGNOFF_BASE_CHECKS); do \
 	  $(MAKE) $$step || { echo "signoff: $$step failed"; touch $(BUILD_DIR)/checks.failed; }; done
-	$(MAKE) eco eco-views
+	$(MAKE) stepping eco-views
 	$(call signoff_runs,$(ECO_BUILD_DIR),$(SIGNOFF_ECO_CONFIGS))
 	for step in $(SIGNOFF_ECO_CHECKS); do \
 	  $(MAKE) $$step || { echo "signoff: $$step failed"; touch $(BUILD_DIR)/checks.failed; }; done
@@ -159,11 +160,16 @@ $(ECO_DIR)/patched: $(RTL_SOURCES) $(wildcard tb/*.sv) $(ECO_PATCHES)
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_DIR) -p1 -s < $$patch || exit 1; done
 	touch $@
 
-# the clipped-snapshot layout: a patch of the routed base, which is read but never rebuilt here
+# the clipped-snapshot layout, a patch of the routed base, which is read but never rebuilt here. The
+# stepping changes only wires and vias, on the base's spare cells; the all-layer change adds, moves
+# and sizes cells, and is kept as the fallback.
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_SOURCES))
 
-eco: $(ECO_BUILD_DIR)/final.gds
+stepping: $(ECO_BUILD_DIR)/final.gds
 	cat $(ECO_BUILD_DIR)/eco_report.txt
+
+eco: $(CELLS_BUILD_DIR)/final.gds
+	cat $(CELLS_BUILD_DIR)/eco_report.txt
 
 $(ECO_BUILD_DIR)/rtl.f: $(ECO_DIR)/patched
 	mkdir -p $(ECO_BUILD_DIR)/logs

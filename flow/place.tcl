@@ -39,6 +39,7 @@ puts "place: $sized memory clock gates sized to $memory_gate_cell"
 
 # first placement, then the scan chains by location
 global_placement -density $place_density -skip_io
+source $::env(FLOW_DIR)/spares.tcl
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # port buffers
@@ -63,8 +64,27 @@ foreach bterm [$block getBTerms] {
   puts "place: buffer added at port [$bterm getName]"
 }
 
+# the clip flags, which only the clipped-snapshot revision reads, get their port buffers in the base,
+# so that a later change takes its loads from a buffer output and never from the port net
+foreach bterm [$block getBTerms] {
+  if {![string match $spare_buffered_ports [$bterm getName]]} continue
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] port_buffer_$name]
+  set buffered [odb::dbNet_create $block port_net_$name]
+  [$buffer findITerm A] connect [$bterm getNet]
+  [$buffer findITerm Y] connect $buffered
+  set box [$bterm getBBox]
+  $buffer setLocation {*}[row_point [$box xMin] [[$block getCoreArea] yMin] [[$buffer getMaster] getWidth]]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $buffered setDoNotTouch 1
+  global_connect
+  puts "place: spare buffer added at port [$bterm getName]"
+}
+
 # timing-driven placement, repair and legalization
 global_placement -density $place_density -timing_driven -incremental
+foreach inst $spare_fixed { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
 repair_design
 detailed_placement

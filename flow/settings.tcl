@@ -85,6 +85,23 @@ set scan_swap {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFH
 set core_chains 16
 set sync_first_stage {*stage1$*}
 
+# spare cells. Each site of the clipped-snapshot patch takes twice the patch's cells there, with
+# buffers, delay cells and tie-high cells besides, since a metal-only change can neither resize a cell
+# nor add one. A module of common gates and one register every 30 um over the rest of the core puts
+# a spare of each kind within about 20 um of any cell, so a later fix adds no more than a short wire.
+set spare_site_extra {BUFx2_ASAP7_75t_L 2 BUFx4_ASAP7_75t_L 2 HB1xp67_ASAP7_75t_L 2 HB2xp67_ASAP7_75t_L 2
+  TIEHIx1_ASAP7_75t_L 2}
+set spare_scatter_pitch 30
+set spare_scatter_cells {INVx1_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+  AND2x2_ASAP7_75t_L OR2x2_ASAP7_75t_L AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L AO32x1_ASAP7_75t_L XOR2x2_ASAP7_75t_L
+  BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+set spare_scatter_flops {{port core_clk} 1}
+set spare_flop_cell SDFHx1_ASAP7_75t_L
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_tie_share 6
+set spare_row_length 8
+set spare_buffered_ports snap_clip*
+
 # placement
 set place_density 0.68
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
@@ -153,3 +170,15 @@ set eco_repair_depth 12
 set eco_port_buffer BUFx2_ASAP7_75t_L
 set eco_hold_margin 10
 set eco_hold_buffer BUFx2_ASAP7_75t_L
+
+# metal-only stepping: spares by name, and the penalty in um of wire for a spare of another drive than
+# the patch's. A register input that the patch feeds and that reads under the hold margin takes a
+# spare delay cell if its setup leaves the room.
+set spare_pattern spare_*
+set stepping_drive_penalty 5
+set stepping_mapping_passes 8
+set stepping_place_rounds 200
+set stepping_hold_margin 10
+set stepping_hold_setup_room 40
+set stepping_hold_rounds 2
+set stepping_hold_cells {HB2 HB1 BUF}

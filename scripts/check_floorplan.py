@@ -21,6 +21,7 @@ UTILIZATION_SPAN = (0.61, 0.70)
 ASPECT_TOLERANCE = 0.005
 SLVT_SHARE = 0.25
 MACRO_ORIENTATIONS = {"N", "FN"}
+CLOCK_PORTS = {"core_clk", "ring_clk"}
 
 
 def read_settings(path):
@@ -79,7 +80,9 @@ def read_def(path):
                 layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", record)
                 place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", record)
                 use = re.search(r"\+ USE (\S+)", record)
+                direction = re.search(r"\+ DIRECTION (\S+)", record)
                 design["pins"][name] = {
+                    "direction": direction.group(1) if direction else None,
                     "layer": layer.group(1) if layer else None,
                     "x": int(place.group(2)) if place else None,
                     "y": int(place.group(3)) if place else None,
@@ -310,6 +313,26 @@ def main():
     report.check("scan chains", not problems,
                  f"{core_chains} core and 1 ring chain, {len(chained)} of {len(flops)} flops, lengths {min(lengths)} to {max(lengths)}"
                  if not problems else "; ".join(problems[:3]))
+
+    # every input port but the clocks drives exactly one port buffer, so that no later change loads a
+    # port net
+    unbuffered = []
+    for name, pin in signal_pins.items():
+        if pin["direction"] != "INPUT" or name in CLOCK_PORTS:
+            continue
+        loads = [(inst, inst_pin) for inst, inst_pin in design["nets"].get(name, []) if inst != "PIN"]
+        masters = [design["components"][inst][0] for inst, _ in loads if inst in design["components"]]
+        if len(masters) != 1 or not masters[0].startswith("BUF"):
+            unbuffered.append(f"{name} drives {len(loads)} pins {sorted(set(masters))[:2]}")
+    inputs = sum(1 for name, pin in signal_pins.items() if pin["direction"] == "INPUT" and name not in CLOCK_PORTS)
+    report.check("input ports", not unbuffered and inputs > 0,
+                 f"{inputs} inputs, each on one buffer" if not unbuffered else f"{len(unbuffered)} not: {unbuffered[0]}")
+
+    # spares are of the low threshold voltage only
+    spares = {name: record[0] for name, record in design["components"].items() if name.startswith("spare_")}
+    high_vt = sorted(name for name, master in spares.items() if not master.endswith("_L"))
+    report.check("spares", spares and not high_vt,
+                 f"{len(spares)} spare cells, {len(high_vt)} not LVT" + (f", first {high_vt[0]}" if high_vt else ""))
 
     print(f"{report.failures} failed")
     return 1 if report.failures else 0

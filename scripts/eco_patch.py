@@ -13,6 +13,7 @@ endpoint must be proved equal to the new netlist's.
 """
 
 import argparse
+import fnmatch
 import gzip
 import itertools
 import random
@@ -524,12 +525,19 @@ def main():
     parser.add_argument("--unchecked", nargs="*", default=["scan_out"], help="outputs that only the layout drives")
     parser.add_argument("--output", required=True, help="patch for the layout script")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", default="spare_*", help="spare cells of the base, which the patch leaves alone")
     arguments = parser.parse_args()
     random.seed(arguments.seed)
 
     sys.setrecursionlimit(100000)
     cells = read_liberty(arguments.liberty, set(arguments.macros))
     base = Design(Netlist(arguments.base), cells, arguments.unchecked)
+    # spare cells are the layout's stock, not logic: the patch neither reads nor removes them
+    spares = [name for name in base.instances if fnmatch.fnmatchcase(name, arguments.spares)]
+    for name in spares:
+        del base.instances[name]
+    base.index()
+    print(f"eco: {len(spares)} spare cells of the base left out")
     new = Design(Netlist(arguments.new), cells, arguments.unchecked)
     values = {f"port:{port}": (0, 0) for port in arguments.hold}
     base_signature = base.simulate(values)
@@ -712,7 +720,10 @@ class Patch:
         """Base nets by the signature they carry after the patch."""
         table = {}
         for net, source in self.base.driver.items():
-            if source[0] != "port" and source[0] in self.dead:
+            # every input reaches the logic through its port buffer, whose output carries the same
+            # function, so a port net is never loaded directly. A buffer that the base leaves unloaded
+            # counts as live.
+            if source[0] == "port" or (source[0] in self.dead and source[0] not in self.unloaded):
                 continue
             # a retargeted net may lie behind the pin that asks for it, so only unchanged nets are reused
             if net in self.retarget:

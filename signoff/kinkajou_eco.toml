@@ -12,21 +12,30 @@ gds = "$build/final.gds"
 
 [frozen]
 start = "build/kinkajou/final.def"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["u_capture.beat_clip*", "u_capture.clip_count*", "u_ring_stop.u_cfg_receiver.cfg_threshold*",
   "u_ring_stop.u_cfg_sender.cfg_hold_threshold*", "u_ring_stop.u_regs.config_threshold*",
   "u_ring_stop.u_regs.reject_sticky*", "u_ring_stop.u_status_sender.reject_pending*",
-  "u_ring_stop.u_status_sender.status_hold_reject*", "u_ring_stop.u_status_sender.status_hold_period*"]
-reason = "each entry is a register that the clipped-snapshot change adds; it joins an existing clock leaf net as a new sink, and the tree's buffers, places and other sinks stay as they were"
+  "u_ring_stop.u_status_sender.status_hold_reject*", "u_ring_stop.u_status_sender.status_hold_period*",
+  "spare_*_flop_*"]
+reason = "each register that the clipped-snapshot change adds is a spare scan flip-flop of the base, already on a leaf of its clock branch and in a chain, which takes the register's name so that the constraints, crossings and proofs bind to it; the spare's old name is gone and the new one appears, with the same cell in the same place on the same clock net"
 
 [[goal]]
 figure = "cells_added"
-max = 200
+max = 22
+
+[[goal]]
+figure = "cells_removed"
+max = 22
 
 [[goal]]
 figure = "cells_moved"
-max = 1000
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 [[mode]]
 name = "func"

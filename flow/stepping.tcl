@@ -1,0 +1,616 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/report.tcl
+set started [clock seconds]
+set_thread_count $threads
+set base $::env(BASE_DIR)
+set patch_file $::env(ECO_PATCH)
+
+define_corners slow fast
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $base/5_route.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $route_layers -clock $clock_layers
+set_global_routing_layer_adjustment $route_layers $route_layer_adjustment
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# base cells, fill included, to show that none is added, moved, resized or removed
+set base_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc plain {name} { string map {\\ {}} $name }
+
+# the clock gate or port behind a clock net, through the tree's buffers
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} { return [list inst [plain [$inst getName]]] }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {first second} {
+  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+# function and drive of a cell, its threshold voltage aside
+proc function_of {master} {
+  if {![regexp {^([A-Z0-9]+?)(x[0-9a-zA-Z]+)_ASAP7_75t_(L|SL|R)$} $master - function drive]} {
+    error "stepping: cannot read the cell $master"
+  }
+  list $function $drive
+}
+
+proc db_name {name} {
+  if {[string first "\\\[" $name] >= 0} { return $name }
+  string map {[ \\[ ] \\]} $name
+}
+
+# free spares: gates by function, flip-flops by the clock branch that they sit on, tie nets
+set free_gates [dict create]
+set free_flops [dict create]
+set tie_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $spare_pattern $name]} continue
+  set master [[$inst getMaster] getName]
+  if {[string match $spare_tie_cell $master]} {
+    lappend tie_nets [list [centre $inst] [[$inst findITerm L] getNet]]
+  } elseif {$master eq $spare_flop_cell} {
+    dict lappend free_flops [clock_root [[$inst findITerm CLK] getNet]] $inst
+  } else {
+    dict lappend free_gates [lindex [function_of $master] 0] $inst
+  }
+}
+puts "stepping: free spares: [llength [concat {*}[dict values $free_gates]]] gates,\
+  [llength [concat {*}[dict values $free_flops]]] flip-flops on [dict size $free_flops] branches, [llength $tie_nets] tie cells"
+
+# the patch
+set added [dict create]
+set new_nets {}
+set connections {}
+set clock_roots [dict create]
+set removed {}
+set patch [open $patch_file]
+foreach line [split [read $patch] "\n"] {
+  if {$line eq ""} continue
+  switch [lindex $line 0] {
+    add { dict set added [lindex $line 2] [list [lindex $line 1] [lindex $line 3]] }
+    net { lappend new_nets [lindex $line 1] }
+    connect { lappend connections [lrange $line 1 end] }
+    clock { dict set clock_roots [lindex $line 1] [lrange $line 2 end] }
+    remove { lappend removed [lindex $line 1] }
+  }
+}
+close $patch
+puts "stepping: patch: [dict size $added] cells, [llength $new_nets] nets, [llength $connections] pins, [llength $removed] base cells unused"
+
+# a new register's output net is the spare's own output net, which already carries its scan stitch
+set aliases [dict create]
+foreach connection $connections {
+  lassign $connection name pin kind source
+  if {[dict exists $added $name] && [lindex [dict get $added $name] 0] eq "flop" && $kind eq "net"} {
+    if {$pin in {QN Q}} { dict set aliases $source $name }
+  }
+}
+
+# the patch's nets: new nets by name, base nets by their driver, each with its patch cells and
+# base cells
+set members [dict create]
+foreach connection $connections {
+  lassign $connection name pin kind source source_pin
+  switch $kind {
+    net { dict lappend members new:$source $name }
+    pin {
+      dict lappend members base:$source/$source_pin $name
+      if {![dict exists $added $source]} { dict lappend members base:$source/$source_pin $source }
+    }
+    port { error "stepping: $name/$pin would load the port $source, not its buffer" }
+  }
+}
+
+# neighbours of each patch cell, each net weighing 1/(pins - 1) on every pair of its pins
+set neighbours [dict create]
+dict for {net names} $members {
+  set names [lsort -unique $names]
+  if {[llength $names] < 2} continue
+  set weight [expr {1.0 / ([llength $names] - 1)}]
+  foreach name $names {
+    if {![dict exists $added $name]} continue
+    foreach other $names {
+      if {$other ne $name} { dict lappend neighbours $name [list $other $weight] }
+    }
+  }
+}
+set fixed [dict create]
+dict for {name items} $neighbours {
+  foreach item $items {
+    set other [lindex $item 0]
+    if {[dict exists $added $other] || [dict exists $fixed $other]} continue
+    set inst [$block findInst [db_name $other]]
+    if {$inst eq "NULL"} { error "stepping: no base cell $other" }
+    dict set fixed $other [centre $inst]
+  }
+}
+
+# ideal places: each patch cell at the weighted mean of its neighbours, the base cells held, solved
+# by repeated averaging
+set core [$block getCoreArea]
+set ideal [dict create]
+foreach name [dict keys $added] {
+  dict set ideal $name [list [expr {([$core xMin] + [$core xMax]) / 2.0}] [expr {([$core yMin] + [$core yMax]) / 2.0}]]
+}
+proc place_of {name} {
+  global fixed ideal
+  if {[dict exists $fixed $name]} { return [dict get $fixed $name] }
+  return [dict get $ideal $name]
+}
+for {set round 0} {$round < $stepping_place_rounds} {incr round} {
+  foreach name [dict keys $added] {
+    if {![dict exists $neighbours $name]} continue
+    set sx 0.0
+    set sy 0.0
+    set sw 0.0
+    foreach item [dict get $neighbours $name] {
+      lassign $item other weight
+      lassign [place_of $other] x y
+      set sx [expr {$sx + $weight * $x}]
+      set sy [expr {$sy + $weight * $y}]
+      set sw [expr {$sw + $weight}]
+    }
+    dict set ideal $name [list [expr {$sx / $sw}] [expr {$sy / $sw}]]
+  }
+}
+
+proc candidates {name} {
+  global added free_gates free_flops clock_roots
+  lassign [dict get $added $name] kind master
+  if {$kind eq "flop"} {
+    set root [dict get $clock_roots $name]
+    if {![dict exists $free_flops $root]} { return {} }
+    return [dict get $free_flops $root]
+  }
+  set function [lindex [function_of $master] 0]
+  if {![dict exists $free_gates $function]} { return {} }
+  return [dict get $free_gates $function]
+}
+
+# wire of a patch cell on a spare to its neighbours where they stand (a neighbour not yet mapped at
+# its ideal place), and a spare of another drive than the patch's costs as much as this much more wire
+set assigned [dict create]
+set drive_penalty [expr {round($stepping_drive_penalty * [$block getDbUnitsPerMicron])}]
+proc wire_cost {name inst} {
+  global neighbours assigned
+  set here [centre $inst]
+  set cost 0.0
+  if {![dict exists $neighbours $name]} { return 0 }
+  foreach item [dict get $neighbours $name] {
+    lassign $item other weight
+    if {[dict exists $assigned $other]} {
+      set there [centre [dict get $assigned $other]]
+    } else {
+      set there [place_of $other]
+    }
+    set cost [expr {$cost + $weight * [distance $here $there]}]
+  }
+  return $cost
+}
+
+proc choose {name} {
+  global added drive_penalty
+  set drive [lindex [function_of [lindex [dict get $added $name] 1]] 1]
+  set best ""
+  foreach inst [candidates $name] {
+    set cost [wire_cost $name $inst]
+    if {[lindex [function_of [[$inst getMaster] getName]] 1] ne $drive} { set cost [expr {$cost + $drive_penalty}] }
+    if {$best eq "" || $cost < $best_cost} {
+      set best $inst
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc take {name inst} {
+  global assigned added free_gates free_flops clock_roots
+  dict set assigned $name $inst
+  if {[lindex [dict get $added $name] 0] eq "flop"} {
+    set root [dict get $clock_roots $name]
+    dict set free_flops $root [lsearch -all -inline -not -exact [dict get $free_flops $root] $inst]
+  } else {
+    set function [lindex [function_of [[$inst getMaster] getName]] 0]
+    dict set free_gates $function [lsearch -all -inline -not -exact [dict get $free_gates $function] $inst]
+  }
+}
+
+proc give_back {name} {
+  global assigned added free_gates free_flops clock_roots
+  set inst [dict get $assigned $name]
+  dict unset assigned $name
+  if {[lindex [dict get $added $name] 0] eq "flop"} {
+    dict lappend free_flops [dict get $clock_roots $name] $inst
+  } else {
+    dict lappend free_gates [lindex [function_of [[$inst getMaster] getName]] 0] $inst
+  }
+}
+
+# mapping: registers first, then gates of the scarcest functions, each to the spare of its function
+# (registers: of its clock branch) with the least wire; then each cell moves to a free spare with
+# less wire while that helps
+set order {}
+foreach name [dict keys $added] {
+  set supply [llength [candidates $name]]
+  if {$supply == 0} { error "stepping: no free spare for $name ([dict get $added $name])" }
+  set demand 0
+  foreach other [dict keys $added] {
+    if {[lindex [dict get $added $other] 1] eq [lindex [dict get $added $name] 1]} { incr demand }
+  }
+  set rank [expr {[lindex [dict get $added $name] 0] eq "flop" ? 2.0 : double($demand) / $supply}]
+  lappend order [list $name $rank]
+}
+foreach entry [lsort -real -decreasing -index 1 $order] {
+  set name [lindex $entry 0]
+  set inst [choose $name]
+  if {$inst eq ""} { error "stepping: no free spare left for $name ([dict get $added $name])" }
+  take $name $inst
+}
+proc total_wire {} {
+  global assigned
+  set total 0.0
+  dict for {name inst} $assigned { set total [expr {$total + [wire_cost $name $inst]}] }
+  expr {$total / 2000.0}
+}
+puts [format "stepping: mapped, %.0f um of wire between neighbours" [total_wire]]
+for {set pass 0} {$pass < $stepping_mapping_passes} {incr pass} {
+  set moved 0
+  foreach name [dict keys $added] {
+    set now [dict get $assigned $name]
+    set before [wire_cost $name $now]
+    give_back $name
+    set inst [choose $name]
+    if {$inst ne $now && [wire_cost $name $inst] < $before} {
+      take $name $inst
+      incr moved
+    } else {
+      take $name $now
+    }
+  }
+  puts [format "stepping: mapping pass %d moved %d cells, %.0f um of wire" $pass $moved [total_wire]]
+  if {$moved == 0} break
+}
+
+# edits. The base holds its spares, ties and port buffers dont_touch against repair; that is lifted
+# while the patch is wired and put back on all that it did not use.
+set held_cells [lmap inst [$block getInsts] { if {![$inst isDoNotTouch]} continue; set inst }]
+set held_nets [lmap net [$block getNets] { if {![$net isDoNotTouch]} continue; set net }]
+foreach item [concat $held_cells $held_nets] { $item setDoNotTouch 0 }
+global_route -start_incremental
+
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} { dict set touched [$net getName] 1 }
+}
+
+proc inst_of {name} {
+  global assigned block
+  if {[dict exists $assigned $name]} { return [dict get $assigned $name] }
+  set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL"} { error "stepping: no cell $name" }
+  return $inst
+}
+
+set nets [dict create]
+foreach name $new_nets {
+  if {[dict exists $aliases $name]} {
+    set flop [dict get $assigned [dict get $aliases $name]]
+    dict set nets $name [[$flop findITerm QN] getNet]
+  } else {
+    dict set nets $name [odb::dbNet_create $block $name]
+  }
+}
+
+foreach connection $connections {
+  lassign $connection name pin kind source source_pin
+  switch $kind {
+    net { set net [dict get $nets $source] }
+    pin { set net [[[inst_of $source] findITerm $source_pin] getNet] }
+  }
+  set iterm [[inst_of $name] findITerm $pin]
+  if {$net eq "NULL" || $iterm eq "NULL"} { error "stepping: cannot connect $name/$pin to $source $source_pin" }
+  if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq [$net getName]} continue
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+# base cells that the patch no longer uses stay in place: their outputs open, and each input on its
+# net while that still has a driver, else on the nearest spare tie cell
+proc nearest_tie {inst} {
+  global tie_nets
+  set here [centre $inst]
+  set best ""
+  foreach entry $tie_nets {
+    set cost [distance $here [lindex $entry 0]]
+    if {$best eq "" || $cost < $best} {
+      set best $cost
+      set net [lindex $entry 1]
+    }
+  }
+  return $net
+}
+
+set unused {}
+foreach name $removed {
+  set inst [inst_of $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      touch [$iterm getNet]
+      $iterm disconnect
+    }
+  }
+  lappend unused $inst
+}
+set tied 0
+foreach inst $unused {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[driver_of $net] ne "" || [llength [$net getBTerms]]} continue
+    touch $net
+    $iterm disconnect
+    set tie [nearest_tie $inst]
+    $iterm connect $tie
+    touch $tie
+    incr tied
+  }
+}
+
+# used spares that implement a register take its name, which the constraints, crossings and the
+# equivalence proof know it by
+set renamed {}
+dict for {name inst} $assigned {
+  if {[lindex [dict get $added $name] 0] ne "flop"} continue
+  lappend renamed [list [$inst getName] $name]
+  $inst rename [db_name $name]
+}
+
+# nets left without pins go; every other touched net has exactly one driver
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    dict unset touched $name
+    continue
+  }
+  set drivers [llength [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]]
+  incr drivers [llength [lmap bterm [$net getBTerms] { if {[$bterm getIoType] ne "INPUT"} continue; set bterm }]]
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - $drivers}]
+  if {$drivers == 0 && $loads == 0} {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    odb::dbNet_destroy $net
+    dict unset touched $name
+  } elseif {$drivers != 1} {
+    error "stepping: net $name has $drivers drivers and $loads loads"
+  }
+}
+global_connect
+
+# the SDC binds its exceptions to the registers that exist when it is read
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+proc destroy_wires {} {
+  global touched
+  set block [ord::get_db_block]
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+}
+destroy_wires
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage "stepping, mapped" $started
+
+# hold: a register input that the patch feeds and that misses the margin at either corner gets the
+# nearest free spare delay cell or buffer in front of it. Nothing else may be added, so this is the
+# only repair.
+set patched_inputs {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+      lappend patched_inputs $iterm
+    }
+  }
+}
+set hold_spares {}
+for {set round 0} {$round < $stepping_hold_rounds} {incr round} {
+  set short {}
+  foreach iterm $patched_inputs {
+    set pin [sta::db_to_sta_pin $iterm]
+    set slack [get_property $pin slack_min]
+    if {$slack >= $stepping_hold_margin} continue
+    if {[get_property $pin slack_max] < $stepping_hold_setup_room} {
+      puts [format "stepping: %s/D misses hold by %.1f ps but has no setup room" [[$iterm getInst] getName] $slack]
+      continue
+    }
+    lappend short [list $iterm $slack]
+  }
+  if {![llength $short]} break
+  global_route -start_incremental
+  foreach entry $short {
+    lassign $entry iterm slack
+    set inst [$iterm getInst]
+    set best ""
+    foreach function $stepping_hold_cells {
+      if {![dict exists $free_gates $function]} continue
+      foreach spare [dict get $free_gates $function] {
+        set cost [distance [centre $inst] [centre $spare]]
+        if {$best eq "" || $cost < $best_cost} {
+          set best $spare
+          set best_cost $cost
+          set best_function $function
+        }
+      }
+      if {$best ne ""} break
+    }
+    if {$best eq ""} { error "stepping: no free spare delay cell for [$inst getName]" }
+    dict set free_gates $best_function [lsearch -all -inline -not -exact [dict get $free_gates $best_function] $best]
+    set net [$iterm getNet]
+    set delayed [odb::dbNet_create $block [$best getName]_net]
+    touch [[$best findITerm A] getNet]
+    [$best findITerm A] disconnect
+    [$best findITerm A] connect $net
+    [$best findITerm Y] connect $delayed
+    $iterm disconnect
+    $iterm connect $delayed
+    touch $net
+    touch $delayed
+    lappend hold_spares [list [$best getName] [$inst getName] $slack]
+    puts [format "stepping: spare %s before %s/D, hold slack %.1f ps" [$best getName] [$inst getName] $slack]
+  }
+  destroy_wires
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+report_stage "stepping, hold" $started
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+
+# detailed route of the touched nets, on the route stage's layers. A pin that the router cannot reach
+# on an untouched net stops it (DRT-1231): that net's wire goes too and the route runs again.
+proc count_markers {file} {
+  set count 0
+  set report [open $file]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} { incr count }
+  }
+  close $report
+  return $count
+}
+
+set rerouted [dict size $touched]
+lassign [split $route_layers -] bottom_layer top_layer
+set drc_report $::env(BUILD_DIR)/eco_route_drc.rpt
+for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
+  if {[catch {detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+                -droute_time_limit $eco_route_time_limit -verbose 1} message]} {
+    puts "stepping: detailed route stopped: $message"
+    if {![string match *DRT-1231* $message] || $attempt == $eco_route_attempts} { error "stepping: detailed route failed" }
+    foreach item [regexp -all -inline {net ([^ ,]+)} $message] {
+      set net [$block findNet [lindex $item 1]]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        touch $net
+      }
+    }
+    continue
+  }
+  set markers [count_markers $drc_report]
+  puts "stepping: route $attempt leaves $markers violations"
+  if {$markers <= $eco_route_settle} break
+}
+global_connect
+check_placement
+set used [dict create]
+foreach inst [dict values $assigned] { dict set used [$inst getName] 1 }
+foreach entry $hold_spares { dict set used [lindex $entry 0] 1 }
+foreach inst $held_cells {
+  if {![dict exists $used [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net $held_nets {
+  if {[$block findNet [$net getName]] ne "NULL"} { $net setDoNotTouch 1 }
+}
+
+set build $::env(BUILD_DIR)
+write_db $build/5_route.odb
+write_def $build/final.def
+write_verilog -remove_cells $fill_cells $build/final.v
+
+# counts against the base: a renamed spare counts as one cell removed and one added
+set cells_added 0
+set cells_resized 0
+set cells_moved 0
+set now [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set now $name 1
+  if {![dict exists $base_cells $name]} {
+    incr cells_added
+    continue
+  }
+  lassign [dict get $base_cells $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} { incr cells_resized }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} { incr cells_moved }
+}
+set cells_removed [llength [lmap name [dict keys $base_cells] { if {[dict exists $now $name]} continue; set name }]]
+
+set_case_analysis 0 [get_ports scan_en]
+extract_parasitics -for_timing -ext_model_file $rc_rules
+set slack {}
+foreach corner {slow fast} {
+  lappend slack [format %.1f [sta::worst_slack -max -corner $corner]] [format %.1f [sta::worst_slack -min -corner $corner]]
+}
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+set report [open $build/eco_report.txt w]
+proc out {channel line} {
+  puts $channel $line
+  puts "stepping: $line"
+}
+out $report "cells added $cells_added, removed $cells_removed, resized $cells_resized, moved $cells_moved"
+out $report "spares used [expr {[dict size $assigned] + [llength $hold_spares]}], registers renamed [llength $renamed]"
+out $report "nets rerouted $rerouted"
+foreach pair [lsort -index 1 $renamed] {
+  out $report "register [lindex $pair 1]: spare [lindex $pair 0]"
+}
+dict for {name inst} [lsort -stride 2 -index 0 $assigned] {
+  if {[lindex [dict get $added $name] 0] eq "flop"} continue
+  lassign [centre $inst] x y
+  out $report [format "cell %s (%s): spare %s (%s) at %.2f %.2f" $name [lindex [dict get $added $name] 1] \
+    [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+foreach entry $hold_spares {
+  out $report [format "hold: spare %s before %s, slack %.1f ps" {*}$entry]
+}
+foreach inst $unused {
+  out $report "unused base cell [$inst getName] ([[$inst getMaster] getName]) stays placed"
+}
+out $report "inputs of unused cells tied: $tied"
+lassign $slack slow_setup slow_hold fast_setup fast_hold
+out $report "func slack (ps): setup slow $slow_setup, fast $fast_setup; hold slow $slow_hold, fast $fast_hold"
+close $report
+report_stage "stepping" $started
+
+if {$cells_moved > 0 || $cells_resized > 0 || $cells_removed > [llength $renamed] || $cells_added > [llength $renamed]} {
+  error "stepping: the change is not metal-only"
+}

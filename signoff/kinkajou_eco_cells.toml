@@ -1,0 +1,94 @@
+include = "signoff/kinkajou.limits.toml"
+design = "eco/design.json"
+patience = 3
+
+[vars]
+build = "build/kinkajou_eco_cells"
+
+[files]
+synth = "$build/synth.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
+
+[frozen]
+start = "build/kinkajou/final.def"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+except = ["u_capture.beat_clip*", "u_capture.clip_count*", "u_ring_stop.u_cfg_receiver.cfg_threshold*",
+  "u_ring_stop.u_cfg_sender.cfg_hold_threshold*", "u_ring_stop.u_regs.config_threshold*",
+  "u_ring_stop.u_regs.reject_sticky*", "u_ring_stop.u_status_sender.reject_pending*",
+  "u_ring_stop.u_status_sender.status_hold_reject*", "u_ring_stop.u_status_sender.status_hold_period*"]
+reason = "each entry is a register that the clipped-snapshot change adds; it joins an existing clock leaf net as a new sink, and the tree's buffers, places and other sinks stay as they were"
+
+[[goal]]
+figure = "cells_added"
+max = 200
+
+[[goal]]
+figure = "cells_moved"
+max = 1000
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are inserted in the layout; the functional mode holds scan_en low"
+
+[[extra_bench]]
+top = "kinkajou_tb"
+files = ["build/eco_rtl/tb/kinkajou_model.sv", "build/eco_rtl/tb/kinkajou_tb.sv"]
+plusargs = ["+test=workload +seed=1", "+test=backpressure +seed=2", "+test=stall +seed=3", "+test=bands +seed=4",
+  "+test=exact +seed=5", "+test=reset_core +seed=6", "+test=reset_ring +seed=7", "+test=reset_min +seed=8",
+  "+test=reset_transfer +seed=9", "+test=extremes +seed=10", "+test=config +seed=11", "+test=malformed +seed=12"]
+timescale = "1ns/1ps"
+
+[power]
+workload = "test=base,seed=1"
+
+[[goal]]
+figure = "power_mw"
+max = 240
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken into both clock domains by a two-flop synchronizer and a register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_stop.u_cfg_sender.cfg_req*", "u_ring_stop.u_cfg_receiver.cfg_ack*", "u_ring_stop.u_status_sender.status_req*", "u_ring_stop.u_status_receiver.status_ack*"]
+reason = "request and acknowledge of the four-phase configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stop.u_cfg_sender.cfg_hold_*", "u_ring_stop.u_status_sender.status_hold*"]
+reason = "held configuration and status words, the threshold and the rejection and period flags among them, loaded only while their handshake is idle and captured on the synchronized request"
