@@ -31,3 +31,9 @@ $(CELLS_BUILD_DIR)/5_route.odb $(CELLS_BUILD_DIR)/final.def $(CELLS_BUILD_DIR)/f
 	  BASE_SLACK=$(abspath $(ECO_BUILD_DIR))/base_slack.txt \
 	  $(LAYOUT_TOOL) -exit flow/eco.tcl > $(CELLS_BUILD_DIR)/logs/5_eco.log 2>&1 \
 	  || { tail -30 $(CELLS_BUILD_DIR)/logs/5_eco.log; exit 1; }
+
+# the stepping's slack in a session of its own, on wires extracted as sign-off extracts them
+$(ECO_BUILD_DIR)/stepping_slack.txt: $(ECO_BUILD_DIR)/5_route.odb flow/settings.tcl flow/timing.tcl flow/eco_timing.tcl $(FLOW_SDC)
+	$(LAYOUT_ENV) TIMING_DB=$(abspath $<) TIMING_OUT=$(abspath $@) \
+	  $(LAYOUT_TOOL) -exit flow/eco_timing.tcl > $(ECO_BUILD_DIR)/logs/5_stepping_timing.log 2>&1 \
+	  || { tail -30 $(ECO_BUILD_DIR)/logs/5_stepping_timing.log; exit 1; }
