@@ -165,8 +165,9 @@ $(ECO_DIR)/patched: $(RTL_SOURCES) $(wildcard tb/*.sv) $(ECO_PATCHES)
 # and sizes cells, and is kept as the fallback.
 ECO_RTL = $(addprefix $(ECO_DIR)/,$(RTL_SOURCES))
 
-stepping: $(ECO_BUILD_DIR)/final.gds
+stepping: $(ECO_BUILD_DIR)/final.gds $(ECO_BUILD_DIR)/stepping_slack.txt
 	cat $(ECO_BUILD_DIR)/eco_report.txt
+	@echo "func slack of the stepping (corner, setup and hold in ps):"; cat $(ECO_BUILD_DIR)/stepping_slack.txt
 
 eco: $(CELLS_BUILD_DIR)/final.gds
 	cat $(CELLS_BUILD_DIR)/eco_report.txt

@@ -153,7 +153,9 @@ foreach bterm [$block getBTerms] {
   if {[llength [[$bterm getNet] getITerms]] == 0} { lappend unread $bterm }
 }
 
-# edits
+# edits. The base holds its tie and port buffer nets dont_touch against repair, which would also
+# refuse the patch's connections, so that is lifted until the patch is routed.
+set held_nets [lmap net [$block getNets] { if {![$net isDoNotTouch]} continue; $net setDoNotTouch 0; $net getName }]
 remove_fillers
 global_route -start_incremental
 
@@ -520,6 +522,10 @@ for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
 }
 
 # fill and supplies
+foreach name $held_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { $net setDoNotTouch 1 }
+}
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -182,3 +182,6 @@ set stepping_hold_margin 10
 set stepping_hold_setup_room 40
 set stepping_hold_rounds 2
 set stepping_hold_cells {HB2 HB1 BUF}
+set stepping_setup_rounds 4
+set stepping_setup_ends 4
+set stepping_setup_candidates 3

@@ -11,17 +11,6 @@ proc micron {value} {
   expr {round($value * $dbu)}
 }
 
-proc mean_point {points} {
-  set count [llength $points]
-  list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count}] \
-    [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count}]
-}
-
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # the nearest place inside a row where a cell of this width fits
 set row_boxes [lmap row [$block getRows] { set box [$row getBBox]; list [$box xMin] [$box yMin] [$box xMax] }]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
@@ -125,28 +114,9 @@ proc spare_flops {prefix branches tie_net} {
   return $insts
 }
 
-# sites of the clipped-snapshot patch, each about the mean of its anchor groups
+# sites of the clipped-snapshot patch, where its cones stood in the last patched layout
 foreach {site rule} $spare_sites {
-  set groups {}
-  foreach pattern [dict get $rule anchors] {
-    set points {}
-    foreach inst [$block getInsts] {
-      if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { lappend points [inst_centre $inst] }
-    }
-    if {![llength $points]} { error "spares: the anchor $pattern of $site matches no cell" }
-    lappend groups [mean_point $points]
-  }
-  foreach pattern [dict get $rule ports] {
-    set points {}
-    foreach bterm [$block getBTerms] {
-      if {![string match $pattern [$bterm getName]]} continue
-      set box [$bterm getBBox]
-      lappend points [list [$box xMin] [$box yMin]]
-    }
-    if {![llength $points]} { error "spares: the anchor $pattern of $site matches no port" }
-    lappend groups [mean_point $points]
-  }
-  set anchor [mean_point $groups]
+  set anchor [lmap value [dict get $rule anchor] { micron $value }]
 
   set masters {}
   foreach {master count} [concat [dict get $rule cells] $spare_site_extra] {

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/timing.tcl
 set started [clock seconds]
 set_thread_count $threads
 set base $::env(BASE_DIR)
@@ -9,9 +10,6 @@ define_corners slow fast
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $base/5_route.odb
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $route_layers -clock $clock_layers
@@ -306,8 +304,8 @@ for {set pass 0} {$pass < $stepping_mapping_passes} {incr pass} {
 # edits. The base holds its spares, ties and port buffers dont_touch against repair; that is lifted
 # while the patch is wired and put back on all that it did not use.
 set held_cells [lmap inst [$block getInsts] { if {![$inst isDoNotTouch]} continue; set inst }]
-set held_nets [lmap net [$block getNets] { if {![$net isDoNotTouch]} continue; set net }]
-foreach item [concat $held_cells $held_nets] { $item setDoNotTouch 0 }
+set held_nets [lmap net [$block getNets] { if {![$net isDoNotTouch]} continue; $net setDoNotTouch 0; $net getName }]
+foreach inst $held_cells { $inst setDoNotTouch 0 }
 global_route -start_incremental
 
 set touched [dict create]
@@ -420,10 +418,6 @@ foreach name [dict keys $touched] {
 }
 global_connect
 
-# the SDC binds its exceptions to the registers that exist when it is read
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-
 proc destroy_wires {} {
   global touched
   set block [ord::get_db_block]
@@ -435,6 +429,9 @@ proc destroy_wires {} {
 destroy_wires
 global_route -end_incremental
 estimate_parasitics -global_routing
+# the constraints bind their exceptions to the registers that exist, the renamed spares among them,
+# and their port budgets to the tree as timed
+read_constraints
 report_stage "stepping, mapped" $started
 
 # hold: a register input that the patch feeds and that misses the margin at either corner gets the
@@ -450,6 +447,120 @@ foreach name [dict keys $touched] {
     }
   }
 }
+
+# setup: a patch gate on the worst path into a patched register input moves to another free spare of
+# its function when that gains slack there and loses none on the worst patched input. Only wires
+# change, and a trial that does not gain is taken back.
+proc move_spare {name to} {
+  global assigned
+  set from [dict get $assigned $name]
+  foreach iterm [$from getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    touch $net
+    $iterm disconnect
+    set other [$to findITerm $pin]
+    if {[$other getNet] ne "NULL"} {
+      touch [$other getNet]
+      $other disconnect
+    }
+    $other connect $net
+  }
+  set tie [nearest_tie $from]
+  foreach iterm [$from getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $tie }
+  }
+  touch $tie
+  give_back $name
+  take $name $to
+}
+
+proc route_estimate {} {
+  destroy_wires
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+proc slack_of {iterm} {
+  get_property [sta::db_to_sta_pin $iterm] slack_max
+}
+
+proc worst_patched {} {
+  global patched_inputs
+  set worst ""
+  foreach iterm $patched_inputs {
+    set slack [slack_of $iterm]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+# patch cells by the spare that now implements them
+proc patch_cell_of {inst} {
+  global assigned added
+  dict for {name spare} $assigned {
+    if {$spare eq $inst && [lindex [dict get $added $name] 0] ne "flop"} { return $name }
+  }
+  return ""
+}
+
+global_route -start_incremental
+set moves 0
+set trials 0
+set worst_before [worst_patched]
+for {set round 0} {$round < $stepping_setup_rounds} {incr round} {
+  set ends [lsort -real -index 1 [lmap iterm $patched_inputs { list $iterm [slack_of $iterm] }]]
+  set gained 0
+  foreach entry [lrange $ends 0 [expr {$stepping_setup_ends - 1}]] {
+    lassign $entry iterm
+    set path_end [lindex [find_timing_paths -to [sta::db_to_sta_pin $iterm] -path_delay max -corner slow] 0]
+    set path_pins [[$path_end path] pins]
+    set cells {}
+    foreach pin $path_pins {
+      set name [patch_cell_of [$block findInst [get_full_name [$pin instance]]]]
+      if {$name ne "" && $name ni $cells} { lappend cells $name }
+    }
+    foreach name $cells {
+      # the aim is midway between the cell's driver and load on the path, which runs from the end back
+      set insts [lmap pin $path_pins { $block findInst [get_full_name [$pin instance]] }]
+      set first [lsearch -exact $insts [dict get $assigned $name]]
+      set last [lsearch -exact -all $insts [dict get $assigned $name]]
+      set load [lindex $insts [expr {max($first - 1, 0)}]]
+      set driver [lindex $insts [expr {min([lindex $last end] + 1, [llength $insts] - 1)}]]
+      lassign [centre $load] load_x load_y
+      lassign [centre $driver] driver_x driver_y
+      set aim [list [expr {($load_x + $driver_x) / 2}] [expr {($load_y + $driver_y) / 2}]]
+      set options [lsort -integer -index 0 [lmap spare [candidates $name] { list [distance $aim [centre $spare]] $spare }]]
+      foreach option [lrange $options 0 [expr {$stepping_setup_candidates - 1}]] {
+        set end_slack [slack_of $iterm]
+        set worst [worst_patched]
+        set now [dict get $assigned $name]
+        move_spare $name [lindex $option 1]
+        route_estimate
+        incr trials
+        if {[slack_of $iterm] > $end_slack + 1.0 && [worst_patched] >= min($worst, [slack_of $iterm])} {
+          incr moves
+          incr gained
+          puts [format "stepping: %s to %s, %.1f to %.1f ps at %s" $name [[lindex $option 1] getName] $end_slack \
+            [slack_of $iterm] [[$iterm getInst] getName]]
+          break
+        }
+        move_spare $name $now
+        route_estimate
+      }
+    }
+  }
+  if {$gained == 0} break
+}
+destroy_wires
+global_route -end_incremental
+estimate_parasitics -global_routing
+puts [format "stepping: setup search, %d moves in %d trials, worst patched input %.1f to %.1f ps at the global route" \
+  $moves $trials $worst_before [worst_patched]]
+report_stage "stepping, setup" $started
+
 set hold_spares {}
 for {set round 0} {$round < $stepping_hold_rounds} {incr round} {
   set short {}
@@ -545,8 +656,9 @@ foreach entry $hold_spares { dict set used [lindex $entry 0] 1 }
 foreach inst $held_cells {
   if {![dict exists $used [$inst getName]]} { $inst setDoNotTouch 1 }
 }
-foreach net $held_nets {
-  if {[$block findNet [$net getName]] ne "NULL"} { $net setDoNotTouch 1 }
+foreach name $held_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} { $net setDoNotTouch 1 }
 }
 
 set build $::env(BUILD_DIR)
@@ -572,16 +684,6 @@ foreach inst [$block getInsts] {
 }
 set cells_removed [llength [lmap name [dict keys $base_cells] { if {[dict exists $now $name]} continue; set name }]]
 
-set_case_analysis 0 [get_ports scan_en]
-extract_parasitics -for_timing -ext_model_file $rc_rules
-set slack {}
-foreach corner {slow fast} {
-  lappend slack [format %.1f [sta::worst_slack -max -corner $corner]] [format %.1f [sta::worst_slack -min -corner $corner]]
-}
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-
 set report [open $build/eco_report.txt w]
 proc out {channel line} {
   puts $channel $line
@@ -591,13 +693,21 @@ out $report "cells added $cells_added, removed $cells_removed, resized $cells_re
 out $report "spares used [expr {[dict size $assigned] + [llength $hold_spares]}], registers renamed [llength $renamed]"
 out $report "nets rerouted $rerouted"
 foreach pair [lsort -index 1 $renamed] {
-  out $report "register [lindex $pair 1]: spare [lindex $pair 0]"
+  lassign $pair spare name
+  lassign [centre [dict get $assigned $name]] x y
+  lassign [dict get $ideal $name] ideal_x ideal_y
+  out $report [format "register %s: spare %s at %.2f %.2f, %.1f um from its ideal place %.2f %.2f" $name $spare \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {[distance [list $x $y] [list $ideal_x $ideal_y]] / 1000.0}] \
+    [expr {$ideal_x / 1000.0}] [expr {$ideal_y / 1000.0}]]
 }
 dict for {name inst} [lsort -stride 2 -index 0 $assigned] {
   if {[lindex [dict get $added $name] 0] eq "flop"} continue
   lassign [centre $inst] x y
-  out $report [format "cell %s (%s): spare %s (%s) at %.2f %.2f" $name [lindex [dict get $added $name] 1] \
-    [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  lassign [dict get $ideal $name] ideal_x ideal_y
+  out $report [format "cell %s (%s): spare %s (%s) at %.2f %.2f, %.1f um from its ideal place %.2f %.2f" $name \
+    [lindex [dict get $added $name] 1] [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] \
+    [expr {$y / 1000.0}] [expr {[distance [list $x $y] [list $ideal_x $ideal_y]] / 1000.0}] \
+    [expr {$ideal_x / 1000.0}] [expr {$ideal_y / 1000.0}]]
 }
 foreach entry $hold_spares {
   out $report [format "hold: spare %s before %s, slack %.1f ps" {*}$entry]
@@ -606,8 +716,6 @@ foreach inst $unused {
   out $report "unused base cell [$inst getName] ([[$inst getMaster] getName]) stays placed"
 }
 out $report "inputs of unused cells tied: $tied"
-lassign $slack slow_setup slow_hold fast_setup fast_hold
-out $report "func slack (ps): setup slow $slow_setup, fast $fast_setup; hold slow $slow_hold, fast $fast_hold"
 close $report
 report_stage "stepping" $started
 

@@ -9,12 +9,12 @@ from collections import Counter, defaultdict
 
 from check_floorplan import read_def, read_lef_sizes
 
-COLOURS = {"capture": "#d62728", "accumulator": "#1f77b4", "ring_stop": "#2ca02c", "scatter": "#9467bd",
+COLOURS = {"capture": "#d62728", "clip_count": "#1f77b4", "ring_stop": "#2ca02c", "scatter": "#9467bd",
            "tie": "#7f7f7f"}
 
 
 def site_of(name):
-    match = re.match(r"spare_(capture|accumulator|ring_stop|scatter|tie)_", name)
+    match = re.match(r"spare_(capture|clip_count|ring_stop|scatter|tie)_", name)
     return match.group(1) if match else "other"
 
 
