@@ -26,7 +26,7 @@ CTS_SCRIPTS = flow/settings.tcl flow/report.tcl flow/timing.tcl flow/cts.tcl scr
 GRID_CHECK = $(BUILD_DIR)/grid_check.log
 
 .PHONY: grid synth floorplan place cts route reroute final views eco-views picture early check ci signoff eco-rtl clean \
-  eco stepping eco-check eco-equivalence eco-scan-sim
+  eco stepping eco-check eco-equivalence eco-scan-sim spare-map
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/synth.v
@@ -52,6 +52,12 @@ CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(CELL_LEFS)" \
 	  -rd gds_files="$(CELL_GDS)" -rd allow_empty='fake.*' -r flow/stream_gds.py \
 	  > $*/logs/6_stream.log 2>&1 || { tail -20 $*/logs/6_stream.log; exit 1; }
+
+# the spare-cell map of the base, committed with its generator
+spare-map: doc/spare_map.csv doc/spare_map.svg
+
+doc/spare_map.csv doc/spare_map.svg &: $(BUILD_DIR)/final.def scripts/spare_map.py scripts/check_floorplan.py
+	python3 scripts/spare_map.py $< --table doc/spare_map.csv --picture doc/spare_map.svg
 
 runs/kinkajou_routed.png: $(BUILD_DIR)/final.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $<) IMAGE_FILE=$(abspath $@) $(LAYOUT_ENV) \

@@ -90,7 +90,8 @@ def read_def(path):
                 }
             elif section == "NETS":
                 name = unescape(record.split()[1])
-                connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", record)]
+                # the connections come before the first property, the routed wires after it
+                connections = [(unescape(inst), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", record.split(" + ")[0])]
                 design["nets"][name] = connections
                 for inst, pin in connections:
                     design["pin_net"][(inst, pin)] = name
