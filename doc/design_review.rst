@@ -303,3 +303,83 @@ grade was closed.
      - Placement repair keeps each cell's threshold voltage, and the
        threshold voltages are chosen after the tree on propagated clocks.
      - ``make check`` on the placed and the routed DEF of both revisions
+
+The metal-only stepping
+=======================
+
+Rows M1 to M5 come from the review of the plan's section on spare cells and
+the metal-only stepping, held against release 1.2. Row R31 was found in
+reading release 1.2's sign-off reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - Spare scan flip-flops with their clocks tied off sit in no chain, and
+       chaining them fails as a chain without a clock. A stitch made at the
+       stepping could take no hold buffer, and in release 1.2 a stitch out
+       of a new register read +1.5 ps at FF.
+     - serious
+     - Spare flip-flops are SDFHx1 on their branch's clock net before the
+       tree is built, twice the patch's count on each branch, with D tied
+       and scan enable on ``scan_en``. The stitch chains them with the
+       other registers of their clock, and the tree and the base's hold
+       repair cover them. The stepping rewires only D and the loads of QN.
+     - ``make check`` and ``make scan-sim`` on the base (81 spare
+       flip-flops in chains); hold at FF of the stepping; sign-off
+       ``frozen`` with ``clock_tree``
+   * - M2
+     - Used spares keep their spare names, while the held-data exceptions,
+       crossing entries and frozen exceptions name the patched registers.
+       The held status and threshold words are then timed as ordinary
+       paths between asynchronous clocks, and crossings and frozen fail.
+     - serious
+     - The used spare flip-flops take the patched registers' names, which
+       are on no mask. ``frozen`` lists the 22 names and the spare names
+       under ``except``; ``cells_added`` and ``cells_removed`` are held to
+       22, the number renamed.
+     - sign-off ``sdc``, ``crossings``, ``frozen`` and slack of the
+       metal-only revision at both grades
+   * - M3
+     - The patch loads a port net directly beside its port buffer, as the
+       first 1.2 patch did, and the port buffer check fails.
+     - serious
+     - The base buffers both ``snap_clip`` inputs. The patch never reuses a
+       port net, only the buffer's output, and fails if it would need one.
+       The floorplan check holds every input but the clocks to one buffer
+       load.
+     - sign-off electrical check of the metal-only revision; ``make
+       eco-check``, seen failing on a copy of the stepping's DEF in which
+       a spare reads ``snap_clip[0]`` beside its buffer
+   * - M4
+     - The all-layer revision on the spare-cell base fails ``base_layers``
+       on every cell it adds, sizes or moves, so no configuration could
+       sign it off if the stepping missed.
+     - serious
+     - ``make eco`` builds the all-layer revision in a folder of its own,
+       under ``signoff/kinkajou_eco_cells.toml`` and
+       ``signoff/kinkajou_eco_cells_1600.toml``, without ``base_layers``.
+     - CI's build and timing of the all-layer revision
+   * - M5
+     - The patch tool removes base gates left without loads (39 in the
+       current patch), which ``base_layers`` reports as gone.
+     - minor
+     - The stepping keeps them placed with their outputs open; an input
+       whose net lost its driver moves to the nearest spare tie cell. The
+       stepping's report lists them.
+     - sign-off ``frozen`` with ``base_layers``; the stepping's cell counts
+   * - R31
+     - The clipped-snapshot revision of release 1.2 held +1.5 ps at FF, on
+       the scan stitch out of the new ``reject_pending`` register, while a
+       flat timing of the chip reads hold inside a block 4 to 6 ps worse
+       than the block alone.
+     - serious
+     - The register is now a spare whose stitch the base's hold repair
+       covers, and the target is +5 ps at FF in both revisions.
+     - sign-off hold at FF in all four configurations

@@ -397,6 +397,79 @@ cycle. Each pin is gated by its own enable, so that part follows the
 memories' activity. In release 1.1 the worst drop lay at the FFT's
 ``fakeregfile_32x46`` delay memories, which are busy 91% of the time.
 
+Spare cells and metal-only changes
+==================================
+
+The base carries 1,091 spare cells for changes that may alter metal and
+via masks only. All are LVT. ``doc/spare_map.csv`` lists every spare with
+its cell, site, clock branch and place, and ``doc/spare_map.svg`` shows
+them over the memories; both are generated from the base's routed DEF by
+``make spare-map``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Group
+     - Place (um)
+     - Content
+   * - ``spare_capture_*``
+     - about 160, 55
+     - gates for the capture's slot marks
+   * - ``spare_clip_count_*``
+     - about 180, 90
+     - gates and 22 flip-flops (20 on ``core_clk``, 2 behind the capture's
+       input gate) for the clip count and threshold
+   * - ``spare_ring_stop_*``
+     - about 214, 113
+     - gates and 22 flip-flops (4 on ``core_clk``, 8 on ``ring_clk``, 10
+       behind the ring register gate) for the ring stop's registers and
+       the status and configuration transfers
+   * - ``spare_scatter_*``
+     - every 30 um over the rows
+     - 37 modules of 14 gates (inverters, NAND2, NOR2, AND2, OR2, AO21,
+       OA21, AO32, XOR2, BUFx2, BUFx4, HB1xp67, HB2xp67) and one flip-flop
+       on ``core_clk``
+   * - ``spare_tie_*``
+     - beside the groups
+     - 166 TIELOx1 cells, each holding the inputs of up to six spares low
+
+A spare gate has its inputs on a tie cell and its output open. A spare
+flip-flop is an SDFHx1 on a leaf of its clock branch, with D tied low,
+scan enable on ``scan_en`` and its QN driving the next register of its scan
+chain, so it shifts with the chain and holds 0 in functional mode. The
+tree balances it and the base's hold repair covers its stitch. The two
+``snap_clip`` inputs have port buffers (``port_buffer_snap_clip_0`` and
+``_1``) whose outputs are open in the base.
+
+A later metal-only fix uses them as follows.
+
+- Synthesize the changed RTL and compute the patch against the base's
+  routed netlist (``scripts/eco_patch.py``). The patch leaves spares out,
+  keeps base gates where it proves them equal, and takes an input from its
+  port buffer's output, never from the port net.
+- Map each new gate to a free spare of the same function, the nearest to
+  its ideal place among its neighbours; a spare of another drive may serve.
+  Map each new register to a free spare flip-flop on its own clock branch,
+  and give it the register's name, so that the constraints, the crossing
+  entries and the proofs bind to it. An instance name is on no mask.
+- Connect D and the loads of QN. Never change a clock net, the scan order,
+  the tree or a cell's place, size or threshold voltage. A base gate that
+  the change no longer uses stays placed with its output open, and an
+  input whose net lost its driver goes to the nearest spare tie cell.
+- Repair only by the choice of spares and by rewiring: move a gate on a
+  failing path to another spare, put a spare HB cell or buffer before a
+  register input that misses hold.
+- Destroy the touched nets' wires and route them again, globally and in
+  detail, on M2 to M7. Sign-off's ``frozen`` check with ``base_layers``
+  against the base's routed DEF shows that no cell or fill moved.
+
+``make stepping`` does this for the clipped-snapshot change
+(``flow/stepping.tcl``), and its report lists the spare behind every patch
+cell and register and every base gate left unused. ``make eco`` builds the
+same change as an all-layer ECO, which adds and places new cells, in its
+own folder and under its own configurations.
+
 Hand-off views
 ==============
 

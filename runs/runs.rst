@@ -442,3 +442,48 @@ record beside this table.
      - 0
      - 83,773 and 83,899, SLVT 20.9% and 21.0%
      - 31_release_1_2, 30_power_both_grades
+   * - Spare-cell base, first layout: spares anchored by unit name (e39b491)
+     - routed
+     - +11.1 (flow)
+     - 0
+     - +10.0 (flow, FF)
+     -
+     - 0
+     - 87,623 with 1,054 spares, SLVT 24.2%
+     - 33_spare_cells
+   * - Stepping attempts 1 and 2 on that base: mapping by placed neighbours, then by ideal places
+     - routed, sign-off slack at 625 ps on attempt 2's layout
+     - -343 (estimate), -338.1 (flow), -339.6 (sign-off)
+     - -0.386 ns
+     - +6.7 (flow, FF)
+     -
+     - 0
+     - 0 cells moved or resized, 22 spares renamed
+     - 34_stepping
+   * - Spare-cell base with the sites on the patch's cones (188f9de)
+     - routed, sign-off slack at 625 ps
+     - +17.9 (sign-off)
+     - 0
+     - +9.2 (FF)
+     -
+     - 0
+     - 83,542 with 1,091 spares, SLVT 22.4%
+     - 33_spare_cells
+   * - Stepping attempts 3 and 4 on that base: ideal places, then the setup search
+     - routed, sign-off slack and frozen at 625 ps on attempt 4
+     - -6.1 (flow), +5.1 (flow), +17.9 (sign-off)
+     - 0
+     - +9.7, +9.9 (flow, FF), +9.2 (sign-off FF)
+     -
+     - 0
+     - 0 moved, 0 resized, 22 renamed; 409 nets rerouted
+     - 34_stepping
+   * - All-layer change on the same base (make eco)
+     - routed
+     - +5.2 (flow)
+     - 0
+     - +6.0 (flow, FF)
+     -
+     - 0
+     - 161 added, 39 removed, 33 resized, 14 moved
+     - 34_stepping

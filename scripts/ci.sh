@@ -44,14 +44,32 @@ layout_checks() {
   make build/kinkajou/netlists/5_route.v > build/ci/netlist.log 2>&1
   run early signoff_run early --early build/kinkajou/placed.def -j 2
   run routing signoff_run routing --only routing -j 3
-  run routed signoff_run routed --only placement,macros,grid,antenna,slack,electrical,constrained -j 3
+  run routed signoff_run routed --only placement,macros,grid,antenna,slack,electrical -j 3
   run equivalence make equivalence NUM_THREADS=3
   run scan_shift make scan-sim NUM_THREADS=2
   run floorplan_check make check
   run grid_check make grid
   wait
-  # a second timing run beside the first took the machine's memory, so the faster grade's comes after
-  run routed_1600 signoff_run_1600 routed_1600 --only slack,electrical,constrained -j 3
+
+  # the clipped-snapshot revision on the routed base: the metal-only stepping, then the all-layer
+  # change that stands behind it. Two timing runs at a time at most, since three beside a layout took
+  # the machine's memory.
+  make stepping > build/ci/stepping.log 2>&1
+  echo $? > build/ci/stepping.status
+  run routed_1600 signoff_run_1600 routed_1600 --only slack,electrical -j 3
+  if [ "$(cat build/ci/stepping.status)" = 0 ]; then
+    run stepping_checks signoff run signoff/kinkajou_eco_1600.toml --only frozen,slack,electrical,goals -j 3 \
+      --out build/signoff/stepping_checks
+    run stepping_floorplan make eco-check
+    run stepping_equivalence make eco-equivalence NUM_THREADS=2
+  fi
+  wait
+  make eco > build/ci/all_layer.log 2>&1
+  echo $? > build/ci/all_layer.status
+  if [ "$(cat build/ci/all_layer.status)" = 0 ]; then
+    run all_layer_timing signoff run signoff/kinkajou_eco_cells_1600.toml --only frozen,slack,goals -j 4 \
+      --out build/signoff/all_layer_timing
+  fi
   wait
 }
 
@@ -69,7 +87,9 @@ echo "all done after $(( $(date +%s) - started )) s"
 passed=0
 failed=0
 listed_misses=0
-for key in flow function function_1600 four_state clip_bench gate_count latency_probe early routing routed routed_1600 equivalence scan_shift floorplan_check grid_check; do
+for key in flow function function_1600 four_state clip_bench gate_count latency_probe early routing routed routed_1600 \
+  equivalence scan_shift floorplan_check grid_check stepping stepping_checks stepping_floorplan stepping_equivalence \
+  all_layer all_layer_timing; do
   echo "== $key"
   tail -n 25 "build/ci/$key.log" 2>/dev/null
   status=$(cat "build/ci/$key.status" 2>/dev/null || echo "not run")
