@@ -6,6 +6,9 @@ module kinkajou_tb;
   localparam bit [7:0] NODE_ID = 8'h2A;
   localparam bit [7:0] OTHER_NODE = 8'h17;
   localparam real RING_PERIOD = 8.0;
+  // the transfers run stretches the ring period by this much, so that its edges walk through every
+  // phase of core_clk, once in about 140 ring cycles at 625 ps and 200 at 714 ps
+  localparam real RING_STRETCH = 0.0046;
   localparam int RESET_MIN_RING_CYCLES = 8;
   // a word launched at edge n is on ring_out after edge n + 2, seen here at edge n + 3
   localparam int RING_LATENCY = 3;
@@ -21,6 +24,7 @@ module kinkajou_tb;
   int seed;
   real core_period;
   real ring_phase;
+  real ring_period;
   real watchdog_ns;
   bit [63:0] random_state;
 
@@ -307,6 +311,8 @@ module kinkajou_tb;
   bit [31:0] poll_value;
   real poll_time;
   longint tag_launch[64];
+  longint tag_launch_core[64];
+  bit poll_watch;
 
   // model of one committed snapshot
   function automatic void model_commit(beat_t beats[16]);
@@ -580,8 +586,11 @@ module kinkajou_tb;
     if (word_node(sent) != NODE_ID)
       return;
     if (word_command(sent) == CMD_READ && word_tag(sent) == POLL_TAG) begin
+      if (poll_watch && word_data(seen) != poll_value && word_data(seen) != poll_value + 1)
+        fail($sformatf("register %0d went from %0d to %0d between two polls", poll_address,
+                       poll_value, word_data(seen)));
       if (word_data(seen) != poll_value)
-        poll_time = $realtime - RING_PERIOD * RING_LATENCY;
+        poll_time = $realtime - ring_period * RING_LATENCY;
       poll_value = word_data(seen);
     end else if (word_command(sent) == CMD_READ) begin
       response_data[word_tag(sent)] = word_data(seen);
@@ -643,8 +652,10 @@ module kinkajou_tb;
     end
     next_ring_valid = 1;
     next_ring_data = flight.word;
-    if (word_node(flight.word) == NODE_ID && word_command(flight.word) <= CMD_WRITE)
+    if (word_node(flight.word) == NODE_ID && word_command(flight.word) <= CMD_WRITE) begin
       tag_launch[word_tag(flight.word)] = ring_cycle;
+      tag_launch_core[word_tag(flight.word)] = core_cycle;
+    end
     ring_flight.push_back(flight);
   endtask
 
@@ -1327,7 +1338,7 @@ module kinkajou_tb;
           queue_snapshots(64, SNAP_SIGNAL);
         wait_epoch_committed((epoch_committed / 16 + 1) * 16, what);
         commit_time = $realtime;
-        while ($realtime < commit_time + landing_offset + step * RING_PERIOD - 2 * RING_PERIOD)
+        while ($realtime < commit_time + landing_offset + step * ring_period - 2 * ring_period)
           @(posedge ring_clk);
         schedule_reset(kinds[kind][0], kinds[kind][1], RESET_MIN_RING_CYCLES, 1);
         wait_reset_done();
@@ -1581,6 +1592,214 @@ module kinkajou_tb;
     check_status_latest("after writes to read-only registers");
   endtask
 
+  // Three CONFIG writes go at ring edges n, n + 2 and n + 4, with reads of ID between them, queued
+  // offset core cycles after the commit of a period's lone first snapshot. The first loads the held
+  // configuration at n + 3, and the other two are stored at n + 4 and n + 6, while that four-phase
+  // handshake is still in flight. Only the third may follow it, so the second must never reach the
+  // core, and the period takes the band it had, the first write's or the third's.
+  localparam int TAKES_OLD = 0;
+  localparam int TAKES_SKIPPED = 2;
+  localparam int TAKES_LAST = 3;
+
+  task automatic transfer_trial(int offset, int bands[4][2], output int taken, output longint launch);
+    longint first_commit;
+    int tags[5];
+    int target;
+    bit [31:0] value;
+    status_t image;
+
+    set_config(4, bands[0][0], bands[0][1]);
+    target = committed + 1;
+    first_commit = core_cycle + (offset < 0 ? -offset : 0) + 40;
+    source_release = first_commit - 15;
+    send_snapshots(1, SNAP_SIGNAL);
+    while (core_cycle < first_commit + offset)
+      @(posedge core_clk);
+    for (int i = 0; i < 5; i++) begin
+      tags[i] = new_tag();
+      if (i % 2 == 0)
+        ring_queue.push_back(ring_word(NODE_ID, CMD_WRITE, 6'(tags[i]), REG_CONFIG,
+                                       config_value(4, bands[i / 2 + 1][0], bands[i / 2 + 1][1])));
+      else
+        ring_queue.push_back(ring_word(NODE_ID, CMD_READ, 6'(tags[i]), REG_ID, 32'h0));
+    end
+    for (int i = 0; i < 5; i++)
+      wait_response(tags[i], "three writes");
+    if (tag_launch[tags[4]] != tag_launch[tags[0]] + 4)
+      fail($sformatf("three writes launched %0d ring edges apart, planned 4",
+                     tag_launch[tags[4]] - tag_launch[tags[0]]));
+    launch = tag_launch_core[tags[0]] - first_commit;
+    wait_committed(target, "transfer trial");
+    if (last_times[$] != first_commit)
+      fail($sformatf("first snapshot of the period committed at %0d, planned %0d", last_times[$],
+                     first_commit));
+    wait_ring(CONFIG_SETTLE);
+    model_cfg = config_of(model_config_register);
+    send_snapshots(15, SNAP_SIGNAL);
+    drain("transfer trial");
+
+    forever begin
+      ring_read(REG_PERIOD_COUNT, value);
+      if (value == model_period_count)
+        break;
+      wait_ring(4);
+    end
+    ring_read(REG_FRAME_CONFIG, value);
+    taken = -1;
+    for (int i = 0; i < 4; i++)
+      if (value == config_value(4, bands[i][0], bands[i][1]))
+        taken = i;
+    if (taken == TAKES_SKIPPED)
+      fail($sformatf("period took the second of three writes, stored while the first was in flight, with the first launched %0d cycles after the period's first commit",
+                     launch));
+    if (taken < 0) begin
+      fail($sformatf("period reports FRAME_CONFIG %h, none of the four", value));
+      taken = TAKES_OLD;
+    end
+    last_result.cfg = config_of(config_value(4, bands[taken][0], bands[taken][1]));
+    last_result.finish();
+    image = epoch_images[$];
+    epoch_images[$] = status_of(last_result, image.period_count, image.overrun_count, image.overrun);
+    check_status_latest("transfer trial");
+    $display("transfer trial: queued %0d and launched %0d cycles after the first commit, period takes write %0d",
+             offset, launch, taken);
+  endtask
+
+  // Configuration and status transfers with the ring clock stretched, so that each trial meets
+  // another phase. A search finds the latest offset at which the first of three writes reaches the
+  // period. The writes then step back one ring period a trial over the nine periods before it, and a
+  // last trial sits 22 ring periods before it, where the third write's bound has run out. Then the
+  // statuses of eight periods in a row are polled, and each must land once, in order and whole.
+  task automatic run_transfers();
+    longint commit_cycle;
+    longint frame_delay;
+    int bands[4][2] = '{'{-30, 30}, '{-60, 20}, '{-45, 45}, '{-20, 60}};
+    real ring_cycles = ring_period / core_period;
+    int low;
+    int high;
+    int offset;
+    int taken;
+    int step;
+    int sweep;
+    longint launch;
+    longint launches[$];
+    int outcomes[$];
+    real earliest_start;
+    int first_count;
+    status_t image;
+    bit sticky;
+    start_run(100.0);
+    set_config(4, -30, 30);
+
+    // time from a period's last snapshot to its frame
+    send_snapshots(16, SNAP_SIGNAL);
+    wait_committed(16, "transfers");
+    commit_cycle = core_cycle;
+    while (frames_started < 1)
+      @(posedge core_clk);
+    frame_delay = core_cycle - commit_cycle;
+    drain("transfers");
+    wait_status_latest("transfers");
+
+    // steps: far ahead, far late, the search, the sweep, the bound; one call site keeps the build small
+    low = -int'(frame_delay);
+    high = int'(frame_delay);
+    sweep = 1;
+    step = 0;
+    while (step < 5) begin
+      case (step)
+        0: offset = low;
+        1: offset = high;
+        2: offset = (low + high) / 2;
+        3: offset = low - int'(sweep * ring_cycles);
+        default: offset = low - int'(22 * ring_cycles);
+      endcase
+      transfer_trial(offset, bands, taken, launch);
+      launches.push_back(launch);
+      outcomes.push_back(taken);
+
+      case (step)
+        0: begin
+          if (taken != TAKES_LAST)
+            fail("writes queued a frame delay ahead did not all reach the period");
+          step = 1;
+        end
+        1: begin
+          if (taken != TAKES_OLD)
+            fail("writes queued a frame delay late reached the period");
+          step = 2;
+        end
+        2: begin
+          if (taken == TAKES_OLD)
+            high = offset;
+          else
+            low = offset;
+          if (high - low <= 4) begin
+            $display("the first write reaches the period when queued up to %0d cycles after its first commit",
+                     low);
+            step = 3;
+          end
+        end
+        3: begin
+          sweep++;
+          if (sweep > 9)
+            step = 4;
+        end
+        default: step = 5;
+      endcase
+    end
+
+    // A period starts no earlier than one ring edge after the launch of the latest write that it
+    // took, since CONFIG cannot change before the node samples the word. A write whose response
+    // left 16 ring periods before that must have been taken, and a later launch never takes an
+    // older value.
+    earliest_start = 0.0;
+    foreach (outcomes[i])
+      if (outcomes[i] != TAKES_OLD && launches[i] + (outcomes[i] == TAKES_LAST ? 5 : 1) * ring_cycles > earliest_start)
+        earliest_start = launches[i] + (outcomes[i] == TAKES_LAST ? 5 : 1) * ring_cycles;
+    foreach (outcomes[i]) begin
+      if (launches[i] + 18 * ring_cycles <= earliest_start && outcomes[i] == TAKES_OLD)
+        fail($sformatf("first write launched %0d cycles after the first commit missed the period, past its bound",
+                       launches[i]));
+      if (launches[i] + 22 * ring_cycles <= earliest_start && outcomes[i] != TAKES_LAST)
+        fail($sformatf("third write launched %0d cycles after the first commit missed the period, past its bound",
+                       launches[i] + int'(4 * ring_cycles)));
+      foreach (outcomes[j])
+        if (launches[i] + 2 < launches[j] && outcomes[i] < outcomes[j])
+          fail($sformatf("writes launched at %0d took write %0d and at %0d a newer write %0d",
+                         launches[i], outcomes[i], launches[j], outcomes[j]));
+    end
+
+    // every status of a run of periods lands once, in order and whole
+    set_config(4, -100, 100);
+    first_count = model_period_count;
+    poll_value = first_count;
+    poll_address = REG_PERIOD_COUNT;
+    poll_watch = 1;
+    send_snapshots(128, SNAP_SIGNAL);
+    for (int period = 1; period <= 8; period++) begin
+      longint limit = core_cycle + 20000;
+      while (poll_value < first_count + period) begin
+        @(posedge ring_clk);
+        if (core_cycle > limit) begin
+          fail($sformatf("status of period %0d never landed", first_count + period));
+          finish_run();
+        end
+      end
+      read_image(image, sticky);
+      if (image.period_count == 0 || image.period_count > epoch_images.size())
+        fail($sformatf("ring shows period %0d, the model has finished %0d", image.period_count,
+                       epoch_images.size()));
+      else if (visible(image) !== visible(epoch_images[image.period_count - 1]))
+        fail($sformatf("ring status %s, model %s", image_text(image),
+                       image_text(epoch_images[image.period_count - 1])));
+    end
+    poll_watch = 0;
+    poll_address = -1;
+    drain("transfers");
+    wait_status_latest("transfers");
+  endtask
+
   // snapshots with snap_last early, late or missing are dropped, and a missing snap_last also
   // drops the snapshot after it. A core reset in mid-snapshot must leave the next one whole.
   task automatic run_malformed();
@@ -1636,7 +1855,7 @@ module kinkajou_tb;
         #(ring_phase);
         forever begin
           ring_clk = ~ring_clk;
-          #(RING_PERIOD / 2.0);
+          #(ring_period / 2.0);
         end
       end
     join_none
@@ -1654,10 +1873,12 @@ module kinkajou_tb;
     repeat (4)
       void'(random32());
     ring_phase = 0.5 + real'(random_range(0, 700)) / 100.0;
+    ring_period = test_name == "transfers" ? RING_PERIOD + RING_STRETCH : RING_PERIOD;
     case (test_name)
       "reset_transfer": watchdog_ns = 300000.0;
       "exact": watchdog_ns = 100000.0;
       "config": watchdog_ns = 150000.0;
+      "transfers": watchdog_ns = 200000.0;
       default: watchdog_ns = 60000.0;
     endcase
 
@@ -1688,6 +1909,7 @@ module kinkajou_tb;
     poll_address = -1;
     poll_value = 0;
     poll_time = 0.0;
+    poll_watch = 0;
     port_count = 0;
     committed = 0;
     sink_mode = SINK_READY;
@@ -1736,8 +1958,8 @@ module kinkajou_tb;
     ring_clk = 0;
     run_clocks();
 
-    $display("run %s seed %0d core period %0.3f ns ring phase %0.2f ns", test_name, seed,
-             core_period, ring_phase);
+    $display("run %s seed %0d core period %0.3f ns ring period %0.4f ns ring phase %0.2f ns",
+             test_name, seed, core_period, ring_period, ring_phase);
     case (test_name)
       "workload": run_workload();
       "backpressure": run_backpressure();
@@ -1751,6 +1973,7 @@ module kinkajou_tb;
       "extremes": run_extremes();
       "config": run_config();
       "malformed": run_malformed();
+      "transfers": run_transfers();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
