@@ -86,8 +86,7 @@ module accumulator_tb;
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
     if (errors > 20) begin
-      $display("accumulator_tb FAIL");
-      $finish;
+      $fatal(1, "accumulator_tb FAIL");
     end
   endtask
 
@@ -417,15 +416,14 @@ module accumulator_tb;
       $display("accumulator_tb PASS (%0d frames, %0d bins read, latencies %0d, %0d and %0d)", frames_seen,
                reads_checked, spectral_depth - 1, frame_start_delay, read_latency);
     end else begin
-      $display("accumulator_tb FAIL");
+      $fatal(1, "accumulator_tb FAIL");
     end
     $finish;
   end
 
   initial begin
     #2000000;
-    $display("accumulator_tb FAIL watchdog");
-    $finish;
+    $fatal(1, "accumulator_tb FAIL watchdog");
   end
 
 endmodule

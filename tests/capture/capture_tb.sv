@@ -64,8 +64,7 @@ module capture_tb;
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
     if (errors > 20) begin
-      $display("capture_tb FAIL");
-      $finish;
+      $fatal(1, "capture_tb FAIL");
     end
   endtask
 
@@ -376,15 +375,14 @@ module capture_tb;
     if (errors == 0) begin
       $display("capture_tb PASS (%0d committed, %0d presented, %0d swaps)", committed, presented, swaps);
     end else begin
-      $display("capture_tb FAIL");
+      $fatal(1, "capture_tb FAIL");
     end
     $finish;
   end
 
   initial begin
     #5000000;
-    $display("capture_tb FAIL watchdog");
-    $finish;
+    $fatal(1, "capture_tb FAIL watchdog");
   end
 
 endmodule

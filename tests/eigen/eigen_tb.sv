@@ -409,7 +409,7 @@ module eigen_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "BENCH FAIL %0d errors", errors);
     end
     $finish;
   end

@@ -360,7 +360,7 @@ module window_fft_tb;
                snapshot_count, snapshots_checked, bins_checked, measured_latency, busy_cycles, cycle);
       $display("model: largest value %0d, clamps %0d", largest_value, clamp_count);
       if (errors == 0) $display("BENCH PASS");
-      else $display("BENCH FAIL (%0d errors)", errors);
+      else $fatal(1, "BENCH FAIL (%0d errors)", errors);
       $finish;
     end
   end

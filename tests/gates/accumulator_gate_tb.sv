@@ -334,7 +334,7 @@ module accumulator_gate_tb;
     if (errors == 0) begin
       $display("gate count: accumulator PASS");
     end else begin
-      $display("gate count: accumulator FAIL (%0d mismatches)", errors);
+      $fatal(1, "gate count: accumulator FAIL (%0d mismatches)", errors);
     end
     $finish;
   end
@@ -342,8 +342,7 @@ module accumulator_gate_tb;
   initial begin
     #100000;
     $error("watchdog");
-    $display("gate count: accumulator FAIL (watchdog)");
-    $finish;
+    $fatal(1, "gate count: accumulator FAIL (watchdog)");
   end
 
 endmodule

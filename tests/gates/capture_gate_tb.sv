@@ -380,7 +380,7 @@ module capture_gate_tb;
     if (errors == 0) begin
       $display("gate count: capture PASS");
     end else begin
-      $display("gate count: capture FAIL (%0d mismatches)", errors);
+      $fatal(1, "gate count: capture FAIL (%0d mismatches)", errors);
     end
     $finish;
   end
@@ -388,8 +388,7 @@ module capture_gate_tb;
   initial begin
     #200000;
     $error("watchdog");
-    $display("gate count: capture FAIL (watchdog)");
-    $finish;
+    $fatal(1, "gate count: capture FAIL (watchdog)");
   end
 
 endmodule

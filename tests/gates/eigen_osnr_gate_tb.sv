@@ -279,7 +279,7 @@ module eigen_osnr_gate_tb;
     if (errors == 0) begin
       $display("gate count: eigen_osnr PASS");
     end else begin
-      $display("gate count: eigen_osnr FAIL (%0d mismatches)", errors);
+      $fatal(1, "gate count: eigen_osnr FAIL (%0d mismatches)", errors);
     end
     $finish;
   end
@@ -287,8 +287,7 @@ module eigen_osnr_gate_tb;
   initial begin
     #100000;
     $error("watchdog");
-    $display("gate count: eigen_osnr FAIL (watchdog)");
-    $finish;
+    $fatal(1, "gate count: eigen_osnr FAIL (watchdog)");
   end
 
 endmodule

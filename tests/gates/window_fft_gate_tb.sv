@@ -240,7 +240,7 @@ module window_fft_gate_tb;
     if (errors == 0) begin
       $display("gate count: window_fft PASS");
     end else begin
-      $display("gate count: window_fft FAIL (%0d mismatches)", errors);
+      $fatal(1, "gate count: window_fft FAIL (%0d mismatches)", errors);
     end
     $finish;
   end
@@ -248,8 +248,7 @@ module window_fft_gate_tb;
   initial begin
     #100000;
     $error("watchdog");
-    $display("gate count: window_fft FAIL (watchdog)");
-    $finish;
+    $fatal(1, "gate count: window_fft FAIL (watchdog)");
   end
 
 endmodule

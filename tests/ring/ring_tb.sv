@@ -546,7 +546,7 @@ module ring_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %0d errors", errors);
+      $fatal(1, "BENCH FAIL %0d errors", errors);
     end
     $finish;
   end
@@ -554,8 +554,7 @@ module ring_tb;
   initial begin
     #400_000_000;
     $display("ERROR watchdog");
-    $display("BENCH FAIL");
-    $finish;
+    $fatal(1, "BENCH FAIL");
   end
 
 endmodule
