@@ -162,6 +162,26 @@ gate-count:
 
 .PHONY: gate-count
 
+# unit benches of the RTL, each on its own file list and seed 1, with a log a unit in unit_benches/ of
+# the build folder. Every bench runs, and the target fails if one exits non-zero or lacks its PASS line.
+# UNIT_BENCH_SOURCE names a folder with its own rtl/, models/ and tests/ to run them on a copy.
+UNIT_BENCHES = accumulator:accumulator_tb capture:capture_tb eigen:eigen_tb fft:window_fft_tb ring:ring_tb
+UNIT_BENCH_SOURCE ?= .
+UNIT_BENCH_DIR ?= $(BUILD_DIR)/unit_benches
+
+unit-benches:
+	mkdir -p $(UNIT_BENCH_DIR)
+	status=0; for bench in $(UNIT_BENCHES); do \
+	  unit=$${bench%%:*}; log=$(abspath $(UNIT_BENCH_DIR))/$$unit.log; \
+	  ( cd $(UNIT_BENCH_SOURCE) && $(SIMULATOR) sim -f tests/$$unit/files.f --top $${bench#*:} \
+	    --timescale 1ns/1ps --threads $(NUM_THREADS) --build-threads $(NUM_THREADS) --seed 1 ) > $$log 2>&1; \
+	  result=$$?; \
+	  if [ $$result = 0 ] && grep -qE '^(BENCH|[a-z_]+_tb) PASS' $$log; then echo "unit bench: $$unit PASS"; \
+	  else echo "unit bench: $$unit FAIL (exit $$result)"; grep -E 'FAIL|ERROR|rror' $$log | head -5; status=1; fi; \
+	done; test $$status = 0 && echo "unit benches: all $(words $(UNIT_BENCHES)) PASS"; exit $$status
+
+.PHONY: unit-benches
+
 # equivalence of the last netlist with the RTL. eqcheck refuses paths through the build link and
 # inputs in its own folder, so it runs in the resolved folder with the inputs in in/.
 EQUIVALENCE_NETLIST ?= $(LAST_NETLIST)
