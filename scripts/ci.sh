@@ -62,6 +62,7 @@ run function_1600 signoff_run_1600 function_1600 --only lock,design,bench,mutant
 run four_state make xprop-sim NUM_THREADS=1
 run clip_bench make eco-bench NUM_THREADS=1
 run gate_count make gate-count NUM_THREADS=1
+run unit_benches make unit-benches NUM_THREADS=1
 run latency_probe make latency-probe
 wait
 echo "all done after $(( $(date +%s) - started )) s"
@@ -69,7 +70,7 @@ echo "all done after $(( $(date +%s) - started )) s"
 passed=0
 failed=0
 listed_misses=0
-for key in flow function function_1600 four_state clip_bench gate_count latency_probe early routing routed routed_1600 equivalence scan_shift floorplan_check grid_check; do
+for key in flow function function_1600 four_state clip_bench gate_count unit_benches latency_probe early routing routed routed_1600 equivalence scan_shift floorplan_check grid_check; do
   echo "== $key"
   tail -n 25 "build/ci/$key.log" 2>/dev/null
   status=$(cat "build/ci/$key.status" 2>/dev/null || echo "not run")
