@@ -1,6 +1,6 @@
 diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 --- a/tb/kinkajou_clip_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/kinkajou_clip_tb.sv	2026-12-24 15:05:55.273204079 +0000
++++ b/tb/kinkajou_clip_tb.sv	2026-12-24 16:12:21.072769287 +0000
 @@ -0,0 +1,1132 @@
 +`timescale 1ns/1ps
 +
@@ -1135,8 +1135,8 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +
 +endmodule
 diff -ruN a/tb/kinkajou_model.sv b/tb/kinkajou_model.sv
---- a/tb/kinkajou_model.sv	2026-12-24 15:05:55.266968707 +0000
-+++ b/tb/kinkajou_model.sv	2026-12-24 15:05:55.273485346 +0000
+--- a/tb/kinkajou_model.sv	2026-12-24 16:12:21.065193802 +0000
++++ b/tb/kinkajou_model.sv	2026-12-24 16:12:21.073024977 +0000
 @@ -349,7 +349,8 @@
        k = 4;
      if (k > 16)
@@ -1148,9 +1148,9 @@ diff -ruN a/tb/kinkajou_model.sv b/tb/kinkajou_model.sv
  
    function automatic config_t config_of(bit [31:0] value);
 diff -ruN a/tb/kinkajou_tb.sv b/tb/kinkajou_tb.sv
---- a/tb/kinkajou_tb.sv	2026-12-24 15:05:55.267036093 +0000
-+++ b/tb/kinkajou_tb.sv	2026-12-24 15:05:55.273845702 +0000
-@@ -1570,9 +1570,9 @@
+--- a/tb/kinkajou_tb.sv	2026-12-24 16:12:21.064775228 +0000
++++ b/tb/kinkajou_tb.sv	2026-12-24 16:12:21.073334046 +0000
+@@ -1571,9 +1571,9 @@
  
      // register rules while idle
      ring_write(REG_CONFIG, 32'hFFFF_FF03);

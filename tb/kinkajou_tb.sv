@@ -6,8 +6,9 @@ module kinkajou_tb;
   localparam bit [7:0] NODE_ID = 8'h2A;
   localparam bit [7:0] OTHER_NODE = 8'h17;
   localparam real RING_PERIOD = 8.0;
-  // the transfers run stretches the ring period by this much, so that its edges walk through every
-  // phase of core_clk, once in about 140 ring cycles at 625 ps and 200 at 714 ps
+  // the transfers run stretches the ring period by this much. At 8 ns the ring edges meet only five
+  // phases of a 625 ps core_clk, and stretched they drift through all of them, once in about 140
+  // ring cycles at 625 ps and 90 at 714 ps
   localparam real RING_STRETCH = 0.0046;
   localparam int RESET_MIN_RING_CYCLES = 8;
   // a word launched at edge n is on ring_out after edge n + 2, seen here at edge n + 3
