@@ -8,7 +8,8 @@ and each fault below was shown by its failing case. The plan was then fixed
 as the specification states. Rows R15 to R18 did not come from that review.
 They come from a second reading of the plan against the requirements, which
 covered the clipped-snapshot revision and the reset and flush details.
-Bench runs are named by their ``+test`` argument.
+Rows R31 and R32 come from the checks of the benches, not from a review of
+the plan. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +304,27 @@ grade was closed.
      - Placement repair keeps each cell's threshold voltage, and the
        threshold voltages are chosen after the tree on propagated clocks.
      - ``make check`` on the placed and the routed DEF of both revisions
+   * - R31
+     - The accumulator unit bench printed FAIL on a wrong accumulated term
+       and exited 0, as did the capture, eigen and ring benches, and no
+       automated step ran them. A wrong result passed any runner that
+       judges the exit status.
+     - serious
+     - Every unit bench ends with a non-zero exit on any failure, and
+       ``make unit-benches`` runs the five RTL unit benches and fails on
+       any exit or missing PASS line. Each bench was seen failing on a copy
+       with a one-line fault.
+     - ``make unit-benches`` (CI step ``unit_benches``), the bench phase
+       record
+   * - R32
+     - At 0.625 ns a ring period is exactly 12.8 core periods, so a run
+       meets five phases of the clocks, and mutant 20 (the configuration
+       request dropped before its acknowledge) survived. At 0.714 ns only
+       the position of the two-write window caught it.
+     - serious
+     - A run on a stretched ring clock sweeps three CONFIG writes across
+       the period start, checks that a write stored while a transfer is in
+       flight never reaches the core, and polls eight statuses in a row.
+       It is an extra bench, which sign-off does not count at a release.
+     - ``+test=transfers`` in the mutant checks of all four configurations
+       (bench phase record)

@@ -442,3 +442,12 @@ record beside this table.
      - 0
      - 83,773 and 83,899, SLVT 20.9% and 21.0%
      - 31_release_1_2, 30_power_both_grades
+   * - Transfers run on a stretched ring clock, unit benches with exit status (c8f2172); sign-off mutants in all four configurations, bench and coverage in both at 1.4 GHz
+     - sign-off function checks; mutants 27 of 30 in all four, control 80% and 85%; lines 99.4%, branches 99.1% and 99.6%
+     -
+     -
+     -
+     -
+     -
+     -
+     - 32_bench_phase

@@ -39,7 +39,11 @@ empty build folder on a clean checkout of that commit exited 0 in 114 minutes, w
 1.2 run record). The recorded figures are in `runs/signoff.csv`, written
 by that run, and the figures below come from it unless a row says
 otherwise. Later commits change only documents, run records, the recorded
-figures that the run wrote and the CI script.
+figures that the run wrote, the CI script and the benches: the top bench
+has a transfers run on a stretched ring clock, listed as an extra bench in
+all four configurations, and every unit bench exits non-zero on a failure
+and runs in CI (bench phase record). The RTL and the layout scripts are
+release 1.2's.
 
 Release 1.1 is commit 57a9737 and release 1.0 is commit 7d5587b. Both were
 signed off by `make signoff` on clean checkouts of their commits (release
@@ -83,7 +87,7 @@ is given once.
 | Scan | full scan | 13,841 flops in 17 chains, all shift | same | 13,863 flops in 17 chains | same | same | `make scan-sim`, `make eco-scan-sim` |
 | Equivalence | netlist equal to RTL | routed netlist equal to RTL (scan_en = 0) | same | equal to the patched RTL | same | same | `make equivalence`, `make eco-equivalence`, sign-off equiv |
 | Coverage | lines 99.4%, branches 99.1% (clipped 99.6%) | lines 99.4%, branches 99.1% | same | lines 99.4%, branches 99.6% | same | same | sign-off coverage |
-| Mutants | 27 of 30 at 0.714 ns, 26 of 30 at 0.625 ns; control 80% (clipped 85%) | 27 of 30 (90.0%), control 80% | 26 of 30 (86.7%), control 80% | 27 of 30 (90.0%), control 85% | 26 of 30 (86.7%), control 85% | 90.0% with the bench of 3d96772 | sign-off mutants |
+| Mutants | 27 of 30 at both periods; control 80% (clipped 85%) | 27 of 30 (90.0%), control 80% | 27 of 30 (90.0%), control 80%; 26 of 30 by the design's own bench alone | 27 of 30 (90.0%), control 85%; 26 of 30 by the design's own bench alone | 27 of 30 (90.0%), control 85%; 26 of 30 by the design's own bench alone | 90.0% with the bench of 3d96772 | sign-off mutants with the transfers run, bench phase record |
 | Memory clock gates | each gate opens only on its memory's enabled cycles | 41 gates, pulses as scheduled | same | same gates | same | same | `make gate-count` |
 | Bench and free latencies | the bench passes a legal re-pipelining | four legal copies pass at 0.714 and 0.625 ns, both faulty copies fail | same | bench patch passes its runs | same | same | `make latency-probe` |
 
@@ -131,9 +135,12 @@ remain:
   +6.6 ps). It is positive as the target asks, but leaves little for a
   chip-level flat analysis, which can read hold inside a block a few ps
   worse;
-- at 0.625 ns the bench sits at sign-off's mutant bar, 26 of 30: mutant 20
-  (the shortened configuration handshake) is caught only at 0.714 ns, by
-  where its narrowed write window falls against the ring edges. Survivor
+- at 0.625 ns mutant 20 (the shortened configuration handshake) is caught
+  only by the transfers run, which sweeps CONFIG writes across a period
+  start on a stretched ring clock. That run is an extra bench, because the
+  design's bench already has the twelve runs that sign-off allows, and
+  sign-off does not count an extra bench at a release, where the bench
+  alone reads 26 of 30 (bench phase record). Survivor
   21 keeps the FFT's busy flag one cycle longer, which at the ports is the
   same as a legal design with a slower FFT and a faster spectral stage;
   the FFT unit bench catches it. Survivor 5 (a square root comparison bit)
@@ -142,9 +149,6 @@ remain:
   latency records);
 - the flush run lets a flush outlast the FFT by up to nine cycles;
 - the latency probe's copies were simulated only, and not synthesized;
-- the unit bench of the spectral matrix and accumulators
-  (`tests/accumulator`) prints FAIL but exits 0 on a wrong result, so only
-  its last line tells a failure; CI does not run the unit benches;
 - each candidate base was laid out once, and the SLVT share moved from
   16% to 26% between neighbouring RTL versions, so the restructuring
   records cannot rank changes finer than that spread;
@@ -173,8 +177,9 @@ size through detailed routing and the hold fix, and beside it the sign-off
 command's lock, design, bench, coverage and mutant checks under the
 1.4 GHz configuration, its lock, design, bench and mutant checks under the
 1.6 GHz configuration, the four-state simulation, the clipped-snapshot
-bench, the memory clock gate count and the latency probe. Once the flow
-has ended it runs the early sign-off on the placed design, the sign-off
+bench, the memory clock gate count, the unit benches and the latency
+probe. Once the flow has ended it runs the early sign-off on the placed
+design, the sign-off
 routing check, the sign-off layout and timing checks on the routed design
 (placement, macros, grid, antenna, slack, electrical, constrained),
 equivalence of the routed netlist with the RTL, the scan shift simulation,
@@ -202,6 +207,7 @@ fails.
 | `make signoff` | both revisions from the sources with their whole sign-off under both grades and own checks |
 | `make check` | outline, utilization, pin sides and order, macro orientation and keep-outs, taps, SLVT share, scan chains, on the placed and the routed DEF |
 | `make scan-sim`, `xprop-sim`, `equivalence` | scan shift through every chain, four-state run after reset, netlist against RTL |
+| `make unit-benches` | the unit benches of the accumulators, capture, eigen unit, FFT and ring stop; fails if one fails |
 | `make gate-count` | pulses at every memory clock pin in the four memory units' benches against the schedule (memory clock gate count record in `runs/`) |
 | `make latency-probe` | the top-level bench on the legal and faulty RTL copies of `tests/cases/` at 0.714 and 0.625 ns; fails if a legal copy fails or a faulty one passes |
 | `make path-classes` | setup paths of a routed database under the 1.6 GHz constraints, grouped by class and unit (1.6 GHz timing record) |
