@@ -179,8 +179,7 @@ command's lock, design, bench, coverage and mutant checks under the
 1.6 GHz configuration, the four-state simulation, the clipped-snapshot
 bench, the memory clock gate count, the unit benches and the latency
 probe. Once the flow has ended it runs the early sign-off on the placed
-design, the sign-off
-routing check, the sign-off layout and timing checks on the routed design
+design, the sign-off routing check, the sign-off layout and timing checks on the routed design
 (placement, macros, grid, antenna, slack, electrical, constrained),
 equivalence of the routed netlist with the RTL, the scan shift simulation,
 the floorplan and scan check on the placed and the routed DEF, and the
