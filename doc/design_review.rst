@@ -308,8 +308,8 @@ The metal-only stepping
 =======================
 
 Rows M1 to M5 come from the review of the plan's section on spare cells and
-the metal-only stepping, held against release 1.2. Row R31 was found in
-reading release 1.2's sign-off reports.
+the metal-only stepping, held against release 1.2. Rows R31 to R33 were found in
+reading release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -383,3 +383,27 @@ reading release 1.2's sign-off reports.
      - The register is now a spare whose stitch the base's hold repair
        covers, and the target is +5 ps at FF in both revisions.
      - sign-off hold at FF in all four configurations
+   * - R32
+     - The accumulator unit bench printed FAIL on a wrong accumulated term
+       and exited 0, as did the capture, eigen and ring benches, and no
+       automated step ran them. A wrong result passed any runner that
+       judges the exit status.
+     - serious
+     - Every unit bench ends with a non-zero exit on any failure, and
+       ``make unit-benches`` runs the five RTL unit benches and fails on
+       any exit or missing PASS line. Each bench was seen failing on a copy
+       with a one-line fault.
+     - ``make unit-benches`` (CI step ``unit_benches``), the bench phase
+       record
+   * - R33
+     - At 0.625 ns a ring period is exactly 12.8 core periods, so a run
+       meets five phases of the clocks, and mutant 20 (the configuration
+       request dropped before its acknowledge) survived. At 0.714 ns only
+       the position of the two-write window caught it.
+     - serious
+     - A run on a stretched ring clock sweeps three CONFIG writes across
+       the period start, checks that a write stored while a transfer is in
+       flight never reaches the core, and polls eight statuses in a row.
+       It is an extra bench, which sign-off does not count at a release.
+     - ``+test=transfers`` in the mutant checks of all four configurations
+       (bench phase record)
