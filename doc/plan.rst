@@ -1422,8 +1422,12 @@ reserved and read 0. The revision changes only the following.
 
 The change reuses the per-snapshot mark that the flush already carries from
 capture to the accumulator, so it adds a counter, a compare and the register
-fields and no path through the FFT. It may add at most 200 cells and move at
-most 1,000. Macros, pins, power grid and clock tree are frozen, and new
-flip-flops join existing clock leaves and scan chains. The revision's RTL is
-a patch on the frozen RTL, and its netlist is proven equivalent to the patched
-RTL.
+fields and no path through the FFT. The change is held for a later stepping
+that may alter metal and via masks only, so it is built on the base's spare
+cells: no cell is added, moved, resized, swapped to another threshold voltage
+or removed, and the spare flip-flops that take its registers already sit on
+leaves of their clock branches and in scan chains of their clocks. Macros,
+pins, power grid, clock tree and fill are frozen. The same change built on all
+layers, which may add at most 200 cells and move at most 1,000, is kept as the
+fallback. The revision's RTL is a patch on the frozen RTL, and its netlist is
+proven equivalent to the patched RTL.
