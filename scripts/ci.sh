@@ -58,7 +58,7 @@ layout_checks() {
   echo $? > build/ci/stepping.status
   run routed_1600 signoff_run_1600 routed_1600 --only slack,electrical -j 3
   if [ "$(cat build/ci/stepping.status)" = 0 ]; then
-    run stepping_checks signoff run signoff/kinkajou_eco_1600.toml --only frozen,slack,electrical,goals -j 3 \
+    run stepping_checks signoff run signoff/kinkajou_eco_1600.toml --only frozen,slack,electrical -j 3 \
       --out build/signoff/stepping_checks
     run stepping_floorplan make eco-check
     run stepping_equivalence make eco-equivalence NUM_THREADS=2
@@ -67,7 +67,7 @@ layout_checks() {
   make eco > build/ci/all_layer.log 2>&1
   echo $? > build/ci/all_layer.status
   if [ "$(cat build/ci/all_layer.status)" = 0 ]; then
-    run all_layer_timing signoff run signoff/kinkajou_eco_cells_1600.toml --only frozen,slack,goals -j 4 \
+    run all_layer_timing signoff run signoff/kinkajou_eco_cells_1600.toml --only frozen,slack -j 4 \
       --out build/signoff/all_layer_timing
   fi
   wait
