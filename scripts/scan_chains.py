@@ -81,7 +81,9 @@ def next_stops(net, cells, loads, ends):
             master, pins = cells[name]
             if pin == "SI":
                 stops.append(("flop", name, parity))
-            elif buffering(master) is not None and pin == "A":
+            elif buffering(master) is not None and pin == "A" and "Y" in pins:
+                # a buffer whose output is open, as a base gate that a metal-only change left in
+                # place, ends no chain and leads nowhere
                 pending.append((pins["Y"], parity ^ buffering(master)))
     return stops
 
