@@ -100,5 +100,6 @@ The all-layer change on the same base (``make eco``) added 161 cells,
 removed 39, resized 33 and moved 14, with the flow's slack +5.2 ps setup
 and +6.0 ps hold after it.
 
-Left open in this record: the whole sign-off of the stepping at both grades
-is in the release record.
+The whole sign-off of the stepping at both grades is in the release 1.3
+run record: SIGNOFF PASS in ``kinkajou_eco`` and ``kinkajou_eco_1600``,
+with the cell goals at 22 added, 22 removed, 0 moved and 0 resized.

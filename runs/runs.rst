@@ -496,3 +496,12 @@ record beside this table.
      - 0
      - 161 added, 39 removed, 33 resized, 14 moved
      - 34_stepping
+   * - Release 1.3 run: make signoff SIGNOFF_ARGS=--record on a clean clone of 6a1482a
+     - sign-off, SIGNOFF PASS in all four configurations; own checks pass but eco-scan-sim (tracer fault, fixed in e36617a and passed on the same build); exit 2
+     - +106.9 and +17.9 (base), +106.9 and +17.9 (stepping)
+     - 0
+     - +9.2, +9.2 (FF)
+     -
+     - 0
+     - 83,542 with 1,091 spares, SLVT 22.4%; 218.2, 237.4, 213.9, 232.3 mW
+     - 35_release_1_3

@@ -1,0 +1,129 @@
+Release 1.3 run
+===============
+
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit
+6a1482a with an empty build folder. It rebuilt the base with its spare cells
+from the RTL to GDS with its views, ran the whole sign-off under
+``signoff/kinkajou.toml`` and ``signoff/kinkajou_1600.toml`` and the
+project's own checks, then built the metal-only stepping on the base's
+routed database with its views, ran that revision's whole sign-off under
+``signoff/kinkajou_eco.toml`` and ``signoff/kinkajou_eco_1600.toml`` and its
+own checks. The four sign-off runs went one after another at eight jobs.
+The run started at 16:35 and ended at 19:05, after 150 minutes on 15 cores,
+and exited 2.
+
+.. code-block:: text
+
+   SIGNOFF PASS kinkajou: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kinkajou_1600: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kinkajou_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kinkajou_eco_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks:
+
+.. code-block:: text
+
+   make check            0 failed (placed DEF: SLVT 14.7%), 0 failed (routed DEF: SLVT 22.4%)
+   make grid             pass
+   make equivalence      EQUIVALENT (exit 0), scan_en held at 0
+   make scan-sim         scan shift: all 17 chains passed
+   make xprop-sim        pass
+   make eco-bench        BENCH PASS in all four runs
+   make gate-count       gate count: all 4 units PASS
+   make eco-check        0 failed: macros as in the base, 610 inputs each on one buffer,
+                         1,069 spares all LVT
+   make eco-equivalence  EQUIVALENT (exit 0): netlist equal to the patched RTL
+   make eco-scan-sim     FAILED: KeyError 'Y' in scripts/scan_chains.py
+
+The scan chain tracer follows a stitch through buffers and inverters. The
+stepping keeps 39 base gates that the patch no longer uses in place with
+their outputs open (review row M5), and one of them, an inverter, still
+reads a scan stitch net. The tracer took its output pin for granted and
+stopped before any simulation. Commit e36617a makes it pass over a buffer
+or inverter with an open output and changes nothing else. In the same
+clone, updated to e36617a, ``make eco-scan-sim`` on this run's build then
+traced 17 chains (844 and 845 flops, 412 in the ring chain) and passed:
+``scan shift: all 17 chains passed``. A clean ``make signoff`` of e36617a
+is still to be run, so release 1.3 is not claimed.
+
+The base's routed DEF and netlist and the stepping's routed DEF are
+identical, byte for byte, to those of the development build of the same
+flow (build of 188f9de), so the spare cell and stepping records and the
+spare-cell map hold for this run. ``runs/signoff.csv`` is the file that
+the run wrote.
+
+.. list-table:: Sign-off figures of this run and of release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Base, 714 ps
+     - Base, 625 ps
+     - Stepping, 714 ps
+     - Stepping, 625 ps
+     - Release 1.2 (base, clipped), 714 and 625 ps
+   * - Setup, worst (SS, func)
+     - +106.9 ps
+     - +17.9 ps
+     - +106.9 ps
+     - +17.9 ps
+     - +108.7 and +19.7 ps in both
+   * - Hold, FF / TT / SS
+     - +9.2 / +13.6 / +16.5 ps
+     - same
+     - +9.2 / +13.6 / +16.4 ps
+     - same
+     - +9.2, +1.5 ps at FF
+   * - Shift, setup / hold
+     - +545.5 / +9.2 ps
+     - same
+     - +244.0 / +9.2 ps
+     - same
+     - +544.4, +292.2 ps setup
+   * - Power at the workload
+     - 218.2 mW
+     - 237.4 mW
+     - 213.9 mW
+     - 232.3 mW
+     - 218.0, 213.7 mW; 237.1, 232.0 mW
+   * - IR drop, VDD / VSS
+     - 1.22% / 1.15%
+     - 1.35% / 1.27%
+     - 1.19% / 1.12%
+     - 1.32% / 1.24%
+     - 1.22% and 1.19% VDD at 714 ps
+   * - Port-register skew, core_clk (SS)
+     - 18.5 ps
+     - 18.5 ps
+     - 18.4 ps
+     - 18.4 ps
+     - 17.6, 17.5 ps
+   * - Cells in the routed DEF, synthesized
+     - 83,542 (1,091 spares), 71,037
+     - same
+     - 83,542, 69,490
+     - same
+     - 83,773, 83,899; 71,037, 69,490
+   * - frozen
+     - not applicable
+     - not applicable
+     - base_layers, pins, pin_order, outline, clock_tree, V7 to M9: 0 changes
+     - same
+     - pins, pin_order, outline, clock_tree
+   * - cells added / removed / moved / resized
+     -
+     -
+     - 22 / 22 / 0 / 0 (renamed spare flip-flops)
+     - same
+     - 165 / 39 / 16 / 88 (all-layer)
+   * - Mutants, control
+     - 27 of 30, 80%
+     - 27 of 30, 80%
+     - 27 of 30, 85%
+     - 27 of 30, 85%
+     - 27 and 26 of 30 in both
+   * - Lines, branches
+     - 99.4%, 99.1%
+     - same
+     - 99.4%, 99.6%
+     - same
+     - the same

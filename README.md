@@ -12,44 +12,52 @@ and 1.6 GHz at the slow corner (SS, 0.63 V, 100 C), with 23 SRAM macros and
 two FFT lanes a polarization.
 
 It comes in two revisions with the same outline, pins, macros, power grid and
-clock tree: the base, and the clipped-snapshot revision, a functional ECO on
-the base's routed database that rejects snapshots with too many clipped beats
-(integration notes, Registers of the two revisions).
+clock tree: the base, and the clipped-snapshot revision, which rejects
+snapshots with too many clipped beats (integration notes, Registers of the
+two revisions). The base carries 1,091 spare cells, and the clipped-snapshot
+revision is built on the base's routed database as a metal-only stepping:
+the same cells in the same places, fill included, with only wires and vias
+changed (integration notes, Spare cells and metal-only changes).
 
 ![Routed layout](runs/kinkajou_routed.png)
 
 ## Status
 
-Release 1.2 adds a 1.6 GHz grade for a 204.8 GS/s ADC: the same 128
-samples a cycle with `core_clk` at 625 ps. One layout of each revision
-serves both grades, and each revision's GDS is signed off under the
-1.4 GHz limits (`signoff/kinkajou.toml`, `signoff/kinkajou_eco.toml`) and
-under the 1.6 GHz limits (`signoff/kinkajou_1600.toml`,
-`signoff/kinkajou_eco_1600.toml`). The RTL is release 1.1's. The layout
-is now built against the 1.6 GHz functional constraints
-(`constraints/func_1600.sdc`), the placement keeps each cell's threshold
-voltage until the clock tree is built, and the flow's timer agrees with
-sign-off within measured repair margins. Restructured arithmetic and
-control RTL was tried and measured, and none of it was kept: each change
-lost at block level or took the clipped-snapshot patch over its cell
-budget (timer agreement, restructuring and grade closure records).
+Release 1.3 puts spare cells into the base and delivers the clipped-snapshot
+revision as a metal-only change on them, so that the change can be made
+after the base's masks with new metal and via masks alone. The RTL of both
+revisions, the outline, pins, macro places, power grid, clock tree plan and
+both grades are release 1.2's. The spares are sized from the clipped-snapshot
+patch itself and placed where its cones stand, with a scatter over the rest
+of the core (spare cell record). The stepping maps the patch onto free
+spares, gives the used spare flip-flops the patched registers' names, and
+routes only the touched nets (stepping record). The all-layer change of
+release 1.2 (`make eco`) still builds on the new base, under configurations
+of its own, as the fallback. The top bench gains a transfers run across
+phases of the two clocks, and every unit bench now fails with a non-zero
+exit and runs in CI (bench phase record).
 
-Release 1.2 is commit db930dd. `make signoff SIGNOFF_ARGS=--record` from an
-empty build folder on a clean checkout of that commit exited 0 in 114 minutes, with SIGNOFF PASS in all four configurations (`kinkajou` and `kinkajou_1600` 28 checks passed each, `kinkajou_eco` and `kinkajou_eco_1600` 29 each), and every one of the project's own checks passed (release
-1.2 run record). The recorded figures are in `runs/signoff.csv`, written
-by that run, and the figures below come from it unless a row says
-otherwise. Later commits change only documents, run records, the recorded
-figures that the run wrote, the CI script and the benches: the top bench
-has a transfers run on a stretched ring clock, listed as an extra bench in
-all four configurations, and every unit bench exits non-zero on a failure
-and runs in CI (bench phase record). The RTL and the layout scripts are
-release 1.2's.
+Release 1.3 is not yet claimed. `make signoff SIGNOFF_ARGS=--record` from
+an empty build folder on a clean checkout of commit 6a1482a ran 150 minutes
+and gave SIGNOFF PASS in all four configurations (`kinkajou` and
+`kinkajou_1600` 28 checks passed each, `kinkajou_eco` and
+`kinkajou_eco_1600` 29 each), and every own check passed but one: `make
+eco-scan-sim` stopped in the scan chain tracer, which could not pass a base
+inverter that the stepping keeps with its output open on a scan stitch.
+The run therefore exited 2. Commit e36617a fixes the tracer alone, and
+`make eco-scan-sim` on that run's build then passed all 17 chains (release
+1.3 run record). The candidate for release 1.3 is e36617a; its own clean
+`make signoff` has not been run yet. The recorded figures in
+`runs/signoff.csv` are the ones that run wrote, and the figures below come
+from its sign-off reports unless a row says otherwise. Commits after
+e36617a change only documents, run records, the recorded figures and the
+CI script.
 
-Release 1.1 is commit 57a9737 and release 1.0 is commit 7d5587b. Both were
-signed off by `make signoff` on clean checkouts of their commits (release
-1.1 and release run records), and both stay buildable from them, since
-every input of a build is committed. Releases are named by their commits,
-which every clone holds.
+Release 1.2 is commit db930dd, release 1.1 is commit 57a9737 and release
+1.0 is commit 7d5587b. Each was signed off by `make signoff` on a clean
+checkout of its commit (release run records), and each stays buildable
+from it, since every input of a build is committed. Releases are named by
+their commits, which every clone holds.
 
 The outline is frozen at 235.818 x 157.14 um (core 231.498 x 152.82 um),
 with the pins and macro places of release 1.0. The power grid and the
@@ -64,32 +72,33 @@ and are estimates, and so are the memories' share of power and IR drop.
 repeated by the project. Power is sign-off's at the TT corner, with the
 activity of the workload's gate-level simulation at the grade's period.
 Each revision has one layout; a figure that does not depend on the period
-is given once.
+is given once. Release 1.2's figures are in brackets, base first.
 
-| Target | Specification | Base, 1.4 GHz | Base, 1.6 GHz | Clipped-snapshot, 1.4 GHz | Clipped-snapshot, 1.6 GHz | Release 1.1 (base, clipped), 1.4 GHz | Source |
-|---|---|---|---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 21 ps uncertainty | 714 ps: at least +20 ps; 625 ps: at least 0, aim +10 ps | +108.7 ps (TT +185.7, FF +224.4) | +19.7 ps (TT +136.7, FF +175.4) | +108.7 ps (TT +188.9, FF +226.2) | +19.7 ps (TT +139.9, FF +177.2) | +33.9, +37.2 ps | sign-off slack |
-| Hold at every corner, 8 ps uncertainty | positive | +9.2 ps FF, +14.1 TT, +20.6 SS | same | +1.5 ps FF, +8.1 TT, +18.4 SS | same | +9.3, +6.6 ps FF | sign-off slack |
-| Power at the workload | 1.4 GHz at most 240 mW (goal); 1.6 GHz at most 250 mW | 218.0 mW | 237.1 mW | 213.7 mW | 232.0 mW | 215.4, 211.3 mW | sign-off power, goals |
-| Scan shift at 100 MHz | slack >= 0 | setup +544.4 ps, hold +9.2 ps | same | setup +292.2 ps, hold +1.5 ps | same | +524.1, +202.0 ps | sign-off slack, mode `shift` |
-| Ring clock | 8 ns, asynchronous to the core | timed, crossings pass | same | same | same | same | sign-off slack, crossings |
-| Throughput | at most 128 cycles a snapshot | 128 | 128 | 128 | 128 | 128, 128 | sign-off bench, goals |
-| Size | about 82,000 placed cells | 83,773 placed, 71,037 synthesized | same layout | 83,899 placed, 69,490 synthesized | same layout | 79,024, 79,150 placed | sign-off size, placement |
-| ECO size | at most 200 cells added, 1,000 moved | | | 165 added, 16 moved (39 removed, 88 resized) | same layout | 176 added, 21 moved | `make eco`, sign-off goals |
-| SLVT share | at most 25% on the placed and routed DEF; aim 23% routed | 15.2% placed, 20.9% routed | same layout | 21.0% routed | same layout | 19.7%, 19.8% | `make check`, `make eco-check` |
-| Outline and pins | 3:2, long edge south, fixed at freeze | 235.818 x 157.14 um, 648 pins south in order, 177 north | same | unchanged, macros as in the base | same | same | `make check`, sign-off frozen |
-| Utilization | 62% | 64.9% placed, 66.9% routed | same | 67.0% routed | same | 62.9%, 65.4% | `make check`, sign-off placement |
-| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, supply pins on M9 | same | same | same | same | sign-off routing |
-| Port budgets, port-register skew | 320/285 ps at 1.4 GHz, 280/250 ps at 1.6 GHz; skew at most 5% of the period | in the SDC as given; skew 17.6 ps (limit 35.7) | skew 17.6 ps (limit 31.3) | 17.5 ps | same | 26.0 ps | sign-off sdc, clocks |
-| Static IR drop | at most 2.5% a rail | 1.22% VDD (8.5 mV), 1.15% VSS | 1.35% VDD (9.4 mV), 1.27% VSS | 1.19% VDD (8.3 mV), 1.12% VSS | 1.32% VDD (9.2 mV), 1.24% VSS | 1.22%, 1.19% VDD | sign-off ir |
-| Router violations | none | 0 | 0 | 0 | 0 | 0 | sign-off routing |
-| DRC and LVS | no class of error beyond a stock block's | 0 markers outside the stock rules; LVS passes | same | same | same | same | sign-off drc, lvs |
-| Scan | full scan | 13,841 flops in 17 chains, all shift | same | 13,863 flops in 17 chains | same | same | `make scan-sim`, `make eco-scan-sim` |
-| Equivalence | netlist equal to RTL | routed netlist equal to RTL (scan_en = 0) | same | equal to the patched RTL | same | same | `make equivalence`, `make eco-equivalence`, sign-off equiv |
-| Coverage | lines 99.4%, branches 99.1% (clipped 99.6%) | lines 99.4%, branches 99.1% | same | lines 99.4%, branches 99.6% | same | same | sign-off coverage |
-| Mutants | 27 of 30 at both periods; control 80% (clipped 85%) | 27 of 30 (90.0%), control 80% | 27 of 30 (90.0%), control 80%; 26 of 30 by the design's own bench alone | 27 of 30 (90.0%), control 85%; 26 of 30 by the design's own bench alone | 27 of 30 (90.0%), control 85%; 26 of 30 by the design's own bench alone | 90.0% with the bench of 3d96772 | sign-off mutants with the transfers run, bench phase record |
-| Memory clock gates | each gate opens only on its memory's enabled cycles | 41 gates, pulses as scheduled | same | same gates | same | same | `make gate-count` |
-| Bench and free latencies | the bench passes a legal re-pipelining | four legal copies pass at 0.714 and 0.625 ns, both faulty copies fail | same | bench patch passes its runs | same | same | `make latency-probe` |
+| Target | Specification | Base, 1.4 GHz | Base, 1.6 GHz | Clipped-snapshot, 1.4 GHz | Clipped-snapshot, 1.6 GHz | Source |
+|---|---|---|---|---|---|---|
+| Core clock, setup at SS, 5% OCV, 21 ps uncertainty | 714 ps: at least +20 ps; 625 ps: at least 0, aim +10 ps | +106.9 ps (TT +195.4, FF +230.5) [+108.7] | +17.9 ps (TT +146.4, FF +181.5) [+19.7] | +106.9 ps (TT +196.5, FF +230.4) [+108.7] | +17.9 ps (TT +147.5, FF +181.4) [+19.7] | sign-off slack |
+| Hold at FF, 8 ps uncertainty | at least +5 ps | +9.2 ps [+9.2] | same | +9.2 ps [+1.5] | same | sign-off slack |
+| Hold at SS and TT | positive | +13.6 ps TT, +16.5 ps SS [+14.1, +20.6] | same | +13.6 ps TT, +16.4 ps SS [+8.1, +18.4] | same | sign-off slack |
+| Power at the workload | 1.4 GHz at most 240 mW (goal); 1.6 GHz at most 250 mW | 218.2 mW [218.0] | 237.4 mW [237.1] | 213.9 mW [213.7] | 232.3 mW [232.0] | sign-off power, goals |
+| Scan shift at 100 MHz | slack >= 0 | setup +545.5 ps, hold +9.2 ps [+544.4] | same | setup +244.0 ps, hold +9.2 ps [+292.2] | same | sign-off slack, mode `shift` |
+| Ring clock | 8 ns, asynchronous to the core | timed, crossings pass | same | same | same | sign-off slack, crossings |
+| Throughput | at most 128 cycles a snapshot | 128 | 128 | 128 | 128 | sign-off bench, goals |
+| Size | about 82,000 placed cells of logic, spares counted apart | 83,542 in the routed DEF: 82,451 logic and 1,091 spares; 71,037 synthesized [83,773 and 71,037] | same layout | 83,542: 22 spare flip-flops renamed, 153 spares used; 69,490 synthesized [83,899 and 69,490] | same layout | sign-off size, placement; spare cell record |
+| The change | metal-only: 0 cells moved, resized or removed beyond the renamed spares; `frozen` passes with `base_layers` | | | 22 added and 22 removed (renamed spare flip-flops), 0 moved, 0 resized; 39 base gates left unused in place; 409 nets rerouted [all-layer: 165 added, 16 moved] | same layout | `make stepping`, sign-off frozen and goals |
+| SLVT share | at most 25% on the placed and routed DEF; aim 23% routed | 14.7% placed, 22.4% routed [15.2%, 20.9%] | same layout | 22.4% routed [21.0%] | same layout | `make check`, `make eco-check` |
+| Outline and pins | 3:2, long edge south, fixed at freeze | 235.818 x 157.14 um, 648 pins south in order, 177 north | same | unchanged, macros as in the base | same | `make check`, sign-off frozen |
+| Utilization | 62% | 64.8% placed, 66.9% routed [64.9%, 66.9%] | same | 66.9% routed [67.0%] | same | `make check`, sign-off placement |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, supply pins on M9 | same | same; V7 to M9 unchanged from the base | same | sign-off routing, frozen |
+| Port budgets, port-register skew | 320/285 ps at 1.4 GHz, 280/250 ps at 1.6 GHz; skew at most 5% of the period | in the SDC as given; skew 18.5 ps (limit 35.7) [17.6] | skew 18.5 ps (limit 31.3) | 18.4 ps [17.5] | same | sign-off sdc, clocks |
+| Static IR drop | at most 2.5% a rail | 1.22% VDD (8.5 mV), 1.15% VSS [1.22%] | 1.35% VDD (9.4 mV), 1.27% VSS [1.35%] | 1.19% VDD (8.3 mV), 1.12% VSS [1.19%] | 1.32% VDD (9.2 mV), 1.24% VSS [1.32%] | sign-off ir |
+| Router violations | none | 0 | 0 | 0 | 0 | sign-off routing |
+| DRC and LVS | no class of error beyond a stock block's | 0 markers outside the stock rules; LVS passes | same | same | same | sign-off drc, lvs |
+| Scan | full scan | 13,922 flip-flops in 17 chains, 81 of them spares, all shift | same | the same chains | same | `make scan-sim`, `make eco-scan-sim` |
+| Equivalence | netlist equal to RTL | routed netlist equal to RTL (scan_en = 0) | same | equal to the patched RTL | same | `make equivalence`, `make eco-equivalence`, sign-off equiv |
+| Coverage | lines 99.4%, branches 99.1% (clipped 99.6%) | lines 99.4%, branches 99.1% | same | lines 99.4%, branches 99.6% | same | sign-off coverage |
+| Mutants | 27 of 30 at both periods; control 80% (clipped 85%) | 27 of 30 (90.0%), control 80% [27] | 27 of 30 (90.0%), control 80% [26] | 27 of 30 (90.0%), control 85% [27] | 27 of 30 (90.0%), control 85% [26] | sign-off mutants, with the transfers run |
+| Memory clock gates | each gate opens only on its memory's enabled cycles | 41 gates, pulses as scheduled | same | same gates | same | `make gate-count` |
+| Bench and free latencies | the bench passes a legal re-pipelining | four legal copies pass at 0.714 and 0.625 ns, both faulty copies fail | same | bench patch passes its runs | same | `make latency-probe` |
 
 ## Closed and open
 
@@ -97,21 +106,25 @@ Closed:
 
 - specification, interface, design review and integration notes in `doc/`,
   with both grades' clocks, port budgets, timing budgets by path type,
-  latency in ns, power, current and drop, and the views of each grade;
+  latency in ns, power, current and drop, the views of each grade and the
+  spare cells with the procedure of a metal-only change;
 - RTL of every unit and the self-checking testbench with its bit-exact
   reference model, and the clipped-snapshot revision as patches to both;
-- synthesis, floorplan, power grid, scan, placement, clock tree, routing
-  with a hold fix on the routed database, GDS and hand-off views of both
-  revisions, built against the 1.6 GHz constraints, each stage a script
-  with a checkpoint;
+- synthesis, floorplan, power grid, scan, placement with spare cells,
+  clock tree, routing with a hold fix on the routed database, GDS and
+  hand-off views of both revisions, built against the 1.6 GHz constraints,
+  each stage a script with a checkpoint;
+- the spare mix sized from the clipped-snapshot patch and placed on its
+  cones, spare flip-flops clocked and chained in the base, port buffers on
+  the clip flags, and a generated spare-cell map (`doc/spare_map.csv`,
+  `doc/spare_map.svg`);
+- the clipped-snapshot change as a metal-only stepping on the routed base,
+  proven equal to the patched RTL, with `frozen` passing on `base_layers`,
+  and the all-layer change kept as the fallback under its own
+  configurations, built and timed in CI;
 - the flow's timer in agreement with sign-off, with the remaining gap in
   named, measured repair margins, and threshold voltages chosen after the
   clock tree (timer agreement and grade closure records);
-- restructured arithmetic and control RTL for 625 ps, each change measured
-  and none kept (restructuring records);
-- the clipped-snapshot change as a scripted ECO on the routed base, proven
-  equal to the patched RTL, with its cell budget measured on every
-  candidate base;
 - the whole sign-off of both revisions under both grades, and the
   project's own checks (`make check`, the grid analysis, equivalence, scan
   shift, four-state run, clipped-snapshot bench, gate count, eco-check,
@@ -119,39 +132,48 @@ Closed:
 - delivered constraints of `func`, `func_1600` and `shift`, with a view
   check that times all three at both corners and fails on an unconstrained
   endpoint not listed with a reason;
-- the power at both periods, broken down as in release 1.1's records;
 - a testbench that takes every latency the interface leaves free from the
-  run, and the latency probe on re-pipelined and faulty copies of the RTL;
-- CI in a clean checkout with an empty HOME, now with the 1.6 GHz bench,
-  mutants and timing.
+  run, a transfers run across phases of the two clocks, unit benches that
+  fail on a wrong result, and the latency probe on re-pipelined and faulty
+  copies of the RTL;
+- CI in a clean checkout with an empty HOME, with the unit benches, both
+  grades' function checks, and the build and timing of both
+  clipped-snapshot layouts.
 
 Open:
 
-Nothing is listed in `signoff/pending`. These limits of what was checked
-remain:
+Nothing is listed in `signoff/pending`. Release 1.3 waits for one clean
+`make signoff` of e36617a, the only change since the release run being the
+scan chain tracer's fix. These limits of what was checked remain:
 
-- the clipped-snapshot revision's hold at the fast corner is +1.5 ps,
-  on the scan stitch out of a flop that its patch added (release 1.1:
-  +6.6 ps). It is positive as the target asks, but leaves little for a
-  chip-level flat analysis, which can read hold inside a block a few ps
-  worse;
-- at 0.625 ns mutant 20 (the shortened configuration handshake) is caught
-  only by the transfers run, which sweeps CONFIG writes across a period
-  start on a stretched ring clock. That run is an extra bench, because the
-  design's bench already has the twelve runs that sign-off allows, and
-  sign-off does not count an extra bench at a release, where the bench
-  alone reads 26 of 30 (bench phase record). Survivor
-  21 keeps the FFT's busy flag one cycle longer, which at the ports is the
-  same as a legal design with a slower FFT and a faster spectral stage;
-  the FFT unit bench catches it. Survivor 5 (a square root comparison bit)
-  and 31 (an inverted gated write clock, which the gate count bench
-  catches) keep their written reasons (function checks and testbench
-  latency records);
+- mutant 20 (the shortened configuration handshake) is caught at 0.625 ns
+  only by the transfers run, which is an extra bench: the design's bench
+  already has the twelve runs that sign-off allows, and sign-off does not
+  count an extra bench in a `--release` run, where the bench alone reads
+  26 of 30 at 0.625 ns in the base and at both periods in the clipped
+  revision (bench phase record). Survivor 21 keeps the FFT's busy flag one
+  cycle longer, which at the ports is the same as a legal design with a
+  slower FFT and a faster spectral stage; the FFT unit bench catches it.
+  Survivor 5 (a square root comparison bit) and 31 or 32 (an inverted
+  gated write clock, which the gate count bench catches) keep their written
+  reasons (function checks and testbench latency records);
+- the transfers run checks the order and content of the status words but
+  no time bound, which the interface does not give for the base; the
+  clipped bench's rejection transfers still run at one phase of the clocks;
+- the clip count's spare site stands where the patch's cones stood in
+  release 1.2's layout, 90 um north of the snapshot port that the plan
+  names, and `u_capture.beat_clip` took a spare 48 um from its ideal place,
+  since its branch has two spare flip-flops, both on that site;
+- the spare mix covers the clipped-snapshot patch and common gates; a later
+  change that needs a function outside it, or more registers on a gated
+  branch than the spares there, cannot be made in metal alone;
+- the stepping's setup search judges slack at the global route, which read
+  the worst patched path 22 ps worse than the extracted wires;
+- the SLVT share moved by two points between two neighbouring layouts of
+  the spare-cell base (22.4% and 24.2%), as it did between candidates in
+  release 1.2; the aim of 23% is met by the delivered base only;
 - the flush run lets a flush outlast the FFT by up to nine cycles;
 - the latency probe's copies were simulated only, and not synthesized;
-- each candidate base was laid out once, and the SLVT share moved from
-  16% to 26% between neighbouring RTL versions, so the restructuring
-  records cannot rank changes finer than that spread;
 - the flow's timer still reads output ports about 36 ps worse than
   sign-off, a difference in the port budgets' reference that no flow
   command changes; the repair margins cover register paths only;
@@ -165,7 +187,12 @@ remain:
 - sign-off's equivalence compares with `scan_en` held at 0 and leaves the
   scan outputs out; the scan shift simulation covers the chains;
 - the gate count benches run at the unit level on the base RTL;
-- the views' fast-corner hold reads about 1 ps better than sign-off's.
+- the views' fast-corner hold reads about 1 ps better than sign-off's;
+- CI leaves the `constrained` check to the whole sign-off to stay nearer
+  its time aim;
+- the stepping stage repeats the detailed-route and helper code of the
+  all-layer stage (about 30 lines), kept apart so that the release run's
+  scripts stay as run.
 
 The run records in `runs/` give the figures, causes and fixes of every run
 that decided something, and the runs table there lists them.
@@ -179,23 +206,30 @@ command's lock, design, bench, coverage and mutant checks under the
 1.6 GHz configuration, the four-state simulation, the clipped-snapshot
 bench, the memory clock gate count, the unit benches and the latency
 probe. Once the flow has ended it runs the early sign-off on the placed
-design, the sign-off routing check, the sign-off layout and timing checks on the routed design
-(placement, macros, grid, antenna, slack, electrical, constrained),
-equivalence of the routed netlist with the RTL, the scan shift simulation,
-the floorplan and scan check on the placed and the routed DEF, and the
-floorplan grid analysis, and after them the slack, electrical and
-constrained checks under the 1.6 GHz configuration. A step fails CI unless
-its miss is listed in `signoff/pending`.
+design, the sign-off routing check, the sign-off layout and timing checks
+on the routed design (placement, macros, grid, antenna, slack,
+electrical), equivalence of the routed netlist with the RTL, the scan
+shift simulation, the floorplan and scan check on the placed and the
+routed DEF, and the floorplan grid analysis. It then builds the stepping
+and runs the slack and electrical checks under the 1.6 GHz configuration
+on the base, and on the stepping the frozen, slack and electrical checks
+under the 1.6 GHz configuration, `make eco-check` and `make
+eco-equivalence`; last it builds the all-layer change and runs its frozen
+and slack checks under its own 1.6 GHz configuration. The cell-count
+goals need the power figure of a whole run, so CI reads the counts from
+the frozen check and leaves the goals to the whole sign-off. A step fails CI
+unless its miss is listed in `signoff/pending`.
 
 `make signoff` is the release run: it rebuilds the base to GDS with its
 views, runs the whole sign-off under both grades' configurations and the
-project's own checks on it, then builds the clipped-snapshot layout on the
-base's routed database with its views and runs that revision's whole
-sign-off under both grades and its own checks. The four sign-off runs go
-one after another (`SIGNOFF_SIDE_BY_SIDE=1` runs a revision's two grades
-side by side, which the machine's memory did not hold in a trial), and
+project's own checks on it, then builds the stepping on the base's routed
+database with its views and runs that revision's whole sign-off under both
+grades and its own checks. The four sign-off runs go one after another
+(`SIGNOFF_SIDE_BY_SIDE=1` runs a revision's two grades side by side, which
+the machine's memory did not hold in a trial), and
 `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`. It fails if any step
-fails.
+fails. The all-layer change is not part of it; it is signed off in full
+only if it becomes the delivered revision.
 
 | Target | What it does |
 |---|---|
@@ -212,7 +246,9 @@ fails.
 | `make path-classes` | setup paths of a routed database under the 1.6 GHz constraints, grouped by class and unit (1.6 GHz timing record) |
 | `make timer-agreement` | the flow's timing view of a routed database against sign-off's listing, endpoint by endpoint (timer agreement record) |
 | `make eco-rtl`, `eco-bench` | the clipped-snapshot revision as a patched copy, and its bench |
-| `make eco`, `eco-check`, `eco-equivalence`, `eco-scan-sim` | the clipped-snapshot layout on the routed base, and its floorplan, equivalence and scan checks |
+| `make stepping`, `eco-check`, `eco-equivalence`, `eco-scan-sim` | the clipped-snapshot revision as a metal-only change on the base's spares, in `build/kinkajou_eco/`, and its floorplan, equivalence and scan checks |
+| `make eco` | the clipped-snapshot revision as an all-layer change on the routed base, in `build/kinkajou_eco_cells/` (configurations `kinkajou_eco_cells` and `kinkajou_eco_cells_1600`) |
+| `make spare-map` | the spare-cell map of the base, `doc/spare_map.csv` and `doc/spare_map.svg` |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
 committed files. The flow runs at a fixed four threads, so that its results
@@ -237,9 +273,9 @@ flow scripts in place.
 | `tests/` | unit testbenches, the scan and four-state benches, and the RTL copies of the latency probe (`tests/cases/`) |
 | `constraints/` | SDC for the `func` mode of each grade (`func.sdc`, `func_1600.sdc`) and for `shift`; the flow closes against `func_1600.sdc` |
 | `flow/` | the layout scripts, one a stage, and their settings |
-| `scripts/` | the floorplan check, the ECO patch, the IR map, CI and other helpers |
+| `scripts/` | the floorplan check, the ECO patch, the spare mix and map, the IR map, CI and other helpers |
 | `tools/` | tool-specific make rules, the synthesis script and the equivalence job |
-| `signoff/` | the sign-off configurations of both revisions at both grades, the locked limits of both grades and the list of open items |
+| `signoff/` | the sign-off configurations of both revisions at both grades, with the all-layer change's pair, the locked limits of both grades and the list of open items |
 | `eco/` | the clipped-snapshot revision as patches to the RTL and the bench, and its design descriptions for both grades |
-| `doc/` | specification, interface, design review and integration notes |
+| `doc/` | specification, interface, design review, integration notes and the spare-cell map |
 | `runs/` | the table of runs, a record of each run that decided something, the recorded figures, the layout and IR pictures |
