@@ -42,7 +42,7 @@ reads a scan stitch net. The tracer took its output pin for granted and
 stopped before any simulation. Commit e36617a makes it pass over a buffer
 or inverter with an open output and changes nothing else. In the same
 clone, updated to e36617a, ``make eco-scan-sim`` on this run's build then
-traced 17 chains (844 and 845 flops, 412 in the ring chain) and passed:
+traced 17 chains (844 and 845 flops, 403 in the ring chain) and passed:
 ``scan shift: all 17 chains passed``. A clean ``make signoff`` of e36617a
 is still to be run, so release 1.3 is not claimed.
 
