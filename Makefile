@@ -183,13 +183,14 @@ $(ECO_BUILD_DIR)/rtl.f: $(ECO_DIR)/patched
 	printf '%s\n' $(abspath $(ECO_RTL)) > $@
 
 # checksums of the base's layout and netlist, rewritten only when they change, so that a new base
-# reruns the patch and a base rewritten with the same content does not
+# reruns the patch and a base rewritten with the same content does not. Each make writes its own
+# temporary file, since CI runs two checks of the revision side by side.
 $(ECO_BUILD_DIR)/base.id: FORCE
 	@test -f $(BUILD_DIR)/5_route.odb -a -f $(BUILD_DIR)/final.def -a -f $(BUILD_DIR)/final.v \
 	  || { echo "eco: no routed base in $(BUILD_DIR); run make route first" >&2; exit 1; }
 	@mkdir -p $(@D)
-	@sha256sum $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ECO_BUILD_DIR)/patch.txt: $(ECO_BUILD_DIR)/synth.v $(ECO_BUILD_DIR)/base.id scripts/eco_patch.py
 	python3 scripts/eco_patch.py --base $(BUILD_DIR)/final.v --new $< --liberty $(CELL_LIBS) $(MACRO_LIBS) \
