@@ -127,3 +127,12 @@ the run wrote.
      - 99.4%, 99.6%
      - same
      - the same
+
+CI on a clean clone of 11539ed with an empty HOME ran 1,557 s and passed
+21 of its 22 steps, the stepping's build and timing and the all-layer
+change's among them. ``make eco-check`` failed without checking anything:
+it and ``make eco-equivalence`` ran side by side, and both makes rewrote the
+base checksum through one temporary file, which one of them moved away
+before the other could. Commit 3cb4b6e gives each make a file of its own;
+on the same CI build the two then ran side by side again and passed (0
+failed; EQUIVALENT).

@@ -46,12 +46,17 @@ eco-scan-sim` stopped in the scan chain tracer, which could not pass a base
 inverter that the stepping keeps with its output open on a scan stitch.
 The run therefore exited 2. Commit e36617a fixes the tracer alone, and
 `make eco-scan-sim` on that run's build then passed all 17 chains (release
-1.3 run record). The candidate for release 1.3 is e36617a; its own clean
-`make signoff` has not been run yet. The recorded figures in
-`runs/signoff.csv` are the ones that run wrote, and the figures below come
-from its sign-off reports unless a row says otherwise. Commits after
-e36617a change only documents, run records, the recorded figures and the
-CI script.
+1.3 run record). CI on a clean clone of 11539ed with an empty HOME took 26
+minutes and passed 21 of its 22 steps; `make eco-check` failed because it
+and `make eco-equivalence`, run side by side, raced on one temporary file
+of the base checksum rule. Commit 3cb4b6e gives each make its own file, and
+on that CI build both then passed side by side. The candidate for release
+1.3 is 3cb4b6e, whose only changes since the release run are those two
+fixes and documents; its own clean `make signoff` has not been run yet.
+The recorded figures in `runs/signoff.csv` are the ones that the release
+run wrote, and the figures below come from its sign-off reports unless a
+row says otherwise. Commits after 3cb4b6e change only documents and run
+records.
 
 Release 1.2 is commit db930dd, release 1.1 is commit 57a9737 and release
 1.0 is commit 7d5587b. Each was signed off by `make signoff` on a clean
@@ -143,8 +148,8 @@ Closed:
 Open:
 
 Nothing is listed in `signoff/pending`. Release 1.3 waits for one clean
-`make signoff` of e36617a, the only change since the release run being the
-scan chain tracer's fix. These limits of what was checked remain:
+`make signoff` of 3cb4b6e, the only changes since the release run being the
+scan chain tracer's fix and the checksum rule's temporary file. These limits of what was checked remain:
 
 - mutant 20 (the shortened configuration handshake) is caught at 0.625 ns
   only by the transfers run, which is an extra bench: the design's bench
