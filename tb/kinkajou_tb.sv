@@ -6,7 +6,7 @@ module kinkajou_tb;
   localparam bit [7:0] NODE_ID = 8'h2A;
   localparam bit [7:0] OTHER_NODE = 8'h17;
   localparam real RING_PERIOD = 8.0;
-  // the transfers run stretches the ring period by this much. At 8 ns the ring edges meet only five
+  // the transfers part stretches the ring period by this much. At 8 ns the ring edges meet only five
   // phases of a 625 ps core_clk, and stretched they drift through all of them, once in about 140
   // ring cycles at 625 ps and 90 at 714 ps
   localparam real RING_STRETCH = 0.0046;
@@ -935,9 +935,25 @@ module kinkajou_tb;
     ring_rise_cycle = ring_cycle;
     first_take_pending = 1;
     wait_ring(6);
+    expect_reset_state("first reset");
+  endtask
+
+  task automatic expect_reset_state(string what);
     expect_register(REG_ID, ID_VALUE, "identity after reset");
     expect_register(REG_CONFIG, CONFIG_RESET, "configuration after reset");
-    wait_snap_ready("first reset");
+    wait_snap_ready(what);
+  endtask
+
+  // A second part of a run starts from a reset of both domains. The ring period changes while
+  // both are held, so that no word or handshake is in flight across the change.
+  task automatic restart_run(real new_ring_period);
+    schedule_reset(1, 1, 12, 2);
+    while (!reset_active)
+      @(posedge ring_clk);
+    ring_period = new_ring_period;
+    wait_reset_done();
+    $display("second part after a reset of both domains, ring period %0.4f ns", ring_period);
+    expect_reset_state("second part");
   endtask
 
   task automatic finish_run();
@@ -1687,16 +1703,16 @@ module kinkajou_tb;
     int outcomes[$];
     real earliest_start;
     int first_count;
+    int frames_before = frames_started;
     status_t image;
     bit sticky;
-    start_run(100.0);
     set_config(4, -30, 30);
 
     // time from a period's last snapshot to its frame
     send_snapshots(16, SNAP_SIGNAL);
-    wait_committed(16, "transfers");
+    wait_epoch_committed(16, "transfers");
     commit_cycle = core_cycle;
-    while (frames_started < 1)
+    while (frames_started < frames_before + 1)
       @(posedge core_clk);
     frame_delay = core_cycle - commit_cycle;
     drain("transfers");
@@ -1878,7 +1894,7 @@ module kinkajou_tb;
     case (test_name)
       "reset_transfer": watchdog_ns = 300000.0;
       "exact": watchdog_ns = 100000.0;
-      "config": watchdog_ns = 150000.0;
+      "config": watchdog_ns = 350000.0;
       "transfers": watchdog_ns = 200000.0;
       default: watchdog_ns = 60000.0;
     endcase
@@ -1972,9 +1988,16 @@ module kinkajou_tb;
       "reset_min": run_reset_min();
       "reset_transfer": run_reset_transfer();
       "extremes": run_extremes();
-      "config": run_config();
+      "config": begin
+        run_config();
+        restart_run(RING_PERIOD + RING_STRETCH);
+        run_transfers();
+      end
       "malformed": run_malformed();
-      "transfers": run_transfers();
+      "transfers": begin
+        start_run(100.0);
+        run_transfers();
+      end
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
