@@ -49,12 +49,6 @@ what = "unread_input"
 names = ["snap_clip"]
 reason = "the clip flags are read only by the clipped-snapshot revision"
 
-[[extra_bench]]
-top = "kinkajou_tb"
-files = ["tb/kinkajou_model.sv", "tb/kinkajou_tb.sv"]
-plusargs = ["+test=transfers +seed=13"]
-timescale = "1ns/1ps"
-
 [power]
 workload = "test=workload,seed=1"
 

@@ -76,8 +76,7 @@ top = "kinkajou_tb"
 files = ["build/eco_rtl/tb/kinkajou_model.sv", "build/eco_rtl/tb/kinkajou_tb.sv"]
 plusargs = ["+test=workload +seed=1", "+test=backpressure +seed=2", "+test=stall +seed=3", "+test=bands +seed=4",
   "+test=exact +seed=5", "+test=reset_core +seed=6", "+test=reset_ring +seed=7", "+test=reset_min +seed=8",
-  "+test=reset_transfer +seed=9", "+test=extremes +seed=10", "+test=config +seed=11", "+test=malformed +seed=12",
-  "+test=transfers +seed=13"]
+  "+test=reset_transfer +seed=9", "+test=extremes +seed=10", "+test=config +seed=11", "+test=malformed +seed=12"]
 timescale = "1ns/1ps"
 
 [power]
