@@ -401,9 +401,12 @@ reading release 1.2.
        request dropped before its acknowledge) survived. At 0.714 ns only
        the position of the two-write window caught it.
      - serious
-     - A run on a stretched ring clock sweeps three CONFIG writes across
+     - After its own checks the config run resets both domains and goes on
+       with the ring clock stretched. It sweeps three CONFIG writes across
        the period start, checks that a write stored while a transfer is in
        flight never reaches the core, and polls eight statuses in a row.
-       It is an extra bench, which sign-off does not count at a release.
-     - ``+test=transfers`` in the mutant checks of all four configurations
-       (bench phase record)
+       It is one of the twelve runs of the base's own bench, so sign-off
+       counts it at a release of the base. The clipped-snapshot revision
+       runs the base bench as an extra bench.
+     - ``+test=config`` in the bench, coverage, mutant and gate-level
+       checks (bench phase record)
