@@ -33,9 +33,9 @@ of the core (spare cell record). The stepping maps the patch onto free
 spares, gives the used spare flip-flops the patched registers' names, and
 routes only the touched nets (stepping record). The all-layer change of
 release 1.2 (`make eco`) still builds on the new base, under configurations
-of its own, as the fallback. The top bench gains a transfers run across
-phases of the two clocks, and every unit bench now fails with a non-zero
-exit and runs in CI (bench phase record).
+of its own, as the fallback. The top bench's config run goes on to a
+transfers test across phases of the two clocks, and every unit bench now
+fails with a non-zero exit and runs in CI (bench phase record).
 
 Release 1.3 is not yet claimed. `make signoff SIGNOFF_ARGS=--record` from
 an empty build folder on a clean checkout of commit 6a1482a ran 150 minutes
@@ -101,7 +101,7 @@ is given once. Release 1.2's figures are in brackets, base first.
 | Scan | full scan | 13,922 flip-flops in 17 chains, 81 of them spares, all shift | same | the same chains | same | `make scan-sim`, `make eco-scan-sim` |
 | Equivalence | netlist equal to RTL | routed netlist equal to RTL (scan_en = 0) | same | equal to the patched RTL | same | `make equivalence`, `make eco-equivalence`, sign-off equiv |
 | Coverage | lines 99.4%, branches 99.1% (clipped 99.6%) | lines 99.4%, branches 99.1% | same | lines 99.4%, branches 99.6% | same | sign-off coverage |
-| Mutants | 27 of 30 at both periods; control 80% (clipped 85%) | 27 of 30 (90.0%), control 80% [27] | 27 of 30 (90.0%), control 80% [26] | 27 of 30 (90.0%), control 85% [27] | 27 of 30 (90.0%), control 85% [26] | sign-off mutants, with the transfers run |
+| Mutants | 27 of 30 at both periods; control 80% (clipped 85%) | 27 of 30 (90.0%), control 80% [27] | 27 of 30 (90.0%), control 80% [26] | 27 of 30 (90.0%), control 85% [27] | 27 of 30 (90.0%), control 85% [26] | sign-off mutants, with the config run's transfers part |
 | Memory clock gates | each gate opens only on its memory's enabled cycles | 41 gates, pulses as scheduled | same | same gates | same | `make gate-count` |
 | Bench and free latencies | the bench passes a legal re-pipelining | four legal copies pass at 0.714 and 0.625 ns, both faulty copies fail | same | bench patch passes its runs | same | `make latency-probe` |
 
@@ -138,9 +138,9 @@ Closed:
   check that times all three at both corners and fails on an unconstrained
   endpoint not listed with a reason;
 - a testbench that takes every latency the interface leaves free from the
-  run, a transfers run across phases of the two clocks, unit benches that
-  fail on a wrong result, and the latency probe on re-pipelined and faulty
-  copies of the RTL;
+  run, transfers across phases of the two clocks in the config run, unit
+  benches that fail on a wrong result, and the latency probe on
+  re-pipelined and faulty copies of the RTL;
 - CI in a clean checkout with an empty HOME, with the unit benches, both
   grades' function checks, and the build and timing of both
   clipped-snapshot layouts.
@@ -151,18 +151,18 @@ Nothing is listed in `signoff/pending`. Release 1.3 waits for one clean
 `make signoff` of 3cb4b6e, the only changes since the release run being the
 scan chain tracer's fix and the checksum rule's temporary file. These limits of what was checked remain:
 
-- mutant 20 (the shortened configuration handshake) is caught at 0.625 ns
-  only by the transfers run, which is an extra bench: the design's bench
-  already has the twelve runs that sign-off allows, and sign-off does not
-  count an extra bench in a `--release` run, where the bench alone reads
-  26 of 30 at 0.625 ns in the base and at both periods in the clipped
-  revision (bench phase record). Survivor 21 keeps the FFT's busy flag one
-  cycle longer, which at the ports is the same as a legal design with a
-  slower FFT and a faster spectral stage; the FFT unit bench catches it.
+- mutant 20 (the shortened configuration handshake) is caught by the
+  config run, one of the base bench's twelve runs, so a `--release` run
+  counts it in the base. The clipped-snapshot revision runs the base bench
+  as an extra bench, which a `--release` run does not count, and its own
+  bench alone reads 26 of 30 at both periods (bench phase record).
+  Survivor 21 keeps the FFT's busy flag one cycle longer, which at the
+  ports is the same as a legal design with a slower FFT and a faster
+  spectral stage; the FFT unit bench catches it.
   Survivor 5 (a square root comparison bit) and 31 or 32 (an inverted
   gated write clock, which the gate count bench catches) keep their written
   reasons (function checks and testbench latency records);
-- the transfers run checks the order and content of the status words but
+- the transfers part checks the order and content of the status words but
   no time bound, which the interface does not give for the base; the
   clipped bench's rejection transfers still run at one phase of the clocks;
 - the clip count's spare site stands where the patch's cones stood in
