@@ -272,3 +272,178 @@ Not checked
   REJECT transfers still run at one phase relation.
 * The scan bench needs a routed netlist, and no layout was built here, so
   it was not seen failing.
+
+Transfers in the config run
+---------------------------
+
+Sign-off does not count an extra bench at a release, so with the transfers
+run outside the twelve runs the base still read 26 of 30 at 0.625 ns there.
+The transfers test is now a second part of ``+test=config +seed=11``. When
+the config part has made its last check, both domains are reset for 12
+ring cycles as in the reset runs, and the model follows the reset. The ring
+period changes from 8.0 to 8.0046 ns while both resets are held, so that no
+word or handshake is in flight across the change. The second part checks
+ID, the reset value of CONFIG and ``snap_ready`` as at the start of a run,
+and then runs the trials and the status poll of the transfers test with
+counts taken from that reset. The config part keeps its 8 ns ring clock,
+and every run keeps its name, plusargs and checks in their order. The
+config run's watchdog is 350 us, the sum of both parts'. ``+test=transfers
++seed=13`` still runs on its own for debugging, and no sign-off
+configuration lists it now. The clipped bench patch still applies, with its
+one hunk 16 lines further down, so it was left as it was.
+
+From the config run at 0.714 ns (``fn_714`` below):
+
+.. code-block:: text
+
+   run config seed 11 core period 0.714 ns ring period 8.0000 ns ring phase 7.50 ns
+   the period takes the second write up to offset 38 and the first up to 104
+   second part after a reset of both domains, ring period 8.0046 ns
+   the first write reaches the period when queued up to 107 cycles after its first commit
+   summary: 848 snapshots committed, 52 periods, 52 frames, 2345 ring words, longest frame delay 1414, 130237 ns
+
+The config run takes 130 us of simulated time at 0.714 ns and 117 us at
+0.625 ns, against 56 and 50 us before, and about 1.3 s in sign-off's
+simulation. The standalone transfers run gives the same summary as before.
+
+Each configuration ran ``signoff run signoff/NAME.toml --only mutants
+--out build/signoff/OUT`` on commit 992320d, with ``make eco-rtl`` first
+for the clipped-snapshot ones. The time is the check's own figure, with the
+cores given by ``-j``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Out folder
+     - All (survivors)
+     - Mutant 20 caught by
+     - Control (survivors)
+     - Time
+   * - ``kinkajou``, 0.714 ns
+     - ``mut_714``
+     - 27 of 30 (5, 21, 31)
+     - ``test=config,seed=11``
+     - 80% (93, 102, 108, 110)
+     - 1,055 s, ``-j 2``
+   * - ``kinkajou_1600``, 0.625 ns
+     - ``mut_1600``
+     - 27 of 30 (5, 21, 31)
+     - ``test=config,seed=11``
+     - 80% (93, 102, 108, 110)
+     - 1,009 s, ``-j 2``
+   * - ``kinkajou_eco``, 0.714 ns
+     - ``mut_eco_714``
+     - 27 of 30 (5, 21, 32)
+     - ``kinkajou_tb.test=config,seed=11``
+     - 85% (94, 104, 110)
+     - 1,216 s, ``-j 2``
+   * - ``kinkajou_eco_1600``, 0.625 ns
+     - ``mut_eco_1600``
+     - 27 of 30 (5, 21, 32)
+     - ``kinkajou_tb.test=config,seed=11``
+     - 85% (94, 104, 110)
+     - 1,773 s, ``-j 1``
+
+The survivors are those of the earlier sections, with their written
+reasons. The base has no extra bench now, so its figures are also what a
+release counts. The clipped-snapshot configurations run the base bench as
+an extra bench beside their own four clipped runs, and there sign-off
+notes "86.7% by the design's own bench alone, which is what binds at a
+release", which is 26 of 30.
+
+At 0.625 ns the config part alone does not catch mutant 20, and two of the
+nine sweep trials of the transfers part do (``mut_1600``,
+``mutants/runs/20.log``):
+
+.. code-block:: text
+
+   BENCH FAIL t=87481.986ns core_cycle=139748 ring_cycle=10932: period took the second of three
+              writes, stored while the first was in flight, with the first launched 75 cycles after
+              the period's first commit
+   BENCH FAIL t=89787.138ns core_cycle=143430 ring_cycle=11220: period took the second of three
+              writes, stored while the first was in flight, with the first launched 62 cycles after
+              the period's first commit
+
+The transfers run with seed 13 failed five trials on the same fault. At
+0.714 ns the config part fails first (``the period between two writes did
+not take the first``), and three sweep trials follow.
+
+``--only bench,coverage`` in each configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Out folder
+     - Bench
+     - All runs simulated
+     - Lines
+     - Branches
+   * - ``kinkajou``
+     - ``fn_714``
+     - 16 of 16 items, 956 s
+     - 4.3 s
+     - 99.405% (668 of 672)
+     - 99.127% (227 of 229)
+   * - ``kinkajou_1600``
+     - ``fn_1600``
+     - 16 of 16 items, 1,010 s
+     - 5.2 s
+     - 99.405% (668 of 672)
+     - 99.127% (227 of 229)
+   * - ``kinkajou_eco``
+     - ``fn_eco_714``
+     - 8 of 8 items, 845 s
+     - 0.4 s
+     - 99.424% (691 of 695)
+     - 99.578% (236 of 237)
+   * - ``kinkajou_eco_1600``
+     - ``fn_eco_1600``
+     - 8 of 8 items, 994 s
+     - 0.3 s
+     - 99.424% (691 of 695)
+     - 99.578% (236 of 237)
+
+The bench time includes the build at ``-j 1``, and the simulated time is
+sign-off's ``rtl_simulation_s``, far under the 40 s of the bench's limit.
+In the clipped-snapshot configurations the bench check runs the four
+clipped runs alone, and the base bench, its config run included, runs in
+the coverage and mutant checks. The uncovered points are those of release
+1.2.
+
+``--only gatesim`` ran every run of the design's bench on the synthesized
+and the final netlist of the spare-cell base and its stepping, from three
+random starts and from all ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Out folder
+     - Result
+     - Time
+   * - ``kinkajou``, 0.714 ns
+     - ``gatesim_714``
+     - 24 of 24 items, each from four starts
+     - 2,242 s, ``-j 1``
+   * - ``kinkajou_eco``, 0.714 ns
+     - ``gatesim_eco_714``
+     - 8 of 8 items, each from four starts
+     - 515 s, ``-j 2``
+
+The config run passed from every start on both netlists of the base, with
+the same summary as in the RTL simulation. On the final netlist it took 34
+to 45 s a start, against 11 to 12 s on the synthesized one. The clipped
+configuration's gate-level check runs only its four clipped runs, so the
+base bench's config run was not run on the stepping's netlists.
+
+Not checked in this step:
+
+* The clipped-snapshot revision still reads 26 of 30 by its own bench
+  alone, which binds at a release. Its base bench is an extra bench, and
+  no clipped run catches mutant 20.
+* At 0.625 ns mutant 20 is caught by two trials of the sweep, where the
+  standalone transfers run with seed 13 failed five. No other seed of the
+  config run was tried.
+* ``+test=transfers`` is now run by no sign-off check.
