@@ -1,5 +1,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/report.tcl
+source $::env(FLOW_DIR)/change.tcl
+set change_name eco
 set started [clock seconds]
 set_thread_count $threads
 set base $::env(BASE_DIR)
@@ -53,26 +55,6 @@ proc is_repeater {inst} {
   expr {[string match BUF* $master] || [string match HB* $master] || [string match INV* $master]}
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
-# the clock gate or port behind a clock net, through the tree's buffers
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
-    set driver [driver_of $net]
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    if {[$inst findITerm GCLK] ne "NULL"} { return [list inst [string map {\\ {}} [$inst getName]]] }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
 # the clock port behind a clock net, through gates too
 proc clock_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
@@ -81,15 +63,6 @@ proc clock_port {net} {
     set net [[[[ord::get_db_block] findInst [lindex $root 1]] findITerm CLK] getNet]
   }
   return ""
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc distance {first second} {
-  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
 }
 
 # flops behind a net, through buffers on the scan path
@@ -161,10 +134,6 @@ global_route -start_incremental
 
 set scan_master [dict create {*}$scan_swap]
 set touched [dict create]
-proc touch {net} {
-  global touched
-  if {$net ne "NULL"} { dict set touched [$net getName] 1 }
-}
 
 # repair may destroy a touched net, so nets are looked up again by name
 proc destroy_wires {} {
@@ -181,13 +150,6 @@ proc destroy_wires {} {
 }
 
 set added {}
-# The database names a register read from the netlist with its brackets escaped, and the DEF and
-# the parasitics keep them so. A new register named with bare brackets loses its parasitics in
-# sign-off, so its name is written the same way.
-proc db_name {name} {
-  if {[string first "\\\[" $name] >= 0} { return $name }
-  string map {[ \\[ ] \\]} $name
-}
 
 set new_flops {}
 set new_nets [dict create]
@@ -485,41 +447,8 @@ destroy_wires
 global_route -end_incremental
 report_stage "eco, repaired" $started
 
-# detailed route on the route stage's layers, since with M1 the router restarts on the whole die
-# and leaves the destroyed nets open. A pin that the router cannot reach on an untouched net stops
-# it (DRT-1231): that net's wire goes too and the route runs again, as it does while more than a
-# few violations are left.
-proc count_markers {file} {
-  set count 0
-  set report [open $file]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" $line]} { incr count }
-  }
-  close $report
-  return $count
-}
-
 set rerouted [dict size $touched]
-lassign [split $route_layers -] bottom_layer top_layer
-set drc_report $::env(BUILD_DIR)/eco_route_drc.rpt
-for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-  if {[catch {detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-                -droute_time_limit $eco_route_time_limit -verbose 1} message]} {
-    puts "eco: detailed route stopped: $message"
-    if {![string match *DRT-1231* $message] || $attempt == $eco_route_attempts} { error "eco: detailed route failed" }
-    foreach item [regexp -all -inline {net ([^ ,]+)} $message] {
-      set net [$block findNet [lindex $item 1]]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        touch $net
-      }
-    }
-    continue
-  }
-  set markers [count_markers $drc_report]
-  puts "eco: route $attempt leaves $markers violations"
-  if {$markers <= $eco_route_settle} break
-}
+route_touched
 
 # fill and supplies
 foreach name $held_nets {
@@ -567,10 +496,6 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set report [open $build/eco_report.txt w]
-proc out {channel line} {
-  puts $channel $line
-  puts "eco: $line"
-}
 out $report "cells added $cells_added, removed $cells_removed, resized $cells_resized, moved $cells_moved"
 out $report "nets rerouted $rerouted"
 foreach flop $new_flops {

@@ -1,6 +1,8 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/report.tcl
 source $::env(FLOW_DIR)/timing.tcl
+source $::env(FLOW_DIR)/change.tcl
+set change_name stepping
 set started [clock seconds]
 set_thread_count $threads
 set base $::env(BASE_DIR)
@@ -24,48 +26,12 @@ foreach inst [$block getInsts] {
   dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
-
-proc plain {name} { string map {\\ {}} $name }
-
-# the clock gate or port behind a clock net, through the tree's buffers
-proc clock_root {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
-    set driver [driver_of $net]
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    if {[$inst findITerm GCLK] ne "NULL"} { return [list inst [plain [$inst getName]]] }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc distance {first second} {
-  expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
-}
-
 # function and drive of a cell, its threshold voltage aside
 proc function_of {master} {
   if {![regexp {^([A-Z0-9]+?)(x[0-9a-zA-Z]+)_ASAP7_75t_(L|SL|R)$} $master - function drive]} {
     error "stepping: cannot read the cell $master"
   }
   list $function $drive
-}
-
-proc db_name {name} {
-  if {[string first "\\\[" $name] >= 0} { return $name }
-  string map {[ \\[ ] \\]} $name
 }
 
 # free spares: gates by function, flip-flops by the clock branch that they sit on, tie nets
@@ -309,10 +275,6 @@ foreach inst $held_cells { $inst setDoNotTouch 0 }
 global_route -start_incremental
 
 set touched [dict create]
-proc touch {net} {
-  global touched
-  if {$net ne "NULL"} { dict set touched [$net getName] 1 }
-}
 
 proc inst_of {name} {
   global assigned block
@@ -615,39 +577,8 @@ report_stage "stepping, hold" $started
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 
-# detailed route of the touched nets, on the route stage's layers. A pin that the router cannot reach
-# on an untouched net stops it (DRT-1231): that net's wire goes too and the route runs again.
-proc count_markers {file} {
-  set count 0
-  set report [open $file]
-  foreach line [split [read $report] "\n"] {
-    if {[string match "violation type:*" $line]} { incr count }
-  }
-  close $report
-  return $count
-}
-
 set rerouted [dict size $touched]
-lassign [split $route_layers -] bottom_layer top_layer
-set drc_report $::env(BUILD_DIR)/eco_route_drc.rpt
-for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
-  if {[catch {detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-                -droute_time_limit $eco_route_time_limit -verbose 1} message]} {
-    puts "stepping: detailed route stopped: $message"
-    if {![string match *DRT-1231* $message] || $attempt == $eco_route_attempts} { error "stepping: detailed route failed" }
-    foreach item [regexp -all -inline {net ([^ ,]+)} $message] {
-      set net [$block findNet [lindex $item 1]]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        touch $net
-      }
-    }
-    continue
-  }
-  set markers [count_markers $drc_report]
-  puts "stepping: route $attempt leaves $markers violations"
-  if {$markers <= $eco_route_settle} break
-}
+route_touched
 global_connect
 check_placement
 set used [dict create]
@@ -685,10 +616,6 @@ foreach inst [$block getInsts] {
 set cells_removed [llength [lmap name [dict keys $base_cells] { if {[dict exists $now $name]} continue; set name }]]
 
 set report [open $build/eco_report.txt w]
-proc out {channel line} {
-  puts $channel $line
-  puts "stepping: $line"
-}
 out $report "cells added $cells_added, removed $cells_removed, resized $cells_resized, moved $cells_moved"
 out $report "spares used [expr {[dict size $assigned] + [llength $hold_spares]}], registers renamed [llength $renamed]"
 out $report "nets rerouted $rerouted"
