@@ -1,6 +1,6 @@
 # the clipped-snapshot revision: gatesyn resynthesizes the patched RTL, laypnr patches the routed base
 
-ECO_SCRIPTS = flow/settings.tcl flow/report.tcl flow/eco.tcl $(FLOW_SDC)
+ECO_SCRIPTS = flow/settings.tcl flow/report.tcl flow/change.tcl flow/eco.tcl $(FLOW_SDC)
 
 $(ECO_BUILD_DIR)/synth.v: $(ECO_BUILD_DIR)/rtl.f $(FLOW_SDC) tools/synth.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_SDC=$(CURDIR)/$(FLOW_SDC) \
@@ -15,7 +15,7 @@ $(ECO_BUILD_DIR)/base_slack.txt: $(ECO_BUILD_DIR)/base.id flow/settings.tcl flow
 	  || { tail -30 $(ECO_BUILD_DIR)/logs/5_base_timing.log; exit 1; }
 
 # the stepping: laypnr rewires the base's spares and routes the touched nets again
-STEPPING_SCRIPTS = flow/settings.tcl flow/report.tcl flow/stepping.tcl $(FLOW_SDC)
+STEPPING_SCRIPTS = flow/settings.tcl flow/report.tcl flow/timing.tcl flow/change.tcl flow/stepping.tcl $(FLOW_SDC)
 
 $(ECO_BUILD_DIR)/5_route.odb $(ECO_BUILD_DIR)/final.def $(ECO_BUILD_DIR)/final.v $(ECO_BUILD_DIR)/eco_report.txt &: \
     $(ECO_BUILD_DIR)/patch.txt $(ECO_BUILD_DIR)/base.id $(STEPPING_SCRIPTS)
