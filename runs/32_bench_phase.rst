@@ -427,14 +427,23 @@ random starts and from all ones:
      - ``gatesim_714``
      - 24 of 24 items, each from four starts
      - 2,242 s, ``-j 1``
+   * - ``kinkajou_1600``, 0.625 ns
+     - ``gatesim_1600``
+     - 24 of 24 items, each from four starts
+     - 1,305 s, ``-j 3``
    * - ``kinkajou_eco``, 0.714 ns
      - ``gatesim_eco_714``
      - 8 of 8 items, each from four starts
      - 515 s, ``-j 2``
+   * - ``kinkajou_eco_1600``, 0.625 ns
+     - ``gatesim_eco_1600``
+     - 8 of 8 items, each from four starts
+     - 933 s, ``-j 1``
 
-The config run passed from every start on both netlists of the base, with
-the same summary as in the RTL simulation. On the final netlist it took 34
-to 45 s a start, against 11 to 12 s on the synthesized one. The clipped
+The config run passed from every start on both netlists of the base at
+both periods, with the same summary as in the RTL simulation. On the final
+netlist it took 34 to 45 s a start, against 10 to 14 s on the synthesized
+one. The clipped
 configuration's gate-level check runs only its four clipped runs, so the
 base bench's config run was not run on the stepping's netlists.
 
