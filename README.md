@@ -194,10 +194,7 @@ scan chain tracer's fix and the checksum rule's temporary file. These limits of 
 - the gate count benches run at the unit level on the base RTL;
 - the views' fast-corner hold reads about 1 ps better than sign-off's;
 - CI leaves the `constrained` check to the whole sign-off to stay nearer
-  its time aim;
-- the stepping stage repeats the detailed-route and helper code of the
-  all-layer stage (about 30 lines), kept apart so that the release run's
-  scripts stay as run.
+  its time aim.
 
 The run records in `runs/` give the figures, causes and fixes of every run
 that decided something, and the runs table there lists them.
