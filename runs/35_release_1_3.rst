@@ -43,8 +43,7 @@ stopped before any simulation. Commit e36617a makes it pass over a buffer
 or inverter with an open output and changes nothing else. In the same
 clone, updated to e36617a, ``make eco-scan-sim`` on this run's build then
 traced 17 chains (844 and 845 flops, 403 in the ring chain) and passed:
-``scan shift: all 17 chains passed``. A clean ``make signoff`` of e36617a
-is still to be run, so release 1.3 is not claimed.
+``scan shift: all 17 chains passed``.
 
 The base's routed DEF and netlist and the stepping's routed DEF are
 identical, byte for byte, to those of the development build of the same
@@ -136,3 +135,40 @@ base checksum through one temporary file, which one of them moved away
 before the other could. Commit 3cb4b6e gives each make a file of its own;
 on the same CI build the two then ran side by side again and passed (0
 failed; EQUIVALENT).
+
+The release run of 3cb4b6e
+--------------------------
+
+Commit 3cb4b6e holds the tracer's fix and the checksum rule's own
+temporary file, and nothing else has changed since 6a1482a but documents.
+``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of it with an
+empty build folder from 21:01 to 23:34, 153 minutes, and exited 0. Release
+1.3 is this commit.
+
+.. code-block:: text
+
+   SIGNOFF PASS kinkajou: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kinkajou_1600: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kinkajou_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kinkajou_eco_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The own checks all passed, ``make eco-scan-sim`` with them:
+
+.. code-block:: text
+
+   make check            0 failed (placed DEF), 0 failed (routed DEF: SLVT 18734 of 83542 cells, 22.4%)
+   make grid             VDD 8.3 mV (1.19%), VSS 9.7 mV (1.39%), limit 17.5 mV: pass
+   make equivalence      EQUIVALENT (exit 0), scan_en held at 0
+   make scan-sim         scan shift: all 17 chains passed
+   make xprop-sim        pass
+   make eco-bench        BENCH PASS in all four runs
+   make gate-count       gate count: all 4 units PASS
+   make eco-check        0 failed: macros as in the base, 610 inputs each on one buffer,
+                         1,069 spares all LVT, 13,922 flops in 17 chains
+   make eco-equivalence  EQUIVALENT (exit 0): netlist equal to the patched RTL
+   make eco-scan-sim     scan shift: all 17 chains passed
+
+Every figure of the table above came out the same, and the run wrote
+``runs/signoff.csv`` back unchanged. The base's routed DEF and netlist and
+the stepping's routed DEF, netlist and report are byte-identical to those
+of the run of 6a1482a.

@@ -505,6 +505,15 @@ record beside this table.
      - 0
      - 83,542 with 1,091 spares, SLVT 22.4%; 218.2, 237.4, 213.9, 232.3 mW
      - 35_release_1_3
+   * - Release 1.3 run: make signoff SIGNOFF_ARGS=--record on a clean clone of 3cb4b6e
+     - sign-off, SIGNOFF PASS in all four configurations; every own check passes; exit 0; runs/signoff.csv rewritten unchanged
+     - +106.9 and +17.9 (base), +106.9 and +17.9 (stepping)
+     - 0
+     - +9.2, +9.2 (FF)
+     -
+     - 0
+     - 83,542 with 1,091 spares, SLVT 22.4%; 218.2, 237.4, 213.9, 232.3 mW
+     - 35_release_1_3
    * - Transfers test moved into the config run (992320d); sign-off mutants, bench and coverage in all four configurations, gatesim in all four on the finished base and stepping layouts
      - sign-off function checks; mutants 27 of 30 in all four, mutant 20 caught by the config run; control 80% and 85%; gatesim passes
      -

@@ -37,26 +37,25 @@ of its own, as the fallback. The top bench's config run goes on to a
 transfers test across phases of the two clocks, and every unit bench now
 fails with a non-zero exit and runs in CI (bench phase record).
 
-Release 1.3 is not yet claimed. `make signoff SIGNOFF_ARGS=--record` from
-an empty build folder on a clean checkout of commit 6a1482a ran 150 minutes
-and gave SIGNOFF PASS in all four configurations (`kinkajou` and
+Release 1.3 is commit 3cb4b6e. `make signoff SIGNOFF_ARGS=--record` from
+an empty build folder on a clean checkout of 3cb4b6e ran 153 minutes and
+exited 0: SIGNOFF PASS in all four configurations (`kinkajou` and
 `kinkajou_1600` 28 checks passed each, `kinkajou_eco` and
-`kinkajou_eco_1600` 29 each), and every own check passed but one: `make
-eco-scan-sim` stopped in the scan chain tracer, which could not pass a base
-inverter that the stepping keeps with its output open on a scan stitch.
-The run therefore exited 2. Commit e36617a fixes the tracer alone, and
-`make eco-scan-sim` on that run's build then passed all 17 chains (release
-1.3 run record). CI on a clean clone of 11539ed with an empty HOME took 26
-minutes and passed 21 of its 22 steps; `make eco-check` failed because it
-and `make eco-equivalence`, run side by side, raced on one temporary file
-of the base checksum rule. Commit 3cb4b6e gives each make its own file, and
-on that CI build both then passed side by side. The candidate for release
-1.3 is 3cb4b6e, whose only changes since the release run are those two
-fixes and documents; its own clean `make signoff` has not been run yet.
-The recorded figures in `runs/signoff.csv` are the ones that the release
-run wrote, and the figures below come from its sign-off reports unless a
-row says otherwise. Commits after 3cb4b6e change only documents and run
-records.
+`kinkajou_eco_1600` 29 each), and every own check passed (release 1.3 run
+record). It rewrote `runs/signoff.csv` unchanged, and its routed DEFs and
+netlists of both revisions are identical to those of the earlier release
+run of 6a1482a, which had stopped in the project's scan chain tracer. The
+figures below come from the sign-off reports of the run of 3cb4b6e unless
+a row says otherwise.
+
+Two changes came after the release. The transfers test is now the second
+part of the bench's config run, so that a release counts it in the base
+(bench phase record); sign-off's bench, coverage, mutant and gate-level
+checks passed with it in all four configurations. The all-layer change
+and the stepping share their procedures in `flow/change.tcl`; both rebuilt
+on the same base gave byte-identical DEFs, netlists and reports. Neither
+changes a layout. A clean `make signoff` of the commit that holds both has
+not yet ended.
 
 Release 1.2 is commit db930dd, release 1.1 is commit 57a9737 and release
 1.0 is commit 7d5587b. Each was signed off by `make signoff` on a clean
@@ -101,7 +100,7 @@ is given once. Release 1.2's figures are in brackets, base first.
 | Scan | full scan | 13,922 flip-flops in 17 chains, 81 of them spares, all shift | same | the same chains | same | `make scan-sim`, `make eco-scan-sim` |
 | Equivalence | netlist equal to RTL | routed netlist equal to RTL (scan_en = 0) | same | equal to the patched RTL | same | `make equivalence`, `make eco-equivalence`, sign-off equiv |
 | Coverage | lines 99.4%, branches 99.1% (clipped 99.6%) | lines 99.4%, branches 99.1% | same | lines 99.4%, branches 99.6% | same | sign-off coverage |
-| Mutants | 27 of 30 at both periods; control 80% (clipped 85%) | 27 of 30 (90.0%), control 80% [27] | 27 of 30 (90.0%), control 80% [26] | 27 of 30 (90.0%), control 85% [27] | 27 of 30 (90.0%), control 85% [26] | sign-off mutants, with the config run's transfers part |
+| Mutants | 27 of 30 at both periods; control 80% (clipped 85%) | 27 of 30 (90.0%), control 80% [27] | 27 of 30 (90.0%), control 80% [26] | 27 of 30 (90.0%), control 85% [27] | 27 of 30 (90.0%), control 85% [26] | sign-off mutants; the release run had the transfers run as an extra bench, and the same counts came with it as the config run's second part (bench phase record) |
 | Memory clock gates | each gate opens only on its memory's enabled cycles | 41 gates, pulses as scheduled | same | same gates | same | `make gate-count` |
 | Bench and free latencies | the bench passes a legal re-pipelining | four legal copies pass at 0.714 and 0.625 ns, both faulty copies fail | same | bench patch passes its runs | same | `make latency-probe` |
 
@@ -147,9 +146,8 @@ Closed:
 
 Open:
 
-Nothing is listed in `signoff/pending`. Release 1.3 waits for one clean
-`make signoff` of 3cb4b6e, the only changes since the release run being the
-scan chain tracer's fix and the checksum rule's temporary file. These limits of what was checked remain:
+Nothing is listed in `signoff/pending`. These limits of what was checked
+remain:
 
 - mutant 20 (the shortened configuration handshake) is caught by the
   config run, one of the base bench's twelve runs, so a `--release` run
