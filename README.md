@@ -153,7 +153,13 @@ remain:
   config run, one of the base bench's twelve runs, so a `--release` run
   counts it in the base. The clipped-snapshot revision runs the base bench
   as an extra bench, which a `--release` run does not count, and its own
-  bench alone reads 26 of 30 at both periods (bench phase record).
+  bench alone reads 26 of 30 at both periods (bench phase record). In
+  release 1.3 itself (3cb4b6e) the transfers test was still an extra
+  bench, so a `--release` run of that commit reads 26 of 30 at 0.625 ns in
+  the base too. At 0.625 ns two of the nine sweep trials catch mutant 20,
+  and no other seed of the config run was tried; the gate-level check of
+  the clipped revision runs only its own four runs, so the config run was
+  not simulated on the stepping's netlists.
   Survivor 21 keeps the FFT's busy flag one cycle longer, which at the
   ports is the same as a legal design with a slower FFT and a faster
   spectral stage; the FFT unit bench catches it.
