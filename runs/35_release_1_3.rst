@@ -142,8 +142,7 @@ The release run of 3cb4b6e
 Commit 3cb4b6e holds the tracer's fix and the checksum rule's own
 temporary file, and nothing else has changed since 6a1482a but documents.
 ``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of it with an
-empty build folder from 21:01 to 23:34, 153 minutes, and exited 0. Release
-1.3 is this commit.
+empty build folder from 21:01 to 23:34, 153 minutes, and exited 0.
 
 .. code-block:: text
 
@@ -172,3 +171,28 @@ Every figure of the table above came out the same, and the run wrote
 ``runs/signoff.csv`` back unchanged. The base's routed DEF and netlist and
 the stepping's routed DEF, netlist and report are byte-identical to those
 of the run of 6a1482a.
+
+The release run of cc970e2
+--------------------------
+
+Commit cc970e2 moves the transfers test into the bench's config run and
+drops it from the configurations' extra benches (bench phase record), and
+puts the procedures that the all-layer change and the stepping shared as
+copies into ``flow/change.tcl``. ``make signoff SIGNOFF_ARGS=--record`` ran
+on a clean clone of it with an empty build folder from 23:41 to
+02:15, 154 minutes, and exited 0. Release 1.3 is this commit.
+
+.. code-block:: text
+
+   SIGNOFF PASS kinkajou: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kinkajou_1600: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kinkajou_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kinkajou_eco_1600: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every own check passed, with the same lines as in the run of 3cb4b6e. The
+base's routed DEF and netlist and the stepping's routed DEF, netlist and
+report are byte-identical to those of that run, and every sign-off figure
+is the same; ``runs/signoff.csv`` was written back unchanged. Mutant 20
+was caught by ``test=config,seed=11`` in all four configurations, and the
+base's gate-level check, with the longer config run, took 2,070 s at
+0.714 ns and 2,283 s at 0.625 ns at eight jobs.

@@ -523,3 +523,12 @@ record beside this table.
      -
      -
      - 32_bench_phase
+   * - Release 1.3 run: make signoff SIGNOFF_ARGS=--record on a clean clone of cc970e2
+     - sign-off, SIGNOFF PASS in all four configurations; every own check passes; exit 0; layouts and figures as in the run of 3cb4b6e
+     - +106.9 and +17.9 (base), +106.9 and +17.9 (stepping)
+     - 0
+     - +9.2, +9.2 (FF)
+     -
+     - 0
+     - 83,542 with 1,091 spares, SLVT 22.4%; 218.2, 237.4, 213.9, 232.3 mW
+     - 35_release_1_3

@@ -37,25 +37,24 @@ of its own, as the fallback. The top bench's config run goes on to a
 transfers test across phases of the two clocks, and every unit bench now
 fails with a non-zero exit and runs in CI (bench phase record).
 
-Release 1.3 is commit 3cb4b6e. `make signoff SIGNOFF_ARGS=--record` from
-an empty build folder on a clean checkout of 3cb4b6e ran 153 minutes and
+Release 1.3 is commit cc970e2. `make signoff SIGNOFF_ARGS=--record` from
+an empty build folder on a clean checkout of cc970e2 ran 154 minutes and
 exited 0: SIGNOFF PASS in all four configurations (`kinkajou` and
 `kinkajou_1600` 28 checks passed each, `kinkajou_eco` and
 `kinkajou_eco_1600` 29 each), and every own check passed (release 1.3 run
-record). It rewrote `runs/signoff.csv` unchanged, and its routed DEFs and
-netlists of both revisions are identical to those of the earlier release
-run of 6a1482a, which had stopped in the project's scan chain tracer. The
-figures below come from the sign-off reports of the run of 3cb4b6e unless
-a row says otherwise.
+record). The figures below come from its sign-off reports unless a row
+says otherwise. Commits after cc970e2 change only documents and run
+records.
 
-Two changes came after the release. The transfers test is now the second
-part of the bench's config run, so that a release counts it in the base
-(bench phase record); sign-off's bench, coverage, mutant and gate-level
-checks passed with it in all four configurations. The all-layer change
-and the stepping share their procedures in `flow/change.tcl`; both rebuilt
-on the same base gave byte-identical DEFs, netlists and reports. Neither
-changes a layout. A clean `make signoff` of the commit that holds both has
-not yet ended.
+The same release run of 3cb4b6e had passed in the same way before two
+changes: the transfers test became the second part of the bench's config
+run, so that a release counts it in the base (bench phase record), and the
+all-layer change and the stepping came to share their procedures in
+`flow/change.tcl`. Neither changes a layout. The routed DEFs and netlists
+of both revisions are byte-identical in the two runs, and in the earlier
+release run of 6a1482a, which had stopped in the project's scan chain
+tracer; every sign-off figure is the same, and both runs wrote
+`runs/signoff.csv` back unchanged.
 
 Release 1.2 is commit db930dd, release 1.1 is commit 57a9737 and release
 1.0 is commit 7d5587b. Each was signed off by `make signoff` on a clean
@@ -100,7 +99,7 @@ is given once. Release 1.2's figures are in brackets, base first.
 | Scan | full scan | 13,922 flip-flops in 17 chains, 81 of them spares, all shift | same | the same chains | same | `make scan-sim`, `make eco-scan-sim` |
 | Equivalence | netlist equal to RTL | routed netlist equal to RTL (scan_en = 0) | same | equal to the patched RTL | same | `make equivalence`, `make eco-equivalence`, sign-off equiv |
 | Coverage | lines 99.4%, branches 99.1% (clipped 99.6%) | lines 99.4%, branches 99.1% | same | lines 99.4%, branches 99.6% | same | sign-off coverage |
-| Mutants | 27 of 30 at both periods; control 80% (clipped 85%) | 27 of 30 (90.0%), control 80% [27] | 27 of 30 (90.0%), control 80% [26] | 27 of 30 (90.0%), control 85% [27] | 27 of 30 (90.0%), control 85% [26] | sign-off mutants; the release run had the transfers run as an extra bench, and the same counts came with it as the config run's second part (bench phase record) |
+| Mutants | 27 of 30 at both periods; control 80% (clipped 85%) | 27 of 30 (90.0%), control 80% [27] | 27 of 30 (90.0%), control 80% [26] | 27 of 30 (90.0%), control 85% [27] | 27 of 30 (90.0%), control 85% [26] | sign-off mutants, the transfers test in the config run |
 | Memory clock gates | each gate opens only on its memory's enabled cycles | 41 gates, pulses as scheduled | same | same gates | same | `make gate-count` |
 | Bench and free latencies | the bench passes a legal re-pipelining | four legal copies pass at 0.714 and 0.625 ns, both faulty copies fail | same | bench patch passes its runs | same | `make latency-probe` |
 
@@ -154,9 +153,8 @@ remain:
   counts it in the base. The clipped-snapshot revision runs the base bench
   as an extra bench, which a `--release` run does not count, and its own
   bench alone reads 26 of 30 at both periods (bench phase record). In
-  release 1.3 itself (3cb4b6e) the transfers test was still an extra
-  bench, so a `--release` run of that commit reads 26 of 30 at 0.625 ns in
-  the base too. At 0.625 ns two of the nine sweep trials catch mutant 20,
+  3cb4b6e the transfers test was still an extra bench, so a `--release`
+  run of that commit reads 26 of 30 at 0.625 ns in the base too. At 0.625 ns two of the nine sweep trials catch mutant 20,
   and no other seed of the config run was tried; the gate-level check of
   the clipped revision runs only its own four runs, so the config run was
   not simulated on the stepping's netlists.
