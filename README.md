@@ -277,7 +277,7 @@ flow scripts in place.
 | `tests/` | unit testbenches, the scan and four-state benches, and the RTL copies of the latency probe (`tests/cases/`) |
 | `constraints/` | SDC for the `func` mode of each grade (`func.sdc`, `func_1600.sdc`) and for `shift`; the flow closes against `func_1600.sdc` |
 | `flow/` | the layout scripts, one a stage, and their settings |
-| `scripts/` | the floorplan check, the ECO patch, the spare mix and map, the IR map, CI and other helpers |
+| `scripts/` | the floorplan check, the ECO patch, the spare mix and map, the IR map, CI and other utilities |
 | `tools/` | tool-specific make rules, the synthesis script and the equivalence job |
 | `signoff/` | the sign-off configurations of both revisions at both grades, with the all-layer change's pair, the locked limits of both grades and the list of open items |
 | `eco/` | the clipped-snapshot revision as patches to the RTL and the bench, and its design descriptions for both grades |
