@@ -104,7 +104,9 @@ written and read in lockstep, at the same address in the same cycle. Each
 bank has four slots. Slot s holds words 16s to 16s + 15, and beat b of a
 snapshot is written to word 16s + b, so one beat writes one 256-bit word a
 polarization. At any time one bank is the write bank and the other is the
-read bank, so no macro is read and written in the same cycle.
+read bank. A snapshot is normally read from the read bank, and a read from
+the write bank (Bank swap) is timed so that no macro is read and written in
+the same cycle.
 
 The port signals are registered in the input register band along the south
 edge before the write. Snapshots are read out in the order in which they were
@@ -135,11 +137,12 @@ snap_ready
 ``snap_ready`` is a registered output. It is low in every cycle in which
 ``core_reset`` is asserted, so that no beat is taken while capture is in
 reset, and it stays low after a core reset until the configuration has
-arrived from the ring once (``cfg_received``). Otherwise it is low only
-because the write bank has no free slot for the beat. The ready register is
-computed from beats that are already registered, so the cycle at which it
-falls as the write bank fills and the cycle at which it rises after a swap
-are implementation-defined. Every beat that is taken is either stored or
+arrived from the ring once (``cfg_received``). Otherwise it is low because
+the write bank has no free slot for the beat, or around the word reads of a
+snapshot read in place (Bank swap). The ready register is computed from
+beats that are already registered, so the cycle at which it falls as the
+write bank fills and the cycle at which it rises after a swap are
+implementation-defined. Every beat that is taken is either stored or
 discarded under the rules above, and no beat of a well-formed snapshot is
 lost.
 
@@ -155,6 +158,17 @@ The banks swap when all three of the following hold:
 * the read bank has no snapshot left to read,
 * the write bank holds at least one committed snapshot,
 * no snapshot is partly written (beat count 0).
+
+A source can pause in the middle of a snapshot while committed snapshots
+wait in the write bank. When the read bank has no snapshot left and a
+snapshot is partly written, the write bank's committed snapshots that have
+not been read are read from the write bank in place, in order, and the
+partly written snapshot goes on being written around them. ``snap_ready`` is
+then low in the cycle before each of the 16 word reads of such a snapshot,
+so that no beat is written in the cycle of a word read, and the read starts
+only once the port is closed. At the next swap the read bank's reads begin
+after the slots already read in place. No read of a committed snapshot
+therefore waits for beats that the source has not sent.
 
 With a continuous source and ``res_ready`` high, the first snapshot is
 committed into the empty write bank and the banks swap at once. The next four

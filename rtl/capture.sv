@@ -49,6 +49,12 @@ module capture (
   logic [2:0]   read_next;
   logic [2:0]   read_count;
   logic         read_done;
+  logic         read_bank;
+  logic [2:0]   write_read;
+  logic         write_clean;
+  logic         read_in_place;
+  logic         port_hold;
+  logic         port_hold_next;
   logic         read_start;
   logic         read_word;
   logic [5:0]   read_address;
@@ -163,7 +169,7 @@ module capture (
   // port closes in the cycle after a fourth commit and not a cycle early.
   // The flop must be placed beside those pins.
   assign port_commit = snap_valid & snap_last & snap_ready & ~discarding_next & (beat_count_next == 4'd15);
-  assign ready_next = cfg_received & (write_count_next != 3'd4) & ~((write_count_next == 3'd3) & port_commit);
+  assign ready_next = cfg_received & ~port_hold & (write_count_next != 3'd4) & ~((write_count_next == 3'd3) & port_commit);
 
   // the port closes at the first edge at which capture is in reset
   always_ff @(posedge clk) begin
@@ -176,10 +182,27 @@ module capture (
 
   // bank swap
   assign read_done = ~read_active | ((read_pair[6:3] == 4'd15) & (read_pair[2:0] != 3'd0));
-  assign swap = (read_next == read_count) & read_done & (write_count != 3'd0) & (beat_count == 4'd0) & ~beat_valid;
+  assign write_clean = (beat_count == 4'd0) & ~beat_valid;
+  assign swap = (read_next == read_count) & read_done & (write_count != 3'd0) & write_clean;
+
+  // a committed snapshot that waits behind a partly written one is read in place from the
+  // write bank. The port is closed in the cycle before each of its word reads, and the read
+  // starts only while the port is closed, so that no beat is written in the same cycle.
+  assign read_in_place = (read_next == read_count) & (write_read != write_count) & ~write_clean;
+  assign port_hold_next = (read_active & (read_bank == write_bank) & (read_pair[2:0] == 3'd5) & (read_pair[6:3] != 4'd15))
+                        | (read_in_place & (~read_active | (read_pair == 7'd125)));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_hold <= 1'b0;
+    end else begin
+      port_hold <= port_hold_next;
+    end
+  end
 
   // read sequence, running three cycles ahead of the pair outputs
-  assign read_start = (read_next != read_count) & (~read_active | (read_pair == 7'd127)) & (~grid_active | (phase == 7'd124));
+  assign read_start = ((read_next != read_count) | (read_in_place & ~snap_ready))
+                    & (~read_active | (read_pair == 7'd127)) & (~grid_active | (phase == 7'd124));
   assign read_word = read_active & (read_pair[2:0] == 3'd0);
   assign read_address = {read_slot, read_pair[6:3]};
 
@@ -191,19 +214,31 @@ module capture (
       read_mark <= 1'b0;
       read_next <= 3'd0;
       read_count <= 3'd0;
+      read_bank <= 1'b1;
+      write_read <= 3'd0;
     end else begin
       if (swap) begin
-        read_next <= 3'd0;
+        read_next <= write_read;
         read_count <= write_count;
-      end else if (read_start) begin
+        write_read <= 3'd0;
+      end else if (read_start && read_next != read_count) begin
         read_next <= read_next + 3'd1;
+      end else if (read_start) begin
+        write_read <= write_read + 3'd1;
       end
 
-      if (read_start) begin
+      if (read_start && read_next != read_count) begin
         read_active <= 1'b1;
         read_pair <= 7'd0;
+        read_bank <= ~write_bank;
         read_slot <= read_next[1:0];
         read_mark <= slot_mark[~write_bank][read_next[1:0]];
+      end else if (read_start) begin
+        read_active <= 1'b1;
+        read_pair <= 7'd0;
+        read_bank <= write_bank;
+        read_slot <= write_read[1:0];
+        read_mark <= slot_mark[write_bank][write_read[1:0]];
       end else if (read_active) begin
         read_pair <= read_pair + 7'd1;
         if (read_pair == 7'd127) begin
@@ -217,9 +252,9 @@ module capture (
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic is_write;
 
-    assign is_write = (write_bank == bank[0]);
-    assign bank_ce[bank] = is_write ? beat_write : read_word;
-    assign bank_we[bank] = is_write & beat_write;
+    assign is_write = (write_bank == bank[0]) & beat_write;
+    assign bank_ce[bank] = is_write | (read_word & (read_bank == bank[0]));
+    assign bank_we[bank] = is_write;
     assign bank_address[bank] = is_write ? write_address : read_address;
 
     capture_bank u_bank_x (
@@ -261,7 +296,7 @@ module capture (
   end
 
   always_ff @(posedge clk) begin
-    fetch_bank <= ~write_bank;
+    fetch_bank <= read_bank;
     fetch_mark <= read_mark;
     fetch_lane <= read_pair[2:0];
     select_mark <= fetch_mark;

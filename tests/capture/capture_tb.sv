@@ -41,6 +41,10 @@ module capture_tb;
   bit        model_discard = 0;
   int        write_bank_count = 0;
   int        read_bank_pending = 0;
+  int        read_in_place = 0;
+  bit        current_in_place = 0;
+  bit        start_pending = 0;
+  int        hold_allowed = 0;
   bit        previous_handshake = 0;
   bit        previous_cfg = 0;
   bit        previous_reset = 1;
@@ -97,6 +101,10 @@ module capture_tb;
     model_discard = 0;
     write_bank_count = 0;
     read_bank_pending = 0;
+    read_in_place = 0;
+    current_in_place = 0;
+    start_pending = 0;
+    hold_allowed = 0;
     in_snapshot = 0;
     busy_left = 0;
     previous_handshake = 0;
@@ -124,9 +132,16 @@ module capture_tb;
     end
     #0.1;
 
-    // snap_ready
+    // snap_ready, which may also close around the word reads of a snapshot read in place
     expected_ready = !previous_reset && previous_cfg && (write_bank_count != 4);
-    if (snap_ready !== expected_ready) begin
+    if (read_bank_pending == 0 && write_bank_count > read_in_place && (model_count != 0 || previous_handshake)) begin
+      hold_allowed = 3;
+    end else if (in_snapshot && current_in_place) begin
+      hold_allowed = 3;
+    end else if (hold_allowed != 0) begin
+      hold_allowed--;
+    end
+    if (snap_ready !== expected_ready && !(expected_ready && !snap_ready && hold_allowed != 0)) begin
       fail($sformatf("snap_ready %b, expected %b (write bank holds %0d)", snap_ready, expected_ready, write_bank_count));
     end
 
@@ -154,10 +169,16 @@ module capture_tb;
         end else begin
           current = expected.pop_front();
         end
-        if (read_bank_pending == 0) begin
-          fail("snapshot presented from an empty read bank");
+        if (read_bank_pending != 0) begin
+          read_bank_pending--;
+          current_in_place = 0;
+        end else if (write_bank_count > read_in_place) begin
+          read_in_place++;
+          current_in_place = 1;
+        end else begin
+          fail("snapshot presented with none committed and unread");
         end
-        read_bank_pending--;
+        start_pending = 0;
         in_snapshot = 1;
         current_pair = 0;
         presented++;
@@ -188,7 +209,7 @@ module capture_tb;
 
     // swap rule, seen from the ports
     swap_now = dut.swap;
-    if (swap_now != (write_bank_count != 0 && model_count == 0 && !previous_handshake
+    if (swap_now != (write_bank_count != 0 && model_count == 0 && !previous_handshake && !start_pending
                      && read_bank_pending == 0 && (!in_snapshot || current_pair >= 118))) begin
       fail($sformatf("swap %b against the swap rule", swap_now));
     end
@@ -203,8 +224,12 @@ module capture_tb;
       if (read_bank_pending != 0 || (in_snapshot && current_pair < 118)) begin
         fail("swap before the read bank is read out");
       end
-      read_bank_pending = write_bank_count;
+      read_bank_pending = write_bank_count - read_in_place;
+      read_in_place = 0;
       write_bank_count = 0;
+    end
+    if (dut.read_start) begin
+      start_pending = 1;
     end
 
     // write side
