@@ -253,11 +253,13 @@ bins in natural order.
      - noise, trace minus signal, or 0 where the signal exceeds the trace
 
 ``res_last`` is high on beat 127 only. A beat stays on the port, unchanged,
-until it is taken. At most one beat is offered every two cycles, so a frame
-takes at least 256 cycles. Frames leave in the order of the periods whose
-passes wrote them. A period whose pass found the previous frame not yet sent
-(an overrun) produces no frame, and its sums and ratio still reach the
-registers. The arithmetic is defined in the specification (Eigen and OSNR).
+until it is taken. Beats are first offered at least two cycles apart, so a
+frame takes at least 256 cycles, but a beat held by back-pressure can be
+followed by the next in the cycle after it is taken. Frames leave in the
+order of the periods whose passes wrote them. A period whose pass found the
+previous frame not yet sent (an overrun) produces no frame, and its sums and
+ratio still reach the registers. The arithmetic is defined in the
+specification (Eigen and OSNR).
 
 The latency from a snapshot to its frame is not specified, and it changes
 when the pipeline is re-timed. A bound is specified so that the result sink
@@ -485,11 +487,15 @@ is in the band when ``band_lo`` <= signed bin <= ``band_hi``, and
 every bin.
 
 STATUS bits 1 and 2 and registers 3 to 10 change together, in one ring
-cycle, when a status arrives from the core after each period. Software that
-reads several of them reads PERIOD_COUNT before and after and repeats if it
-changed. A ring reset returns every register to its reset value. A core
-reset leaves them unchanged until the next status, whose counters start
-again from the reset (PERIOD_COUNT is 1 after the first period).
+cycle, when a status arrives from the core after each period. While both
+reset pins stay high, a period's status arrives at most 2,048 ``core_clk``
+cycles plus 16 ``ring_clk`` periods after the ``snap_last`` handshake of the
+period's last snapshot. It follows the pass by the ratio's division and one
+transfer, which may wait for one in flight. Software that reads several of
+them reads PERIOD_COUNT before and after and repeats if it changed. A ring
+reset returns every register to its reset value. A core reset leaves them
+unchanged until the next status, whose counters start again from the reset
+(PERIOD_COUNT is 1 after the first period).
 
 .. list-table:: RATIO and flags
    :header-rows: 1
@@ -529,7 +535,9 @@ The second revision changes two reserved fields and nothing else in the map.
    * - STATUS[3]
      - sticky, W1C
      - REJECT, set by a status reporting a rejected snapshot. Such a status
-       is sent at every rejection and leaves registers 3 to 10 unchanged.
+       is sent at every rejection. When it reports no period end as well, it
+       sets REJECT alone and leaves STATUS bits 1 and 2 and registers 3 to 10
+       unchanged in every case, also after a reset of either domain.
        REJECT is set at most 16 ``ring_clk`` periods after the ``snap_last``
        handshake of the rejected snapshot, or after ``ring_rst_n`` rises if
        the ring was in reset then. The status may wait for one transfer in
@@ -551,14 +559,15 @@ minimum length derived in the specification (Resets).
    * - ``snap_ready``
      - Low from the 3rd ``core_clk`` edge after ``core_rst_n`` falls. After
        ``core_rst_n`` rises it stays low until the configuration has crossed
-       from the ring, within 8 ``ring_clk`` periods when the ring is out of
-       reset. A ring reset alone does not affect it
+       from the ring, within 8 ``ring_clk`` periods after ``core_rst_n``
+       rises, or after ``ring_rst_n`` rises if that is later. A ring reset
+       alone does not affect it
    * - ``res_valid``, ``res_last``
      - 0 from the 4th ``core_clk`` edge after ``core_rst_n`` falls, until a
        frame produced after the reset is ready. A frame cut by a core reset
        ends without ``res_last``
    * - ``ring_in``
-     - A word sampled from the 4th ``ring_clk`` edge after ``ring_rst_n``
+     - A word sampled from the 3rd ``ring_clk`` edge after ``ring_rst_n``
        falls through the 3rd edge after it rises is dropped and never
        forwarded. A word sampled at the 4th edge after the rise (presented
        at the 3rd) or later is handled
@@ -624,8 +633,12 @@ Requests that meet
    * - CONFIG written in mid-period
      - The running period keeps its k and band. The next period uses the
        latest configuration that has reached the core when its first
-       snapshot reaches the accumulators. A write that arrives later
-       applies one period later
+       accepted snapshot reaches the accumulators. That happens after the
+       snapshot's ``snap_last`` handshake and at most 2,048 ``core_clk``
+       cycles after it. A value that has reached the core before that
+       handshake is in time for the period, one that reaches the core more
+       than 2,048 cycles after it is not, and between the two the outcome is
+       free. A write that arrives later applies one period later
    * - CONFIG written during an eigen pass
      - The pass uses the k and band of its own period, which FRAME_CONFIG
        reports
@@ -633,8 +646,11 @@ Requests that meet
      - If beat 127 of the last written frame has not been taken before the
        period's pass starts, the pass writes no frame, OVERRUN_COUNT
        increments and STATUS.OVERRUN is set. A beat 127 taken at the very
-       edge at which the pass starts still counts as not taken. The frame
-       waiting on the port is sent unchanged when ``res_ready`` returns
+       edge at which the pass starts still counts as not taken. The pass
+       starts after the ``snap_last`` handshake of the period's last
+       snapshot and at most 2,048 ``core_clk`` cycles after it, so a beat
+       127 taken in that window may count either way. The frame waiting on
+       the port is sent unchanged when ``res_ready`` returns
    * - Snapshot beats offered during a core reset
      - Not accepted, since ``snap_ready`` is low. Beats of a snapshot cut by
        the reset that are sent after it are discarded by the

@@ -567,10 +567,12 @@ Result read-out
 After a pass that wrote the macro has completed its last write, the frame is
 sent as 128 beats. Beat m carries result[2m] in bits 63:0 and result[2m + 1]
 in bits 127:64, and ``res_last`` is high on beat 127. Each beat takes two
-macro reads, so at most one beat leaves every two cycles and a frame takes at
-least 256 cycles. ``res_valid``, ``res_data`` and ``res_last`` are registered
-and held until the beat is taken. Back-pressure on the result port never
-reaches the snapshot port.
+macro reads, so beats are first offered at least two cycles apart and a frame
+takes at least 256 cycles. The next beat is read while a beat waits under
+back-pressure, so it can be offered in the cycle after the held beat is
+taken. ``res_valid``, ``res_data`` and ``res_last`` are registered and held
+until the beat is taken. Back-pressure on the result port never reaches the
+snapshot port.
 
 Status
 ------
@@ -1417,8 +1419,10 @@ reserved and read 0. The revision changes only the following.
   throughput figure include rejected ones.
 * STATUS[3] becomes the REJECT sticky bit (write one to clear). The core
   requests a status transfer when a rejection occurs, not only at the end of
-  a period. That transfer carries the last pass's values unchanged, with the
-  event bits (overrun and reject) of the events not yet reported.
+  a period. That transfer reports every rejection since the previous one was
+  sent. When it carries no period end as well, the ring side sets REJECT
+  alone and leaves STATUS bits 1 and 2 and registers 3 to 10 unchanged in
+  every case, also after a reset of either domain.
 
 The change reuses the per-snapshot mark that the flush already carries from
 capture to the accumulator, so it adds a counter, a compare and the register
