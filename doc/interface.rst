@@ -646,10 +646,10 @@ Requests that meet
      - The pass uses the k and band of its own period, which FRAME_CONFIG
        reports
    * - Result port stalled across the end of a period
-     - If beat 127 of the last written frame has not been taken before the
-       period's pass starts, the pass writes no frame, OVERRUN_COUNT
-       increments and STATUS.OVERRUN is set. A beat 127 taken at the very
-       edge at which the pass starts still counts as not taken. The pass
+     - If beat 127 of the last written frame has not been taken by the
+       edge at which the period's pass starts, the pass writes no frame,
+       OVERRUN_COUNT increments and STATUS.OVERRUN is set. A beat 127 taken
+       at that very edge counts as taken. The pass
        starts after the ``snap_last`` handshake of the period's last
        snapshot and at most 2,048 ``core_clk`` cycles after it, so a beat
        127 taken in that window may count either way. The frame waiting on

@@ -565,7 +565,7 @@ Result macro and overrun
 Per-bin results go to one ``fakeram_256x64`` behind the wrapper
 ``result_ram``, at address = bin. At ``frame_start``, if a frame written
 earlier has not completely left the result port (its beat 127 not taken
-before that edge), the pass writes nothing to the result macro, the overrun
+by that edge), the pass writes nothing to the result macro, the overrun
 counter (32 bits, wrapping) increments and the status carries overrun = 1.
 The pass itself always runs, and the sums, ratio, flags and period count
 always update. The result port then still carries the frame of the last pass
