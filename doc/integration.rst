@@ -305,10 +305,35 @@ edges only.
        ``res_last``, ``res_valid``, ``res_ready``. This is the DSP data
        path's pin order
    * - North
-     - clocks, resets, ``scan_en``, ``scan_in``, ``scan_out``, and the ring
-       pins at the east end
+     - the scan group, the clock and reset group in the middle, and the ring
+       group at the east end, as below
    * - East, west
      - none
+
+.. list-table:: North edge, west to east
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Group
+     - Pins, west to east
+     - Pitch
+   * - Scan
+     - ``scan_in[0]`` to ``scan_in[16]``, ``scan_en``, ``scan_out[0]`` to
+       ``scan_out[16]``
+     - 0.96 um
+   * - Clocks and resets
+     - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``, centred on
+       the block
+     - 0.96 um
+   * - Ring
+     - ``ring_node_id[0]`` to ``ring_node_id[7]``, ``ring_in_valid``,
+       ``ring_in_data[0]`` to ``ring_in_data[63]``, ``ring_out_valid``,
+       ``ring_out_data[0]`` to ``ring_out_data[63]``
+     - 0.384 um
+
+Neighbouring pins of different groups are at least 4.8 um apart, so the
+chip can route the clock and reset pins as one group, clear of the scan and
+ring wires.
 
 Routing inside the block uses M2 to M7 for signals (M1 only inside the
 cells) and M5 to M9 for power, so the chip routes no signal across the

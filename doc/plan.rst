@@ -1051,7 +1051,7 @@ result pins, a U-shaped flow.
    * - East column
      - About 54 um wide. The eigen and OSNR unit, the result macro flush with
        the east edge above the result output registers, and the ring node at
-       the north-east corner beside the ring pins.
+       the north-east corner under the ring pins.
 
 Each capture channel carries 256 bits of write data up to two macros,
 holds 256 read registers beside each macro and passes a 32-bit read-out
@@ -1076,10 +1076,57 @@ Pins
 On the south edge the pins run west to east as ``snap_data[0]`` to
 ``snap_data[511]``, ``snap_clip[0]``, ``snap_clip[1]``, ``snap_last``,
 ``snap_valid``, ``snap_ready``, ``res_data[0]`` to ``res_data[127]``,
-``res_last``, ``res_valid``, ``res_ready``. The ring, clocks, resets and scan
-are on the north edge, the ring pins at the east end above the ring node. No
-pins are on the east or west edges. Input and output port registers sit in
-the south band, with clock arrivals within 30 ps of their mean.
+``res_last``, ``res_valid``, ``res_ready``. No pins are on the east or west
+edges. Input and output port registers sit in the south band, with clock
+arrivals within 30 ps of their mean.
+
+The north edge holds three groups on M5, west to east. Positions are pin
+centres from the die's west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 12 20
+
+   * - Group
+     - Pins, west to east
+     - Pitch
+     - Position
+   * - Scan
+     - ``scan_in[0]`` to ``scan_in[16]``, ``scan_en``, ``scan_out[0]`` to
+       ``scan_out[16]``
+     - 0.96 um
+     - 79.020 to 111.660 um
+   * - Clocks and resets
+     - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``
+     - 0.96 um
+     - 116.460 to 119.340 um
+   * - Ring
+     - ``ring_node_id[0]`` to ``ring_node_id[7]``, ``ring_in_valid``,
+       ``ring_in_data[0]`` to ``ring_in_data[63]``, ``ring_out_valid``,
+       ``ring_out_data[0]`` to ``ring_out_data[63]``
+     - 0.384 um
+     - 180.684 to 233.292 um
+
+The clock and reset group is centred on the middle of the core (117.909 um)
+within one M5 track, so that both clock trees start from the centre. The
+scan group ends one group gap west of it, and the ring group runs to the
+east end of the core, above the ring node.
+
+Neighbouring pins of different groups must be at least 4.8 um apart, five
+pitches of the scan and clock groups. The chip then reaches the two clocks
+and both asynchronous resets as one group, with room for its own spacing or
+shields, and never between wires that switch on another clock.
+
+At 0.96 um the 138 ring pins would span 132.5 um, more than the 115.7 um
+east of the middle. The ring node is placed in the east column, about 54 um
+wide, so the ring pitch can be at most 54 / 138 = 0.39 um. The pitch is
+0.384 um, eight M5 tracks, so that every ring pin lies on a track (0.048 um
+pitch, 0.012 um offset) and the group spans 52.6 um. M5's own rules allow
+pins one track apart (0.024 um wide, 0.024 um spacing), but V4 and V5 cuts
+need 0.034 um between them, so pins on neighbouring tracks could not take
+their vias abreast. At eight tracks each ring wire has seven free tracks
+beside it, and the group is a little sparser than the south edge at 0.357
+um.
 
 
 Power grid

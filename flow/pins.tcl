@@ -26,17 +26,22 @@ set south [concat [bus snap_data 512] [bus snap_clip 2] snap_last snap_valid sna
 set south_pitch [expr {($core_right - $core_x) / [llength $south]}]
 put_pins $south [expr {$core_x + $south_pitch / 2}] $south_pitch 0 $south_pin_layer
 
-# north edge: the ring port packed at the east end above the ring node, the clocks and resets in
-# the middle so that both trees start central, and the scan ports west of them.
-set ring [concat [bus ring_node_id 8] ring_in_valid [bus ring_in_data 64] ring_out_valid \
-  [bus ring_out_data 64]]
-set ring_x [expr {$core_right - [llength $ring] * $north_pin_pitch}]
-put_pins $ring $ring_x $north_pin_pitch $die_top $north_pin_layer
-
-set clocks {core_clk core_rst_n ring_clk ring_rst_n}
+# north edge, west to east: the scan ports, the clocks and resets centred on the core so that both
+# trees start in the middle, then the ring port over the ring node at the east end
 set middle [expr {($core_x + $core_right) / 2}]
-put_pins $clocks [expr {$middle - 2 * $north_pin_pitch}] $north_pin_pitch $die_top $north_pin_layer
+set clocks {core_clk core_rst_n ring_clk ring_rst_n}
+set clocks_x [expr {$middle - ([llength $clocks] - 1) * $north_pin_pitch / 2}]
+put_pins $clocks $clocks_x $north_pin_pitch $die_top $north_pin_layer
 
 set scan [concat [bus scan_in 17] scan_en [bus scan_out 17]]
-set scan_x [expr {$middle - 4 * $north_pin_pitch - [llength $scan] * $north_pin_pitch}]
+set scan_x [expr {$clocks_x - $north_group_gap - ([llength $scan] - 1) * $north_pin_pitch}]
 put_pins $scan $scan_x $north_pin_pitch $die_top $north_pin_layer
+
+set ring [concat [bus ring_node_id 8] ring_in_valid [bus ring_in_data 64] ring_out_valid \
+  [bus ring_out_data 64]]
+set ring_x [expr {$core_right - [llength $ring] * $ring_pin_pitch}]
+set clocks_end [expr {$clocks_x + ([llength $clocks] - 1) * $north_pin_pitch}]
+if {$ring_x - $clocks_end < $north_group_gap} {
+  error "pins: the ring port at $ring_x um reaches into the clock group, which ends at $clocks_end um"
+}
+put_pins $ring $ring_x $ring_pin_pitch $die_top $north_pin_layer

@@ -52,6 +52,8 @@ set south_pin_layer M5
 set north_pin_layer M5
 set pin_length 0.4
 set north_pin_pitch 0.96
+set ring_pin_pitch 0.384
+set north_group_gap 4.8
 
 # power grid
 set rail_width 0.018
