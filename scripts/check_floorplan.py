@@ -11,10 +11,15 @@ from collections import defaultdict
 SOUTH_ORDER = ([f"snap_data[{bit}]" for bit in range(512)] + ["snap_clip[0]", "snap_clip[1]",
                "snap_last", "snap_valid", "snap_ready"] + [f"res_data[{bit}]" for bit in range(128)]
                + ["res_last", "res_valid", "res_ready"])
-NORTH_SET = ([f"ring_in_data[{bit}]" for bit in range(64)] + [f"ring_out_data[{bit}]" for bit in range(64)]
-             + [f"ring_node_id[{bit}]" for bit in range(8)] + [f"scan_in[{bit}]" for bit in range(17)]
-             + [f"scan_out[{bit}]" for bit in range(17)]
-             + ["ring_in_valid", "ring_out_valid", "core_clk", "ring_clk", "core_rst_n", "ring_rst_n", "scan_en"])
+NORTH_GROUPS = {
+    "scan": [f"scan_in[{bit}]" for bit in range(17)] + ["scan_en"] + [f"scan_out[{bit}]" for bit in range(17)],
+    "clock": ["core_clk", "core_rst_n", "ring_clk", "ring_rst_n"],
+    "ring": ([f"ring_node_id[{bit}]" for bit in range(8)] + ["ring_in_valid"] + [f"ring_in_data[{bit}]" for bit in range(64)]
+             + ["ring_out_valid"] + [f"ring_out_data[{bit}]" for bit in range(64)]),
+}
+NORTH_ORDER = [name for names in NORTH_GROUPS.values() for name in names]
+NORTH_GROUP_GAP_UM = 4.8
+CENTRE_TOLERANCE_UM = 0.048
 SIGNAL_LAYERS = {f"M{index}" for index in range(1, 8)}
 TAP_REACH_UM = 30.0
 UTILIZATION_SPAN = (0.61, 0.70)
@@ -218,8 +223,55 @@ def main():
                  "west to east as the data path" if south == SOUTH_ORDER else
                  f"place {first_wrong} from the west holds {south[first_wrong] if first_wrong < len(south) else 'nothing'}, "
                  f"expected {SOUTH_ORDER[first_wrong] if first_wrong < len(SOUTH_ORDER) else 'nothing'}")
-    report.check("north pins", sorted(sides["north"]) == sorted(NORTH_SET),
-                 f"{len(sides['north'])} of {len(NORTH_SET)}; strays {sorted(set(sides['north']) ^ set(NORTH_SET))[:3]}")
+    report.check("north pins", sorted(sides["north"]) == sorted(NORTH_ORDER),
+                 f"{len(sides['north'])} of {len(NORTH_ORDER)}; strays {sorted(set(sides['north']) ^ set(NORTH_ORDER))[:3]}")
+    north = [name for name in sorted(sides["north"], key=lambda name: signal_pins[name]["x"])]
+    first_wrong = next((index for index, (name, expected) in enumerate(zip(north, NORTH_ORDER)) if name != expected),
+                       min(len(north), len(NORTH_ORDER)))
+    report.check("north pin order", north == NORTH_ORDER,
+                 "scan, clocks and resets, ring, each group in order" if north == NORTH_ORDER else
+                 f"place {first_wrong} from the west holds {north[first_wrong] if first_wrong < len(north) else 'nothing'}, "
+                 f"expected {NORTH_ORDER[first_wrong] if first_wrong < len(NORTH_ORDER) else 'nothing'}")
+
+    # north groups: one run each, west to east, with the gap between neighbours of different groups
+    group_of = {name: group for group, names in NORTH_GROUPS.items() for name in names}
+    runs = []
+    close = []
+    gaps = []
+    for west, east in zip(north, north[1:]):
+        if group_of.get(west) == group_of.get(east):
+            continue
+        gap = signal_pins[east]["x"] - signal_pins[west]["x"]
+        gaps.append(gap / dbu)
+        if gap < round(NORTH_GROUP_GAP_UM * dbu):
+            close.append((gap / dbu, west, east))
+    for name in north:
+        if not runs or runs[-1] != group_of.get(name):
+            runs.append(group_of.get(name))
+    spans = []
+    for group, names in NORTH_GROUPS.items():
+        places = [signal_pins[name]["x"] / dbu for name in names if name in signal_pins]
+        if places:
+            spans.append(f"{group} {min(places):.3f} to {max(places):.3f}")
+    grouped = runs == list(NORTH_GROUPS) and not close
+    detail = f"{', '.join(spans)} um; gaps {', '.join(f'{gap:.2f}' for gap in gaps[:4])} um"
+    if not grouped:
+        faults = []
+        if runs != list(NORTH_GROUPS):
+            faults.append(f"{len(runs)} runs of groups west to east ({', '.join(map(str, runs[:6]))}"
+                          f"{', ...' if len(runs) > 6 else ''}) where {len(NORTH_GROUPS)} are due")
+        if close:
+            least = min(close)
+            faults.append(f"{len(close)} neighbours of different groups under {NORTH_GROUP_GAP_UM} um apart, "
+                          f"least {least[0]:.3f} um ({least[1]}, {least[2]})")
+        detail = "; ".join(faults)
+    report.check("north pin groups", grouped, detail)
+
+    clocks = [signal_pins[name]["x"] / dbu for name in NORTH_GROUPS["clock"] if name in signal_pins]
+    middle = (core[0] + core[2]) / 2 / dbu
+    centre = (min(clocks) + max(clocks)) / 2 if clocks else float("nan")
+    report.check("north clock centre", abs(centre - middle) <= CENTRE_TOLERANCE_UM,
+                 f"clocks and resets centred at {centre:.3f} um, core middle {middle:.3f} um")
     bad_layers = sorted({pin["layer"] for pin in signal_pins.values()} - SIGNAL_LAYERS)
     supply_layers = sorted({pin["layer"] for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")})
     report.check("pin layers", not bad_layers and supply_layers == ["M9"],
