@@ -532,3 +532,12 @@ record beside this table.
      - 0
      - 83,542 with 1,091 spares, SLVT 22.4%; 218.2, 237.4, 213.9, 232.3 mW
      - 35_release_1_3
+   * - North pins grouped: scan west, clocks and resets centred, ring port east at 0.384 um; release 1.3 pins rebuilt beside it
+     - routed; sign-off slack, electrical and clocks at 625 ps pass
+     - +13.1 (sign-off, 625 ps); flow +10.6 against +14.2
+     - 0
+     - +9.5 (FF)
+     - 100 against 78
+     - 0
+     - 84,197, 12,379 um2, SLVT 21.7%
+     - 36_north_pin_groups
