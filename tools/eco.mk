@@ -14,11 +14,13 @@ $(ECO_BUILD_DIR)/base_slack.txt: $(ECO_BUILD_DIR)/base.id flow/settings.tcl flow
 	  $(LAYOUT_TOOL) -exit flow/eco_timing.tcl > $(ECO_BUILD_DIR)/logs/5_base_timing.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD_DIR)/logs/5_base_timing.log; exit 1; }
 
-# the stepping: laypnr rewires the base's spares and routes the touched nets again
+# the stepping: laypnr rewires the base's spares and routes the touched nets again. Both changes
+# delete their old outputs first, so that a run that fails leaves none of them behind.
 STEPPING_SCRIPTS = flow/settings.tcl flow/report.tcl flow/timing.tcl flow/change.tcl flow/stepping.tcl $(FLOW_SDC)
 
 $(ECO_BUILD_DIR)/5_route.odb $(ECO_BUILD_DIR)/final.def $(ECO_BUILD_DIR)/final.v $(ECO_BUILD_DIR)/eco_report.txt &: \
     $(ECO_BUILD_DIR)/patch.txt $(ECO_BUILD_DIR)/base.id $(STEPPING_SCRIPTS)
+	rm -f $(addprefix $(ECO_BUILD_DIR)/,5_route.odb final.def final.v eco_report.txt)
 	$(LAYOUT_ENV) BUILD_DIR=$(abspath $(ECO_BUILD_DIR)) BASE_DIR=$(abspath $(BUILD_DIR)) ECO_PATCH=$(abspath $<) \
 	  $(LAYOUT_TOOL) -exit flow/stepping.tcl > $(ECO_BUILD_DIR)/logs/5_stepping.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD_DIR)/logs/5_stepping.log; exit 1; }
@@ -27,6 +29,7 @@ $(ECO_BUILD_DIR)/5_route.odb $(ECO_BUILD_DIR)/final.def $(ECO_BUILD_DIR)/final.v
 $(CELLS_BUILD_DIR)/5_route.odb $(CELLS_BUILD_DIR)/final.def $(CELLS_BUILD_DIR)/final.v $(CELLS_BUILD_DIR)/eco_report.txt &: \
     $(ECO_BUILD_DIR)/patch.txt $(ECO_BUILD_DIR)/base.id $(ECO_BUILD_DIR)/base_slack.txt $(ECO_SCRIPTS)
 	mkdir -p $(CELLS_BUILD_DIR)/logs
+	rm -f $(addprefix $(CELLS_BUILD_DIR)/,5_route.odb final.def final.v eco_report.txt)
 	$(LAYOUT_ENV) BUILD_DIR=$(abspath $(CELLS_BUILD_DIR)) BASE_DIR=$(abspath $(BUILD_DIR)) ECO_PATCH=$(abspath $<) \
 	  BASE_SLACK=$(abspath $(ECO_BUILD_DIR))/base_slack.txt \
 	  $(LAYOUT_TOOL) -exit flow/eco.tcl > $(CELLS_BUILD_DIR)/logs/5_eco.log 2>&1 \
