@@ -461,8 +461,10 @@ A later metal-only fix uses them as follows.
   failing path to another spare, put a spare HB cell or buffer before a
   register input that misses hold.
 - Destroy the touched nets' wires and route them again, globally and in
-  detail, on M2 to M7. Sign-off's ``frozen`` check with ``base_layers``
-  against the base's routed DEF shows that no cell or fill moved.
+  detail, on M2 to M7. The change fails and writes no layout if the route
+  leaves a router violation or an open net. Sign-off's ``frozen`` check
+  with ``base_layers`` against the base's routed DEF shows that no cell or
+  fill moved.
 
 ``make stepping`` does this for the clipped-snapshot change
 (``flow/stepping.tcl``), and its report lists the spare behind every patch

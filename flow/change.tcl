@@ -57,11 +57,13 @@ proc count_markers {file} {
 # Detailed route of the touched nets on the route stage's layers, since with M1 the router restarts
 # on the whole die and leaves the destroyed nets open. A pin that the router cannot reach on an
 # untouched net stops it (DRT-1231): that net's wire goes too and the route runs again, as it does
-# while more than a few violations are left.
+# while violations are left. A violation, a checker marker or a touched net without wire after the
+# last attempt fails the change before anything is written.
 proc route_touched {} {
-  global change_name route_layers eco_route_attempts eco_route_time_limit eco_route_settle block
+  global change_name route_layers eco_route_attempts eco_route_time_limit block touched
   lassign [split $route_layers -] bottom_layer top_layer
   set drc_report $::env(BUILD_DIR)/eco_route_drc.rpt
+  set markers 0
   for {set attempt 1} {$attempt <= $eco_route_attempts} {incr attempt} {
     if {[catch {detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
                   -droute_time_limit $eco_route_time_limit -verbose 1} message]} {
@@ -80,7 +82,25 @@ proc route_touched {} {
     }
     set markers [count_markers $drc_report]
     puts "$change_name: route $attempt leaves $markers violations"
-    if {$markers <= $eco_route_settle} break
+    if {$markers == 0} break
+  }
+
+  # the checker over the whole die, where the new wires meet the base's
+  set check_report $::env(BUILD_DIR)/eco_route_check.rpt
+  drt::check_drc -output_file $check_report
+  set checked [count_markers $check_report]
+
+  # touched nets left unrouted
+  set open 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr open }
+  }
+  puts "$change_name: routed, $markers violations, $checked checker markers, $open touched nets without wire"
+  if {$markers > 0 || $checked > 0 || $open > 0} {
+    error "$change_name: $markers violations, $checked checker markers and $open open nets left, nothing written"
   }
 }
 

@@ -165,7 +165,6 @@ set eco_added_limit 200
 set eco_moved_limit 1000
 set eco_route_attempts 3
 set eco_route_time_limit 900
-set eco_route_settle 10
 set eco_repair_depth 12
 set eco_port_buffer BUFx2_ASAP7_75t_L
 set eco_hold_margin 10

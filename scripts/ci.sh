@@ -53,13 +53,15 @@ layout_checks() {
 
   # the clipped-snapshot revision on the routed base: the metal-only stepping, then the all-layer
   # change that stands behind it. Two timing runs at a time at most, since three beside a layout took
-  # the machine's memory.
+  # the machine's memory. The routing checks run no timer, so they go beside them.
   make stepping > build/ci/stepping.log 2>&1
   echo $? > build/ci/stepping.status
   run routed_1600 signoff_run_1600 routed_1600 --only slack,electrical -j 3
   if [ "$(cat build/ci/stepping.status)" = 0 ]; then
     run stepping_checks signoff run signoff/kinkajou_eco_1600.toml --only frozen,slack,electrical -j 3 \
       --out build/signoff/stepping_checks
+    run stepping_routing signoff run signoff/kinkajou_eco_1600.toml --only routing -j 2 \
+      --out build/signoff/stepping_routing
     run stepping_floorplan make eco-check
     run stepping_equivalence make eco-equivalence NUM_THREADS=2
   fi
@@ -69,6 +71,8 @@ layout_checks() {
   if [ "$(cat build/ci/all_layer.status)" = 0 ]; then
     run all_layer_timing signoff run signoff/kinkajou_eco_cells_1600.toml --only frozen,slack -j 4 \
       --out build/signoff/all_layer_timing
+    run all_layer_routing signoff run signoff/kinkajou_eco_cells_1600.toml --only routing -j 3 \
+      --out build/signoff/all_layer_routing
   fi
   wait
 }
@@ -89,8 +93,8 @@ passed=0
 failed=0
 listed_misses=0
 for key in flow function function_1600 four_state clip_bench gate_count unit_benches latency_probe early routing routed routed_1600 \
-  equivalence scan_shift floorplan_check grid_check stepping stepping_checks stepping_floorplan stepping_equivalence \
-  all_layer all_layer_timing; do
+  equivalence scan_shift floorplan_check grid_check stepping stepping_checks stepping_routing stepping_floorplan \
+  stepping_equivalence all_layer all_layer_timing all_layer_routing; do
   echo "== $key"
   tail -n 25 "build/ci/$key.log" 2>/dev/null
   status=$(cat "build/ci/$key.status" 2>/dev/null || echo "not run")

@@ -140,7 +140,7 @@ Closed:
   benches that fail on a wrong result, and the latency probe on
   re-pipelined and faulty copies of the RTL;
 - CI in a clean checkout with an empty HOME, with the unit benches, both
-  grades' function checks, and the build and timing of both
+  grades' function checks, and the build, routing check and timing of both
   clipped-snapshot layouts.
 
 Open:
@@ -216,10 +216,10 @@ electrical), equivalence of the routed netlist with the RTL, the scan
 shift simulation, the floorplan and scan check on the placed and the
 routed DEF, and the floorplan grid analysis. It then builds the stepping
 and runs the slack and electrical checks under the 1.6 GHz configuration
-on the base, and on the stepping the frozen, slack and electrical checks
-under the 1.6 GHz configuration, `make eco-check` and `make
-eco-equivalence`; last it builds the all-layer change and runs its frozen
-and slack checks under its own 1.6 GHz configuration. The cell-count
+on the base, and on the stepping the frozen, slack, electrical and routing
+checks under the 1.6 GHz configuration, `make eco-check` and `make
+eco-equivalence`; last it builds the all-layer change and runs its frozen,
+slack and routing checks under its own 1.6 GHz configuration. The cell-count
 goals need the power figure of a whole run, so CI reads the counts from
 the frozen check and leaves the goals to the whole sign-off. A step fails CI
 unless its miss is listed in `signoff/pending`.
