@@ -205,8 +205,12 @@ $(ECO_BUILD_DIR)/patch.txt: $(ECO_BUILD_DIR)/synth.v $(ECO_BUILD_DIR)/base.id sc
 ECO_OVERRIDES = BUILD_DIR=$(ECO_BUILD_DIR) RTL_SOURCES="$(ECO_RTL)" RTL_LIST=$(ECO_BUILD_DIR)/rtl.f \
   LAST_DB=$(ECO_BUILD_DIR)/5_route.odb -o $(ECO_BUILD_DIR)/5_route.odb -o $(ECO_BUILD_DIR)/synth.v
 
-eco-check: $(ECO_BUILD_DIR)/final.def
+# the floorplan against the base, and the spare flip-flops that the stepping renamed against those that
+# its configurations exempt from the frozen check
+eco-check: $(ECO_BUILD_DIR)/final.def $(ECO_BUILD_DIR)/eco_report.txt
 	python3 scripts/check_floorplan.py $< --base $(BUILD_DIR)/final.def
+	python3 scripts/spare_exceptions.py $(ECO_BUILD_DIR)/eco_report.txt $(SIGNOFF_ECO_CONFIGS:%=signoff/%.toml) \
+	  --base $(BUILD_DIR)/final.def
 
 eco-equivalence: $(ECO_BUILD_DIR)/5_route.odb
 	$(MAKE) equivalence $(ECO_OVERRIDES)

@@ -345,7 +345,8 @@ reading release 1.2.
        under ``except``; ``cells_added`` and ``cells_removed`` are held to
        22, the number renamed.
      - sign-off ``sdc``, ``crossings``, ``frozen`` and slack of the
-       metal-only revision at both grades
+       metal-only revision at both grades; ``make eco-check``, which
+       fails when the spares under ``except`` differ from those renamed
    * - M3
      - The patch loads a port net directly beside its port buffer, as the
        first 1.2 patch did, and the port buffer check fails.

@@ -452,7 +452,10 @@ A later metal-only fix uses them as follows.
   its ideal place among its neighbours; a spare of another drive may serve.
   Map each new register to a free spare flip-flop on its own clock branch,
   and give it the register's name, so that the constraints, the crossing
-  entries and the proofs bind to it. An instance name is on no mask.
+  entries and the proofs bind to it. An instance name is on no mask. The
+  sign-off configurations of the change name the renamed spares, and no
+  other, among the frozen check's exceptions, and ``make eco-check`` fails
+  when the two sets differ.
 - Connect D and the loads of QN. Never change a clock net, the scan order,
   the tree or a cell's place, size or threshold voltage. A base gate that
   the change no longer uses stays placed with its output open, and an

@@ -250,7 +250,7 @@ only if it becomes the delivered revision.
 | `make path-classes` | setup paths of a routed database under the 1.6 GHz constraints, grouped by class and unit (1.6 GHz timing record) |
 | `make timer-agreement` | the flow's timing view of a routed database against sign-off's listing, endpoint by endpoint (timer agreement record) |
 | `make eco-rtl`, `eco-bench` | the clipped-snapshot revision as a patched copy, and its bench |
-| `make stepping`, `eco-check`, `eco-equivalence`, `eco-scan-sim` | the clipped-snapshot revision as a metal-only change on the base's spares, in `build/kinkajou_eco/`, and its floorplan, equivalence and scan checks |
+| `make stepping`, `eco-check`, `eco-equivalence`, `eco-scan-sim` | the clipped-snapshot revision as a metal-only change on the base's spares, in `build/kinkajou_eco/`, and its floorplan, equivalence and scan checks; `eco-check` also holds the spares exempt from `frozen` to those that the stepping renamed |
 | `make eco` | the clipped-snapshot revision as an all-layer change on the routed base, in `build/kinkajou_eco_cells/` (configurations `kinkajou_eco_cells` and `kinkajou_eco_cells_1600`) |
 | `make spare-map` | the spare-cell map of the base, `doc/spare_map.csv` and `doc/spare_map.svg` |
 
