@@ -532,3 +532,12 @@ record beside this table.
      - 0
      - 83,542 with 1,091 spares, SLVT 22.4%; 218.2, 237.4, 213.9, 232.3 mW
      - 35_release_1_3
+   * - Change route checks (98c245c, 42bfd0d): the stepping with the router held to its first iteration under the old and new code, then both clipped layouts as committed
+     - routed; the held route fails with 155 violations and writes nothing; both layouts route with 0 violations and 0 open nets, sign-off routing passes on both and frozen on the stepping
+     - +5.1 (stepping), +5.2 (all-layer), flow
+     - 0
+     - +9.9 (stepping), +6.0 (all-layer), FF, flow
+     -
+     - 0 (155 held)
+     - 83,542 (stepping), 83,664 (all-layer)
+     - 36_change_route
