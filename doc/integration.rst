@@ -477,7 +477,10 @@ A later metal-only fix uses them as follows.
   its ideal place among its neighbours; a spare of another drive may serve.
   Map each new register to a free spare flip-flop on its own clock branch,
   and give it the register's name, so that the constraints, the crossing
-  entries and the proofs bind to it. An instance name is on no mask.
+  entries and the proofs bind to it. An instance name is on no mask. The
+  sign-off configurations of the change name the renamed spares, and no
+  other, among the frozen check's exceptions, and ``make eco-check`` fails
+  when the two sets differ.
 - Connect D and the loads of QN. Never change a clock net, the scan order,
   the tree or a cell's place, size or threshold voltage. A base gate that
   the change no longer uses stays placed with its output open, and an
@@ -486,8 +489,10 @@ A later metal-only fix uses them as follows.
   failing path to another spare, put a spare HB cell or buffer before a
   register input that misses hold.
 - Destroy the touched nets' wires and route them again, globally and in
-  detail, on M2 to M7. Sign-off's ``frozen`` check with ``base_layers``
-  against the base's routed DEF shows that no cell or fill moved.
+  detail, on M2 to M7. The change fails and writes no layout if the route
+  leaves a router violation or an open net. Sign-off's ``frozen`` check
+  with ``base_layers`` against the base's routed DEF shows that no cell or
+  fill moved.
 
 ``make stepping`` does this for the clipped-snapshot change
 (``flow/stepping.tcl``), and its report lists the spare behind every patch

@@ -541,3 +541,12 @@ record beside this table.
      - 0
      - 84,197, 12,379 um2, SLVT 21.7%
      - 36_north_pin_groups
+   * - Change route checks (98c245c, 42bfd0d): the stepping with the router held to its first iteration under the old and new code, then both clipped layouts as committed
+     - routed; the held route fails with 155 violations and writes nothing; both layouts route with 0 violations and 0 open nets, sign-off routing passes on both and frozen on the stepping
+     - +5.1 (stepping), +5.2 (all-layer), flow
+     - 0
+     - +9.9 (stepping), +6.0 (all-layer), FF, flow
+     -
+     - 0 (155 held)
+     - 83,542 (stepping), 83,664 (all-layer)
+     - 37_change_route

@@ -140,7 +140,7 @@ Closed:
   benches that fail on a wrong result, and the latency probe on
   re-pipelined and faulty copies of the RTL;
 - CI in a clean checkout with an empty HOME, with the unit benches, both
-  grades' function checks, and the build and timing of both
+  grades' function checks, and the build, routing check and timing of both
   clipped-snapshot layouts.
 
 Open:
@@ -216,10 +216,10 @@ electrical), equivalence of the routed netlist with the RTL, the scan
 shift simulation, the floorplan and scan check on the placed and the
 routed DEF, and the floorplan grid analysis. It then builds the stepping
 and runs the slack and electrical checks under the 1.6 GHz configuration
-on the base, and on the stepping the frozen, slack and electrical checks
-under the 1.6 GHz configuration, `make eco-check` and `make
-eco-equivalence`; last it builds the all-layer change and runs its frozen
-and slack checks under its own 1.6 GHz configuration. The cell-count
+on the base, and on the stepping the frozen, slack, electrical and routing
+checks under the 1.6 GHz configuration, `make eco-check` and `make
+eco-equivalence`; last it builds the all-layer change and runs its frozen,
+slack and routing checks under its own 1.6 GHz configuration. The cell-count
 goals need the power figure of a whole run, so CI reads the counts from
 the frozen check and leaves the goals to the whole sign-off. A step fails CI
 unless its miss is listed in `signoff/pending`.
@@ -250,7 +250,7 @@ only if it becomes the delivered revision.
 | `make path-classes` | setup paths of a routed database under the 1.6 GHz constraints, grouped by class and unit (1.6 GHz timing record) |
 | `make timer-agreement` | the flow's timing view of a routed database against sign-off's listing, endpoint by endpoint (timer agreement record) |
 | `make eco-rtl`, `eco-bench` | the clipped-snapshot revision as a patched copy, and its bench |
-| `make stepping`, `eco-check`, `eco-equivalence`, `eco-scan-sim` | the clipped-snapshot revision as a metal-only change on the base's spares, in `build/kinkajou_eco/`, and its floorplan, equivalence and scan checks |
+| `make stepping`, `eco-check`, `eco-equivalence`, `eco-scan-sim` | the clipped-snapshot revision as a metal-only change on the base's spares, in `build/kinkajou_eco/`, and its floorplan, equivalence and scan checks; `eco-check` also holds the spares exempt from `frozen` to those that the stepping renamed |
 | `make eco` | the clipped-snapshot revision as an all-layer change on the routed base, in `build/kinkajou_eco_cells/` (configurations `kinkajou_eco_cells` and `kinkajou_eco_cells_1600`) |
 | `make spare-map` | the spare-cell map of the base, `doc/spare_map.csv` and `doc/spare_map.svg` |
 
