@@ -1,7 +1,7 @@
 diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 --- a/tb/kinkajou_clip_tb.sv	1970-01-01 00:00:00.000000000 +0000
-+++ b/tb/kinkajou_clip_tb.sv	2026-12-24 16:12:21.072769287 +0000
-@@ -0,0 +1,1132 @@
++++ b/tb/kinkajou_clip_tb.sv	2026-12-25 10:06:25.169624779 +0000
+@@ -0,0 +1,1261 @@
 +`timescale 1ns/1ps
 +
 +module kinkajou_clip_tb;
@@ -19,6 +19,8 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +  localparam int CONFIG_SETTLE = 16;
 +  localparam int REJECT_SETTLE = 16;
 +  localparam int FRAME_LATENCY = 2048;
++  // ring edges that a period's status may take beyond the frame bound to reach the registers
++  localparam int STATUS_SETTLE = 16;
 +  localparam int ERROR_LIMIT = 20;
 +  localparam longint NEVER = 64'h0000_0FFF_FFFF_FFFF;
 +
@@ -212,6 +214,8 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +  int source_beat;
 +  int source_gap_percent;
 +  bit clip_noise;
++  snapshot_item source_paused_item;
++  int source_pause_beat;
 +
 +  // port view of capture
 +  beat_t port_beats[16];
@@ -225,6 +229,7 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +  bit sink_stalled;
 +  int sink_beat;
 +  int frames_received;
++  longint frame_times[$];
 +  bit previous_valid;
 +  bit previous_ready;
 +  bit [127:0] previous_data;
@@ -372,6 +377,8 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +          fail("result beat changed before it was taken");
 +      end
 +      if (res_valid === 1'b1 && res_ready) begin
++        if (sink_beat == 0)
++          frame_times.push_back(core_cycle);
 +        if (expected_frames.size() == 0) begin
 +          fail($sformatf("result beat %0d with no frame expected", sink_beat));
 +        end else begin
@@ -417,7 +424,8 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +    end
 +    if (source_current != null && snap_valid && !(snap_ready && core_rst_n)) begin
 +      // a beat on offer stays until taken
-+    end else if (source_current == null || random_range(0, 99) < source_gap_percent) begin
++    end else if (source_current == null || (source_current == source_paused_item && source_beat == source_pause_beat) ||
++                 random_range(0, 99) < source_gap_percent) begin
 +      next_snap_valid = 0;
 +      next_snap_last = 0;
 +      next_snap_clip = clip_noise ? 2'(random32()) : 2'b00;
@@ -1020,6 +1028,124 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +      fail($sformatf("%0d cycles for %0d snapshots", last - first, window));
 +  endtask
 +
++  // The paused case of the base bench with flagged beats, at threshold 4. Snapshot 16 has four
++  // flagged beats and closes its period, and every beat of the paused snapshot before the pause
++  // is flagged, so that snapshot is rejected when more than four came before the pause. The
++  // frame and the registers must come within their bounds while the source is paused, and each
++  // snapshot's flags must count toward it alone. With reject_last, snapshot 16 has five flagged
++  // beats, and REJECT must come within its bound during the pause.
++  localparam int PAUSE_THRESHOLD = 4;
++
++  task automatic pause_trial(int beats, bit reject_last, output longint frame_delay, output real status_delay);
++    snapshot_item paused;
++    longint handshake;
++    real deadline;
++    real launch;
++    int frames_before;
++    int target;
++    bit [31:0] values[11];
++    string what = $sformatf("pause after %0d beats%s", beats, reject_last ? " behind a rejected snapshot" : "");
++
++    // the period's first 14 snapshots, then capture and the FFT run dry
++    target = taken + 14 - (current_period == null ? 0 : current_period.snapshots);
++    while (source_items.size() < target - taken)
++      source_items.push_back(new_snapshot(random_range(0, PAUSE_THRESHOLD)));
++    wait_source(what);
++    wait_core(1200);
++
++    // snapshots 15 and 16, then the paused one
++    paused = new_snapshot(0);
++    for (int b = 0; b < beats; b++)
++      paused.clips[b] = 2'(random_range(1, 3));
++    source_paused_item = paused;
++    source_pause_beat = beats;
++    frames_before = frame_times.size();
++    source_items.push_back(new_snapshot(random_range(0, PAUSE_THRESHOLD)));
++    source_items.push_back(new_snapshot(reject_last ? PAUSE_THRESHOLD + 1 : PAUSE_THRESHOLD));
++    source_items.push_back(paused);
++    wait_taken(target + 2, what);
++    handshake = last_times[$];
++    frame_delay = -1;
++    status_delay = -1.0;
++
++    if (reject_last) begin
++      if (current_period == null || current_period.snapshots != 15)
++        fail($sformatf("%s: the model's period does not hold 15 snapshots", what));
++      wait_reject(what);
++    end else begin
++      if (current_period != null)
++        fail($sformatf("%s: snapshot 16 did not close the model's period", what));
++
++      // first frame beat, judged once the bench has seen the edge of the bound
++      while (frame_times.size() == frames_before && core_cycle <= handshake + FRAME_LATENCY)
++        @(posedge core_clk);
++      #(core_period / 4.0);
++      if (frame_times.size() > frames_before)
++        frame_delay = frame_times[frames_before] - handshake;
++      if (frame_delay < 0 || frame_delay > FRAME_LATENCY)
++        fail($sformatf("%s: no frame beat %0d cycles after snapshot 16's snap_last", what, FRAME_LATENCY));
++
++      // registers, read again until a read launched after the bound
++      deadline = last_take_time + FRAME_LATENCY * core_period + STATUS_SETTLE * RING_PERIOD;
++      forever begin
++        launch = $realtime;
++        read_registers(values);
++        if (registers_match(values)) begin
++          status_delay = launch - last_take_time;
++          break;
++        end
++        if (launch > deadline) begin
++          fail($sformatf("%s: registers%s, expected%s, %0d core cycles and %0d ring periods after snapshot 16's snap_last",
++                         what, registers_text(values), expected_text(), FRAME_LATENCY, STATUS_SETTLE));
++          break;
++        end
++      end
++    end
++    if (port_count != beats || source_current != paused)
++      fail($sformatf("%s: the source has not held at the pause, %0d beats taken", what, port_count));
++    if (reject_last)
++      $display("%s: REJECT within %0d ring periods of snapshot 16's snap_last", what, REJECT_SETTLE);
++    else
++      $display("%s: frame %s, registers %s after snapshot 16's snap_last", what,
++               frame_delay < 0 ? "missing" : $sformatf("%0d cycles", frame_delay),
++               status_delay < 0.0 ? "missing" : $sformatf("by %0.1f ns", status_delay));
++    if (reject_expected)
++      ring_write(REG_STATUS, STATUS_REJECT);
++
++    // the rest of the paused snapshot, rejected by its own flags
++    source_paused_item = null;
++    wait_taken(target + 3, what);
++    if (beats > PAUSE_THRESHOLD) begin
++      wait_reject($sformatf("%s, paused snapshot", what));
++      ring_write(REG_STATUS, STATUS_REJECT);
++    end
++  endtask
++
++  task automatic run_pause();
++    longint frame_delay;
++    longint frame_worst = 0;
++    real status_delay;
++    real status_worst = 0.0;
++    start_run();
++    set_config(4, -128, 127, PAUSE_THRESHOLD);
++    clip_noise = 1;
++    for (int beats = 1; beats <= 15; beats++) begin
++      pause_trial(beats, 0, frame_delay, status_delay);
++      if (frame_delay > frame_worst)
++        frame_worst = frame_delay;
++      if (status_delay > status_worst)
++        status_worst = status_delay;
++    end
++    pause_trial(PAUSE_THRESHOLD, 1, frame_delay, status_delay);
++    drain("pause");
++    wait_registers("pause");
++    if (periods_finished != 16 || rejected != 12)
++      fail($sformatf("model finished %0d periods and rejected %0d snapshots, expected 16 and 12",
++                     periods_finished, rejected));
++    $display("pause: longest frame delay %0d cycles, registers by %0.1f ns after snapshot 16's snap_last",
++             frame_worst, status_worst);
++  endtask
++
 +  // watchdog
 +  initial begin
 +    #1;
@@ -1055,7 +1181,7 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +    repeat (4)
 +      void'(random32());
 +    ring_phase = 0.5 + real'(random_range(0, 700)) / 100.0;
-+    watchdog_ns = 40000.0;
++    watchdog_ns = test_name == "pause" ? 100000.0 : 40000.0;
 +
 +    errors = 0;
 +    core_cycle = 0;
@@ -1068,6 +1194,8 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +    source_beat = 0;
 +    source_gap_percent = 0;
 +    clip_noise = 0;
++    source_paused_item = null;
++    source_pause_beat = -1;
 +    port_count = 0;
 +    port_flagged = 0;
 +    taken = 0;
@@ -1128,6 +1256,7 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +      "stuck": run_stuck();
 +      "sticky": run_sticky();
 +      "base": run_base();
++      "pause": run_pause();
 +      default: fail($sformatf("unknown run %s", test_name));
 +    endcase
 +    finish_run();
@@ -1135,8 +1264,8 @@ diff -ruN a/tb/kinkajou_clip_tb.sv b/tb/kinkajou_clip_tb.sv
 +
 +endmodule
 diff -ruN a/tb/kinkajou_model.sv b/tb/kinkajou_model.sv
---- a/tb/kinkajou_model.sv	2026-12-24 16:12:21.065193802 +0000
-+++ b/tb/kinkajou_model.sv	2026-12-24 16:12:21.073024977 +0000
+--- a/tb/kinkajou_model.sv	2026-12-25 10:08:30.057818712 +0000
++++ b/tb/kinkajou_model.sv	2026-12-25 10:05:20.448954294 +0000
 @@ -349,7 +349,8 @@
        k = 4;
      if (k > 16)
@@ -1148,9 +1277,9 @@ diff -ruN a/tb/kinkajou_model.sv b/tb/kinkajou_model.sv
  
    function automatic config_t config_of(bit [31:0] value);
 diff -ruN a/tb/kinkajou_tb.sv b/tb/kinkajou_tb.sv
---- a/tb/kinkajou_tb.sv	2026-12-24 16:12:21.064775228 +0000
-+++ b/tb/kinkajou_tb.sv	2026-12-24 16:12:21.073334046 +0000
-@@ -1571,9 +1571,9 @@
+--- a/tb/kinkajou_tb.sv	2026-12-25 10:08:30.057679992 +0000
++++ b/tb/kinkajou_tb.sv	2026-12-25 10:08:30.085353003 +0000
+@@ -1600,9 +1600,9 @@
  
      // register rules while idle
      ring_write(REG_CONFIG, 32'hFFFF_FF03);

@@ -76,7 +76,8 @@
       "+test=thresholds +seed=1",
       "+test=stuck +seed=1",
       "+test=sticky +seed=1",
-      "+test=base +seed=1"
+      "+test=base +seed=1",
+      "+test=pause +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -18,6 +18,8 @@ module kinkajou_tb;
   // and core cycles from a period's last snapshot until its frame
   localparam int CONFIG_SETTLE = 16;
   localparam int FRAME_LATENCY = 2048;
+  // and ring edges that a period's status may take beyond the frame bound to reach the registers
+  localparam int STATUS_SETTLE = 16;
   localparam longint NEVER = 64'h0000_0FFF_FFFF_FFFF;
 
   // run selection
@@ -220,6 +222,9 @@ module kinkajou_tb;
   int source_gap_percent;
   bit source_hold;
   longint source_release;
+  snapshot_item source_paused_item;
+  int source_pause_beat;
+  longint source_pause_cycle;
 
   // port-level view of the capture rules
   beat_t port_beats[16];
@@ -227,6 +232,7 @@ module kinkajou_tb;
   int committed;
   int epoch_committed;
   longint last_times[$];
+  real last_take_time;
 
   // sink state
   typedef enum int {
@@ -311,6 +317,7 @@ module kinkajou_tb;
   int poll_address;
   bit [31:0] poll_value;
   real poll_time;
+  real poll_stale_time;
   longint tag_launch[64];
   longint tag_launch_core[64];
   bit poll_watch;
@@ -391,11 +398,14 @@ module kinkajou_tb;
         port_count++;
         if (snap_last) begin
           last_times.push_back(core_cycle);
+          last_take_time = $realtime;
           if (port_count == 16)
             model_commit(port_beats);
           port_count = 0;
         end
         source_beat++;
+        if (source_current == source_paused_item && source_beat == source_pause_beat)
+          source_pause_cycle = core_cycle;
         if (source_beat == source_current.beats.size()) begin
           source_current = null;
           source_beat = 0;
@@ -495,7 +505,8 @@ module kinkajou_tb;
       next_snap_valid = 1;
       next_snap_data = source_current.beats[source_beat];
       next_snap_last = source_current.lasts[source_beat];
-    end else if (source_hold || random_range(0, 99) < source_gap_percent) begin
+    end else if (source_hold || (source_current == source_paused_item && source_beat == source_pause_beat) ||
+                 random_range(0, 99) < source_gap_percent) begin
       next_snap_valid = 0;
     end else begin
       next_snap_valid = 1;
@@ -592,6 +603,8 @@ module kinkajou_tb;
                        poll_value, word_data(seen)));
       if (word_data(seen) != poll_value)
         poll_time = $realtime - ring_period * RING_LATENCY;
+      else
+        poll_stale_time = $realtime - ring_period * RING_LATENCY;
       poll_value = word_data(seen);
     end else if (word_command(sent) == CMD_READ) begin
       response_data[word_tag(sent)] = word_data(seen);
@@ -1853,6 +1866,108 @@ module kinkajou_tb;
     wait_status_latest("after reset in mid-snapshot");
   endtask
 
+  // A period's last two snapshots follow one another on an idle capture, and the source stops
+  // after the first beats of the next snapshot. The period's frame and status must come within
+  // their bounds from snapshot 16's handshake while snap_valid stays low. The next snapshot is
+  // then finished and opens the next trial's period.
+  task automatic pause_trial(int beats, output longint frame_delay, output real status_delay);
+    snapshot_item paused;
+    longint handshake;
+    real handshake_time;
+    real status_deadline;
+    int frames_before;
+    int target;
+    string what = $sformatf("pause after %0d beats", beats);
+
+    // the first 14 snapshots of the period, then capture and the FFT run dry
+    target = committed + 14 - (current_period == null ? 0 : current_period.snapshots);
+    send_snapshots(target - committed, SNAP_SIGNAL);
+    wait_committed(target, what);
+    repeat (1200)
+      @(posedge core_clk);
+
+    // snapshots 15 and 16 at full rate, then the paused one
+    poll_value = model_period_count;
+    poll_stale_time = 0.0;
+    poll_address = REG_PERIOD_COUNT;
+    frames_before = frames_started;
+    paused = whole_snapshot(SNAP_SIGNAL);
+    source_paused_item = paused;
+    source_pause_beat = beats;
+    source_pause_cycle = NEVER;
+    send_snapshots(2, SNAP_SIGNAL);
+    send_item(paused);
+    wait_committed(target + 2, what);
+    handshake = last_times[$];
+    handshake_time = last_take_time;
+    if (current_period != null)
+      fail($sformatf("%s: snapshot 16 did not close the model's period", what));
+
+    // first frame beat, judged once the bench has seen the edge of the bound
+    while (frames_started == frames_before && core_cycle <= handshake + FRAME_LATENCY)
+      @(posedge core_clk);
+    #(core_period / 4.0);
+    frame_delay = frames_started == frames_before ? -1 : frame_times[frames_before] - handshake;
+    if (frame_delay < 0 || frame_delay > FRAME_LATENCY)
+      fail($sformatf("%s: no frame beat %0d cycles after snapshot 16's snap_last, %0d beats of the next snapshot taken",
+                     what, FRAME_LATENCY, port_count));
+
+    // status, polled on every ring edge. A read takes effect two edges after its launch, so a
+    // count that changes between two polls was written at the edge after the later launch.
+    status_deadline = handshake_time + FRAME_LATENCY * core_period + STATUS_SETTLE * ring_period;
+    while (poll_value == model_period_count - 1 && $realtime < status_deadline + (RING_LATENCY + 1) * ring_period)
+      @(posedge ring_clk);
+    poll_address = -1;
+    if (poll_value != model_period_count) begin
+      status_delay = -1.0;
+      fail($sformatf("%s: PERIOD_COUNT still %0d, %0d core cycles and %0d ring periods after snapshot 16's snap_last",
+                     what, poll_value, FRAME_LATENCY, STATUS_SETTLE));
+    end else begin
+      status_delay = poll_time + ring_period - handshake_time;
+      if (poll_stale_time + 2 * ring_period > status_deadline)
+        fail($sformatf("%s: PERIOD_COUNT changed %0.1f ns after snapshot 16's snap_last, the bound is %0.1f ns",
+                       what, status_delay, status_deadline - handshake_time));
+    end
+    if (port_count != beats || source_pause_cycle == NEVER)
+      fail($sformatf("%s: the source has not held at the pause, %0d beats taken", what, port_count));
+    wait_ring(RING_LATENCY + 1);
+    if (status_delay >= 0.0)
+      check_status_latest(what);
+
+    $display("%s: snapshot 16 %0d cycles after 15, paused %0d cycles after it; frame %s, status %s",
+             what, handshake - last_times[last_times.size() - 2],
+             source_pause_cycle == NEVER ? -1 : source_pause_cycle - handshake,
+             frame_delay < 0 ? "missing" : $sformatf("%0d cycles", frame_delay),
+             status_delay < 0.0 ? "missing" : $sformatf("%0.1f ns (%0.0f cycles)", status_delay,
+                                                        status_delay / core_period));
+
+    // the rest of the paused snapshot
+    source_paused_item = null;
+    wait_committed(target + 3, what);
+  endtask
+
+  task automatic run_pause();
+    longint frame_delays[15];
+    real status_delays[15];
+    longint frame_worst = 0;
+    real status_worst = 0.0;
+    for (int beats = 1; beats <= 15; beats++)
+      pause_trial(beats, frame_delays[beats - 1], status_delays[beats - 1]);
+
+    // the period that the last paused snapshot opened
+    send_snapshots(15, SNAP_SIGNAL);
+    drain("pause");
+    wait_status_latest("pause");
+    foreach (frame_delays[i]) begin
+      if (frame_delays[i] > frame_worst)
+        frame_worst = frame_delays[i];
+      if (status_delays[i] > status_worst)
+        status_worst = status_delays[i];
+    end
+    $display("pause: longest frame delay %0d cycles, longest status delay %0.1f ns after snapshot 16's snap_last",
+             frame_worst, status_worst);
+  endtask
+
   // watchdog
   initial begin
     #1;
@@ -1894,6 +2009,8 @@ module kinkajou_tb;
     case (test_name)
       "reset_transfer": watchdog_ns = 300000.0;
       "exact": watchdog_ns = 100000.0;
+      "malformed": watchdog_ns = 160000.0;
+      "pause": watchdog_ns = 100000.0;
       "config": watchdog_ns = 350000.0;
       "transfers": watchdog_ns = 200000.0;
       default: watchdog_ns = 60000.0;
@@ -1922,10 +2039,14 @@ module kinkajou_tb;
     source_gap_percent = 0;
     source_hold = 0;
     source_release = 0;
+    source_paused_item = null;
+    source_pause_beat = -1;
+    source_pause_cycle = NEVER;
     epoch_committed = 0;
     poll_address = -1;
     poll_value = 0;
     poll_time = 0.0;
+    poll_stale_time = 0.0;
     poll_watch = 0;
     port_count = 0;
     committed = 0;
@@ -1993,7 +2114,15 @@ module kinkajou_tb;
         restart_run(RING_PERIOD + RING_STRETCH);
         run_transfers();
       end
-      "malformed": run_malformed();
+      "malformed": begin
+        run_malformed();
+        restart_run(RING_PERIOD);
+        run_pause();
+      end
+      "pause": begin
+        start_run(100.0);
+        run_pause();
+      end
       "transfers": begin
         start_run(100.0);
         run_transfers();

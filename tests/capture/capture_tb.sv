@@ -60,6 +60,18 @@ module capture_tb;
   int        swaps = 0;
   longint    last_times[$];
 
+  // wait from commit to pair 0, against the bound of eight slots when present_bound is set
+  longint    commit_cycles[$];
+  int        present_bound = 0;
+  longint    longest_wait = 0;
+  bit        late_reported = 0;
+
+  // macro pins of the cycle before, for the read register's source
+  bit [1:0]  previous_ce = '0;
+  bit [1:0]  previous_we = '0;
+  int        macro_reads = 0;
+  int        macro_writes = 0;
+
   task automatic fail(string message);
     errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
@@ -93,6 +105,8 @@ module capture_tb;
 
   task automatic clear_model();
     expected.delete();
+    commit_cycles.delete();
+    late_reported = 0;
     model_count = 0;
     model_discard = 0;
     write_bank_count = 0;
@@ -152,7 +166,13 @@ module capture_tb;
         if (expected.size() == 0) begin
           fail("snapshot presented that was never committed");
         end else begin
+          longint waited;
           current = expected.pop_front();
+          waited = cycle - commit_cycles.pop_front();
+          if (waited > longest_wait) begin
+            longest_wait = waited;
+          end
+          late_reported = 0;
         end
         if (read_bank_pending == 0) begin
           fail("snapshot presented from an empty read bank");
@@ -185,6 +205,31 @@ module capture_tb;
         busy_left--;
       end
     end
+
+    // snapshots are presented in commit order, so the oldest waiting one is first
+    if (present_bound != 0 && commit_cycles.size() != 0 && !late_reported && cycle - commit_cycles[0] > present_bound) begin
+      late_reported = 1;
+      fail($sformatf("snapshot committed %0d cycles ago not presented, bound %0d, %0d beats of the next taken",
+                     cycle - commit_cycles[0], present_bound, model_count));
+    end
+
+    // a word loaded into the read register was read from its macro in a cycle without a write
+    if (!reset && dut.fetch_word && !(previous_ce[dut.fetch_bank] && !previous_we[dut.fetch_bank])) begin
+      fail($sformatf("bank %0d %s in the cycle of its read", dut.fetch_bank,
+                     previous_we[dut.fetch_bank] ? "written" : "not enabled"));
+    end
+    if (dut.g_bank[0].u_bank_x.ce !== dut.g_bank[0].u_bank_y.ce || dut.g_bank[0].u_bank_x.we !== dut.g_bank[0].u_bank_y.we
+        || dut.g_bank[0].u_bank_x.addr !== dut.g_bank[0].u_bank_y.addr
+        || dut.g_bank[1].u_bank_x.ce !== dut.g_bank[1].u_bank_y.ce || dut.g_bank[1].u_bank_x.we !== dut.g_bank[1].u_bank_y.we
+        || dut.g_bank[1].u_bank_x.addr !== dut.g_bank[1].u_bank_y.addr) begin
+      fail("X and Y macros of a bank apart");
+    end
+    previous_ce = {dut.g_bank[1].u_bank_x.ce, dut.g_bank[0].u_bank_x.ce};
+    previous_we = {dut.g_bank[1].u_bank_x.we, dut.g_bank[0].u_bank_x.we};
+    if (!reset && dut.fetch_word) begin
+      macro_reads++;
+    end
+    macro_writes += (previous_ce[0] & previous_we[0]) + (previous_ce[1] & previous_we[1]);
 
     // swap rule, seen from the ports
     swap_now = dut.swap;
@@ -221,6 +266,7 @@ module capture_tb;
         if (!model_discard && model_count == 15) begin
           commit = 1;
           expected.push_back(partial);
+          commit_cycles.push_back(cycle);
           committed++;
         end
         model_count = 0;
@@ -270,6 +316,46 @@ module capture_tb;
     end
   endtask
 
+  // one snapshot into the empty write bank, waiting more straight after it, then the first beats
+  // of the next one and a pause longer than the bound
+  task automatic pause_case(int waiting, int beats);
+    beat_t held[16];
+    int guard;
+    int committed_before;
+    int presented_before;
+    drain();
+    committed_before = committed;
+    presented_before = presented;
+    for (int i = 0; i < 1 + waiting; i++) begin
+      queue_snapshot(0);
+    end
+    for (int b = 0; b < 16; b++) begin
+      held[b] = random_beat();
+    end
+    for (int b = 0; b < beats; b++) begin
+      source_beats.push_back(held[b]);
+      source_lasts.push_back(1'b0);
+    end
+    guard = 0;
+    while (source_beats.size() != 0 && guard < 2000) begin
+      @(posedge clk);
+      guard++;
+    end
+    if (guard >= 2000) begin
+      fail($sformatf("%0d beats of the paused snapshot not taken", beats));
+    end
+    wait_cycles(present_bound + 16);
+    for (int b = beats; b < 16; b++) begin
+      source_beats.push_back(held[b]);
+      source_lasts.push_back(b == 15);
+    end
+    drain();
+    if (committed - committed_before != 2 + waiting || presented - presented_before != 2 + waiting) begin
+      fail($sformatf("pause after %0d beats: %0d snapshots committed and %0d presented of %0d", beats,
+                     committed - committed_before, presented - presented_before, 2 + waiting));
+    end
+  endtask
+
   task automatic apply_reset(int length);
     @(negedge clk);
     #0.05;
@@ -310,6 +396,7 @@ module capture_tb;
 
     // malformed snapshots and back-pressure
     for (int round = 0; round < 6; round++) begin
+      longest_wait = 0;
       valid_percent = (round % 3 == 0) ? 100 : 30 + 20 * round;
       flush_cycles = (round % 2 == 0) ? 300 : 37 + 50 * round;
       for (int i = 0; i < 60; i++) begin
@@ -317,20 +404,24 @@ module capture_tb;
         queue_snapshot(kind < 6 ? 0 : (kind < 8 ? 1 : 2));
       end
       drain();
-      $display("round %0d: committed %0d presented %0d swaps %0d", round, committed, presented, swaps);
+      $display("round %0d: committed %0d presented %0d swaps %0d longest wait %0d", round, committed, presented, swaps,
+               longest_wait);
     end
 
     // trickle: single snapshots arriving during the flush
     valid_percent = 100;
     flush_cycles = 300;
+    longest_wait = 0;
     for (int i = 0; i < 40; i++) begin
       queue_snapshot(0);
       wait_cycles($urandom_range(20, 400));
     end
     drain();
-    $display("trickle: committed %0d presented %0d swaps %0d", committed, presented, swaps);
+    $display("trickle: committed %0d presented %0d swaps %0d longest wait %0d", committed, presented, swaps,
+             longest_wait);
 
     // reset in mid-traffic, then traffic again
+    longest_wait = 0;
     for (int i = 0; i < 20; i++) begin
       queue_snapshot(0);
     end
@@ -347,10 +438,26 @@ module capture_tb;
       queue_snapshot($urandom_range(0, 3) == 0 ? 1 : 0);
     end
     drain();
-    $display("after reset: committed %0d presented %0d swaps %0d", committed, presented, swaps);
+    $display("after reset: committed %0d presented %0d swaps %0d longest wait %0d", committed, presented, swaps,
+             longest_wait);
+
+    // pauses in mid-snapshot while committed snapshots wait in the write bank. A snapshot taken
+    // into the last of eight slots waits for seven ahead of it, 128 cycles each.
+    present_bound = 7 * 128;
+    valid_percent = 100;
+    flush_cycles = 300;
+    for (int waiting = 1; waiting <= 3; waiting += 2) begin
+      longest_wait = 0;
+      for (int beats = 1; beats <= 15; beats++) begin
+        pause_case(waiting, beats);
+      end
+      $display("pause with %0d waiting: committed %0d presented %0d swaps %0d longest wait %0d", waiting, committed,
+               presented, swaps, longest_wait);
+    end
 
     // sustained rate with a continuous source
     last_times.delete();
+    longest_wait = 0;
     for (int i = 0; i < 60; i++) begin
       queue_snapshot(0);
     end
@@ -360,6 +467,7 @@ module capture_tb;
       // first 8 snapshots fill the first two banks
       span = last_times[8 + 32] - last_times[8];
       $display("FIGURE snapshot_cycles %0d", span / 32);
+      $display("sustained: longest wait %0d", longest_wait);
       if (span != 32 * 128) begin
         fail($sformatf("sustained rate %0d cycles over 32 snapshots", span));
       end
@@ -373,7 +481,8 @@ module capture_tb;
     end
 
     if (errors == 0) begin
-      $display("capture_tb PASS (%0d committed, %0d presented, %0d swaps)", committed, presented, swaps);
+      $display("capture_tb PASS (%0d committed, %0d presented, %0d swaps, %0d macro reads, %0d writes)", committed,
+               presented, swaps, macro_reads, macro_writes);
     end else begin
       $fatal(1, "capture_tb FAIL");
     end
