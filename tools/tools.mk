@@ -205,8 +205,8 @@ equivalence: $(EQUIVALENCE_NETLIST) $(BUILD_DIR)/synth.v $(RTL_SOURCES) tools/eq
 	  || { status=$$?; tail -20 equivalence.log; echo "equivalence: exit $$status" >&2; exit 1; }
 	tail -3 $(EQUIVALENCE_DIR)/equivalence.log
 
-# the clipped-snapshot revision's bench, four runs in the simulator on the patched copy
-ECO_BENCH_RUNS = thresholds stuck sticky base
+# the clipped-snapshot revision's bench, five runs in the simulator on the patched copy
+ECO_BENCH_RUNS = thresholds stuck sticky base pause
 
 eco-bench: $(ECO_DIR)/patched
 	cd $(ECO_DIR) && for run in $(ECO_BENCH_RUNS); do \
