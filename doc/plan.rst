@@ -104,7 +104,9 @@ written and read in lockstep, at the same address in the same cycle. Each
 bank has four slots. Slot s holds words 16s to 16s + 15, and beat b of a
 snapshot is written to word 16s + b, so one beat writes one 256-bit word a
 polarization. At any time one bank is the write bank and the other is the
-read bank, so no macro is read and written in the same cycle.
+read bank. A snapshot is normally read from the read bank, and a read from
+the write bank (Bank swap) is timed so that no macro is read and written in
+the same cycle.
 
 The port signals are registered in the input register band along the south
 edge before the write. Snapshots are read out in the order in which they were
@@ -135,11 +137,12 @@ snap_ready
 ``snap_ready`` is a registered output. It is low in every cycle in which
 ``core_reset`` is asserted, so that no beat is taken while capture is in
 reset, and it stays low after a core reset until the configuration has
-arrived from the ring once (``cfg_received``). Otherwise it is low only
-because the write bank has no free slot for the beat. The ready register is
-computed from beats that are already registered, so the cycle at which it
-falls as the write bank fills and the cycle at which it rises after a swap
-are implementation-defined. Every beat that is taken is either stored or
+arrived from the ring once (``cfg_received``). Otherwise it is low because
+the write bank has no free slot for the beat, or around the word reads of a
+snapshot read in place (Bank swap). The ready register is computed from
+beats that are already registered, so the cycle at which it falls as the
+write bank fills and the cycle at which it rises after a swap are
+implementation-defined. Every beat that is taken is either stored or
 discarded under the rules above, and no beat of a well-formed snapshot is
 lost.
 
@@ -155,6 +158,17 @@ The banks swap when all three of the following hold:
 * the read bank has no snapshot left to read,
 * the write bank holds at least one committed snapshot,
 * no snapshot is partly written (beat count 0).
+
+A source can pause in the middle of a snapshot while committed snapshots
+wait in the write bank. When the read bank has no snapshot left and a
+snapshot is partly written, the write bank's committed snapshots that have
+not been read are read from the write bank in place, in order, and the
+partly written snapshot goes on being written around them. ``snap_ready`` is
+then low in the cycle before each of the 16 word reads of such a snapshot,
+so that no beat is written in the cycle of a word read, and the read starts
+only once the port is closed. At the next swap the read bank's reads begin
+after the slots already read in place. No read of a committed snapshot
+therefore waits for beats that the source has not sent.
 
 With a continuous source and ``res_ready`` high, the first snapshot is
 committed into the empty write bank and the banks swap at once. The next four
@@ -551,7 +565,7 @@ Result macro and overrun
 Per-bin results go to one ``fakeram_256x64`` behind the wrapper
 ``result_ram``, at address = bin. At ``frame_start``, if a frame written
 earlier has not completely left the result port (its beat 127 not taken
-before that edge), the pass writes nothing to the result macro, the overrun
+by that edge), the pass writes nothing to the result macro, the overrun
 counter (32 bits, wrapping) increments and the status carries overrun = 1.
 The pass itself always runs, and the sums, ratio, flags and period count
 always update. The result port then still carries the frame of the last pass
@@ -567,10 +581,12 @@ Result read-out
 After a pass that wrote the macro has completed its last write, the frame is
 sent as 128 beats. Beat m carries result[2m] in bits 63:0 and result[2m + 1]
 in bits 127:64, and ``res_last`` is high on beat 127. Each beat takes two
-macro reads, so at most one beat leaves every two cycles and a frame takes at
-least 256 cycles. ``res_valid``, ``res_data`` and ``res_last`` are registered
-and held until the beat is taken. Back-pressure on the result port never
-reaches the snapshot port.
+macro reads, so beats are first offered at least two cycles apart and a frame
+takes at least 256 cycles. The next beat is read while a beat waits under
+back-pressure, so it can be offered in the cycle after the held beat is
+taken. ``res_valid``, ``res_data`` and ``res_last`` are registered and held
+until the beat is taken. Back-pressure on the result port never reaches the
+snapshot port.
 
 Status
 ------
@@ -1051,7 +1067,7 @@ result pins, a U-shaped flow.
    * - East column
      - About 54 um wide. The eigen and OSNR unit, the result macro flush with
        the east edge above the result output registers, and the ring node at
-       the north-east corner beside the ring pins.
+       the north-east corner under the ring pins.
 
 Each capture channel carries 256 bits of write data up to two macros,
 holds 256 read registers beside each macro and passes a 32-bit read-out
@@ -1076,10 +1092,57 @@ Pins
 On the south edge the pins run west to east as ``snap_data[0]`` to
 ``snap_data[511]``, ``snap_clip[0]``, ``snap_clip[1]``, ``snap_last``,
 ``snap_valid``, ``snap_ready``, ``res_data[0]`` to ``res_data[127]``,
-``res_last``, ``res_valid``, ``res_ready``. The ring, clocks, resets and scan
-are on the north edge, the ring pins at the east end above the ring node. No
-pins are on the east or west edges. Input and output port registers sit in
-the south band, with clock arrivals within 30 ps of their mean.
+``res_last``, ``res_valid``, ``res_ready``. No pins are on the east or west
+edges. Input and output port registers sit in the south band, with clock
+arrivals within 30 ps of their mean.
+
+The north edge holds three groups on M5, west to east. Positions are pin
+centres from the die's west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 12 20
+
+   * - Group
+     - Pins, west to east
+     - Pitch
+     - Position
+   * - Scan
+     - ``scan_in[0]`` to ``scan_in[16]``, ``scan_en``, ``scan_out[0]`` to
+       ``scan_out[16]``
+     - 0.96 um
+     - 79.020 to 111.660 um
+   * - Clocks and resets
+     - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``
+     - 0.96 um
+     - 116.460 to 119.340 um
+   * - Ring
+     - ``ring_node_id[0]`` to ``ring_node_id[7]``, ``ring_in_valid``,
+       ``ring_in_data[0]`` to ``ring_in_data[63]``, ``ring_out_valid``,
+       ``ring_out_data[0]`` to ``ring_out_data[63]``
+     - 0.384 um
+     - 180.684 to 233.292 um
+
+The clock and reset group is centred on the middle of the core (117.909 um)
+within one M5 track, so that both clock trees start from the centre. The
+scan group ends one group gap west of it, and the ring group runs to the
+east end of the core, above the ring node.
+
+Neighbouring pins of different groups must be at least 4.8 um apart, five
+pitches of the scan and clock groups. The chip then reaches the two clocks
+and both asynchronous resets as one group, with room for its own spacing or
+shields, and never between wires that switch on another clock.
+
+At 0.96 um the 138 ring pins would span 132.5 um, more than the 115.7 um
+east of the middle. The ring node is placed in the east column, about 54 um
+wide, so the ring pitch can be at most 54 / 138 = 0.39 um. The pitch is
+0.384 um, eight M5 tracks, so that every ring pin lies on a track (0.048 um
+pitch, 0.012 um offset) and the group spans 52.6 um. M5's own rules allow
+pins one track apart (0.024 um wide, 0.024 um spacing), but V4 and V5 cuts
+need 0.034 um between them, so pins on neighbouring tracks could not take
+their vias abreast. At eight tracks each ring wire has seven free tracks
+beside it, and the group is a little sparser than the south edge at 0.357
+um.
 
 
 Power grid
@@ -1417,8 +1480,10 @@ reserved and read 0. The revision changes only the following.
   throughput figure include rejected ones.
 * STATUS[3] becomes the REJECT sticky bit (write one to clear). The core
   requests a status transfer when a rejection occurs, not only at the end of
-  a period. That transfer carries the last pass's values unchanged, with the
-  event bits (overrun and reject) of the events not yet reported.
+  a period. That transfer reports every rejection since the previous one was
+  sent. When it carries no period end as well, the ring side sets REJECT
+  alone and leaves STATUS bits 1 and 2 and registers 3 to 10 unchanged in
+  every case, also after a reset of either domain.
 
 The change reuses the per-snapshot mark that the flush already carries from
 capture to the accumulator, so it adds a counter, a compare and the register
