@@ -532,3 +532,12 @@ record beside this table.
      - 0
      - 83,542 with 1,091 spares, SLVT 22.4%; 218.2, 237.4, 213.9, 232.3 mW
      - 35_release_1_3
+   * - Mid-snapshot pause test in the top, clipped and capture unit benches, on the capture RTL of cc970e2 and after its fix (9f5c0a9)
+     - RTL simulation; every pause trial fails on cc970e2 and passes after the fix in both revisions, frame 687 cycles and status at most 553.6 ns after the period's last snapshot
+     -
+     -
+     -
+     -
+     -
+     -
+     - 36_pause
