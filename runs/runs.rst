@@ -550,3 +550,12 @@ record beside this table.
      - 0 (155 held)
      - 83,542 (stepping), 83,664 (all-layer)
      - 37_change_route
+   * - Mid-snapshot pause test in the top, clipped and capture unit benches, on the capture RTL of cc970e2 and after its fix (9f5c0a9)
+     - RTL simulation; every pause trial fails on cc970e2 and passes after the fix in both revisions, frame 687 cycles and status at most 553.6 ns after the period's last snapshot
+     -
+     -
+     -
+     -
+     -
+     -
+     - 38_pause
