@@ -411,3 +411,15 @@ reading release 1.2.
        runs the base bench as an extra bench.
      - ``+test=config`` in the bench, coverage, mutant and gate-level
        checks (bench phase record)
+   * - R34
+     - A source that paused after the first beats of a snapshot, while
+       the period's last snapshot waited in the write bank, held the bank
+       swap, so the period's frame and status waited for the source.
+     - serious
+     - Committed snapshots that wait behind a partly written one are read
+       in place from the write bank, with ``snap_ready`` low before the
+       read starts and in the cycle before each of its word reads
+       (Capture, Bank swap).
+     - ``+test=malformed`` (its second part, 15 pause points), the clipped
+       bench's ``+test=pause`` and the capture unit bench's pause cases
+       (mid-snapshot pause record)
