@@ -20,6 +20,8 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
 # the placement's setting is stored in the database
 set_opt_config -keep_sizing_vt 0
+# slack beyond the repair's margin goes back to area and power
+set_opt_config -spend_slack 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -127,10 +129,14 @@ estimate_parasitics -placement
 read_constraints
 report_stage "cts, before repair" $started
 
-# repair at both corners. Clock inverters stay in the tree.
+# repair at both corners. Clock inverters stay in the tree. A repair that may swap threshold
+# voltages sizes every cell at once, paths that meet included, and took the SLVT share past a
+# quarter of the cells. Sizes and buffers come first, and only the paths still short of the margin
+# then take SLVT cells.
 set_dont_use $repair_dont_use
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+repair_timing -setup -setup_margin $setup_margin -few_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
