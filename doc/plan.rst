@@ -1084,6 +1084,13 @@ Placement rules
   narrower rows get no tap cells.
 * Every macro has a halo for pin access, and channels get soft blockages
   where congestion shows.
+* Capture's write-side registers (beat count, discard flag, write count,
+  write bank, slots read in place, slot marks, the port's valid, ready and
+  last registers and the port hold) are placed in a region that fills the
+  Y channel between Y-A and Y-B, beside the snapshot port's control pins.
+  They also meet the read side, which otherwise draws them about 50 um
+  west, and the clipped-snapshot change reaches the slot marks from the
+  clip flags' register on spare cells alone.
 * The scripts find macros and pins by query from this data flow.
 
 Pins

@@ -37,6 +37,37 @@ foreach inst [$block getInsts] {
 }
 puts "place: $sized memory clock gates sized to $memory_gate_cell"
 
+# capture's write side stays in the channel between the capture macros beside the snapshot port's
+# control pins. Its registers also meet the read side, which sits by the macros' middle, and the
+# placer drew them 50 um west of the port. The clipped-snapshot change then runs from the clip
+# flags' register at the port to the slot marks on spare cells alone, across that distance.
+set dbu [$block getDbUnitsPerMicron]
+set port_x [expr {[[[$block findBTerm snap_valid] getBBox] xCenter] / double($dbu)}]
+set west_edge 0
+set east_edge [expr {[[$block getCoreArea] xMax] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {![string match $capture_write_macros [$inst getName]]} continue
+  set box [$inst getBBox]
+  set x_min [expr {[$box xMin] / double($dbu)}]
+  set x_max [expr {[$box xMax] / double($dbu)}]
+  if {$x_max <= $port_x && $x_max > $west_edge} { set west_edge $x_max }
+  if {$x_min > $port_x && $x_min < $east_edge} { set east_edge $x_min }
+  if {$x_min <= $port_x && $x_max > $port_x} { set east_edge $x_min }
+  set channel_y [list [$box yMin] [$box yMax]]
+}
+set region [odb::dbRegion_create $block capture_write]
+odb::dbBox_create $region [expr {round(($west_edge + $macro_halo) * $dbu)}] [lindex $channel_y 0] \
+  [expr {round(($east_edge - $macro_halo) * $dbu)}] [lindex $channel_y 1]
+set group [odb::dbGroup_create $region capture_write]
+set grouped 0
+foreach inst [$block getInsts] {
+  if {![regexp $capture_write_registers [$inst getName]]} continue
+  $group addInst $inst
+  incr grouped
+}
+puts [format "place: %d capture write registers between %.1f and %.1f um" $grouped \
+  [expr {$west_edge + $macro_halo}] [expr {$east_edge - $macro_halo}]]
+
 # first placement, then the scan chains by location
 global_placement -density $place_density -skip_io
 source $::env(FLOW_DIR)/spares.tcl

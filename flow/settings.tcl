@@ -54,6 +54,8 @@ set pin_length 0.4
 set north_pin_pitch 0.96
 set ring_pin_pitch 0.384
 set north_group_gap 4.8
+set capture_write_macros {u_capture.g_bank*.u_macro}
+set capture_write_registers {^u_capture\.(beat_count|discarding|write_count|write_bank|write_read|slot_mark|input_valid|input_ready|beat_last|snap_ready|port_hold)(\\?\[|\$)}
 
 # power grid
 set rail_width 0.018
