@@ -18,12 +18,12 @@ except = ["u_capture.beat_clip*", "u_capture.clip_count*", "u_ring_stop.u_cfg_re
   "u_ring_stop.u_cfg_sender.cfg_hold_threshold*", "u_ring_stop.u_regs.config_threshold*",
   "u_ring_stop.u_regs.reject_sticky*", "u_ring_stop.u_status_sender.reject_pending*",
   "u_ring_stop.u_status_sender.status_hold_reject*", "u_ring_stop.u_status_sender.status_hold_period*",
-  "spare_clip_count_flop_162", "spare_clip_count_flop_163", "spare_clip_count_flop_165", "spare_clip_count_flop_166",
-  "spare_clip_count_flop_168", "spare_clip_count_flop_169", "spare_clip_count_flop_172", "spare_clip_count_flop_180",
-  "spare_clip_count_flop_181", "spare_ring_stop_flop_349", "spare_ring_stop_flop_350", "spare_ring_stop_flop_353",
-  "spare_ring_stop_flop_355", "spare_ring_stop_flop_356", "spare_ring_stop_flop_360", "spare_ring_stop_flop_361",
-  "spare_ring_stop_flop_362", "spare_ring_stop_flop_363", "spare_ring_stop_flop_366", "spare_ring_stop_flop_367",
-  "spare_ring_stop_flop_369", "spare_scatter_flop_790"]
+  "spare_clip_count_flop_288", "spare_clip_count_flop_300", "spare_ring_stop_flop_535", "spare_ring_stop_flop_536",
+  "spare_ring_stop_flop_539", "spare_ring_stop_flop_540", "spare_ring_stop_flop_541", "spare_ring_stop_flop_545",
+  "spare_ring_stop_flop_546", "spare_ring_stop_flop_547", "spare_ring_stop_flop_548", "spare_ring_stop_flop_549",
+  "spare_ring_stop_flop_550", "spare_ring_stop_flop_553", "spare_ring_stop_flop_555", "spare_ring_stop_flop_556",
+  "spare_ring_stop_flop_558", "spare_scatter_flop_723", "spare_scatter_flop_738", "spare_scatter_flop_828",
+  "spare_scatter_flop_843", "spare_scatter_flop_993"]
 reason = "each register that the clipped-snapshot change adds is a spare scan flip-flop of the base, already on a leaf of its clock branch and in a chain, which takes the register's name so that the constraints, crossings and proofs bind to it. The spares listed are the 22 that the stepping renames, whose old names are gone while the new ones appear with the same cell in the same place on the same clock net. Every other spare stays under the check."
 
 [[goal]]
