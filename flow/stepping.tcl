@@ -468,13 +468,59 @@ proc patch_cell_of {inst} {
   return ""
 }
 
+# a chain of patch gates that stands away from its path cannot be shortened one gate at a time, since
+# each move alone lengthens the wire on one side. The gates on the worst path are therefore tried
+# together, each on the free spare of its function nearest its share of the line from the path's
+# start to its end, and kept if the worst patched input gains.
+proc move_chain {} {
+  global patched_inputs block assigned moves trials
+  set iterm [lindex [lsort -real -index 1 [lmap pin $patched_inputs { list $pin [slack_of $pin] }]] 0 0]
+  set worst [worst_patched]
+  set path_end [lindex [find_timing_paths -to [sta::db_to_sta_pin $iterm] -path_delay max -corner slow] 0]
+  set insts [lmap pin [[$path_end path] pins] { $block findInst [get_full_name [$pin instance]] }]
+  set chain {}
+  foreach inst [lreverse $insts] {
+    set name [patch_cell_of $inst]
+    if {$name ne "" && $name ni $chain} { lappend chain $name }
+  }
+  if {[llength $chain] < 2} { return 0 }
+  set first [lsearch -exact $insts [dict get $assigned [lindex $chain 0]]]
+  set start [lindex $insts [expr {min($first + 1, [llength $insts] - 1)}]]
+  if {$start eq "NULL"} { return 0 }
+  lassign [centre $start] start_x start_y
+  lassign [centre [$iterm getInst]] end_x end_y
+  set before [dict create]
+  set step 0
+  foreach name $chain {
+    incr step
+    set share [expr {double($step) / ([llength $chain] + 1)}]
+    set aim [list [expr {$start_x + $share * ($end_x - $start_x)}] [expr {$start_y + $share * ($end_y - $start_y)}]]
+    set options [lsort -real -index 0 [lmap spare [candidates $name] { list [distance $aim [centre $spare]] $spare }]]
+    if {$options eq ""} continue
+    dict set before $name [dict get $assigned $name]
+    move_spare $name [lindex $options 0 1]
+  }
+  route_estimate
+  incr trials
+  if {[worst_patched] > $worst + 1.0} {
+    incr moves [dict size $before]
+    puts [format "stepping: chain of %d gates moved together, %.1f to %.1f ps at %s" [dict size $before] $worst \
+      [worst_patched] [[$iterm getInst] getName]]
+    return 1
+  }
+  foreach name [lreverse [dict keys $before]] { move_spare $name [dict get $before $name] }
+  route_estimate
+  return 0
+}
+
 global_route -start_incremental
 set moves 0
 set trials 0
 set worst_before [worst_patched]
+
 for {set round 0} {$round < $stepping_setup_rounds} {incr round} {
+  set gained [move_chain]
   set ends [lsort -real -index 1 [lmap iterm $patched_inputs { list $iterm [slack_of $iterm] }]]
-  set gained 0
   foreach entry [lrange $ends 0 [expr {$stepping_setup_ends - 1}]] {
     lassign $entry iterm
     set path_end [lindex [find_timing_paths -to [sta::db_to_sta_pin $iterm] -path_delay max -corner slow] 0]
