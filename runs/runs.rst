@@ -559,3 +559,30 @@ record beside this table.
      -
      -
      - 38_pause
+   * - Base with the capture fix and the north pin groups, tree stage repair of release 1.3
+     - routed; sign-off slack at 625 ps
+     - +14.1 (sign-off, 625 ps); flow +9.3
+     - 0
+     - +8.6 (FF)
+     -
+     - 0
+     - 84,449, SLVT 25.3% against 25% allowed
+     - 39_release_1_4
+   * - Tree stage repair: sizes and buffers first, then threshold swaps on the paths still short (78fbb1f)
+     - routed; sign-off slack and power at 625 ps
+     - +10.4 (sign-off, 625 ps); flow +5.8
+     - 0
+     - +9.5 (FF)
+     -
+     - 0
+     - 86,968, SLVT 13.2%; 237.5 mW
+     - 39_release_1_4
+   * - Stepping on the new base: five spare site layouts and mixes, then the chain move of the setup search (6bf7e9c, c6f3e5f, 23cf792)
+     - stepping routed; worst setup at 625 ps on extracted wires
+     - -65.5, -142.4, -137.6, -138.5, -138.5, then -63.3
+     -
+     - +10.0 (FF, flow)
+     -
+     - 0
+     - 86,568 with 1,310 spares, 22 renamed, 150 used
+     - 39_release_1_4

@@ -1,0 +1,114 @@
+Release 1.4 layout
+==================
+
+Release 1.4 lays the base out again with the capture fix (committed
+snapshots read in place from the write bank, mid-snapshot pause record) and
+the north pin groups (north pin groups record), and builds the metal-only
+stepping on it with the change route that fails on router violations
+(change route record). Every run below is at the flow's four threads, so it
+repeats exactly; the figures are the flow's own unless a row names
+sign-off.
+
+SLVT share
+----------
+
+The first base with both changes ended at 25.3% SLVT in the routed DEF,
+against the specification's 25% (aim 23%). Two layouts that each took one
+change alone told them apart: the capture RTL of release 1.3 with the new
+pins gave 21.7%, the new capture RTL with the old pins 25.5%. The capture
+change is a few registers, but synthesis mapped the whole netlist anew
+(69,838 cells against 71,060, with 439 more SLVT full adders), and the tree
+stage's repair, which sizes every cell at once when it may swap threshold
+voltages, swapped 17,559 cells, mostly on paths that met.
+
+The tree stage now repairs setup without threshold swaps first, and a
+second pass that changes few cells at a time swaps only what still misses
+the margin, with the slack beyond the margin given back to area and power.
+Setting that last option alone gave 24.8%; the few-cell pass alone left the
+tree's worst path at -45.8 ps and the routed base at -1.2 ps.
+
+.. list-table:: Base at 625 ps, new capture RTL and pins
+   :header-rows: 1
+
+   * - Tree stage repair
+     - SLVT, routed
+     - Cells, routed
+     - Setup, flow
+     - Sign-off setup / hold at 625 ps
+   * - all cells at once (release 1.3)
+     - 25.3%
+     - 84,449
+     - +9.3 ps
+     - +14.1 / +8.6 ps
+   * - slack given back only
+     - 24.8%
+     - 84,338
+     - +7.9 ps
+     - not run
+   * - sizes and buffers, then few-cell swaps, slack given back
+     - 13.2%
+     - 86,968
+     - +5.8 ps
+     - +10.4 / +9.5 ps, power 237.5 mW
+
+Spare mix and the stepping
+--------------------------
+
+The patch of the new RTL needs AND4, OA33, AO331, AO22 and BUF gates, which
+the mix of the release 1.2 patch lacked, so the first stepping stopped with
+no free spare for an AND4x1. The mix is generated again from the new patch
+and its all-layer layout. The stepping then mapped the patch, but its worst
+patched input, ``u_capture.slot_mark[*]``, missed setup at 625 ps. The path
+runs from ``u_capture.beat_clip``, on the capture's gated input branch and
+so launched later than the slot marks' clock, through the clip count's
+increment and its compare with the threshold, about eight spare gates of
+drive x1, and a NOR2x1 that drives all eight slot marks with a slew near
+190 ps.
+
+.. list-table:: Stepping attempts, worst setup at 625 ps on extracted wires
+   :header-rows: 1
+
+   * - Attempt
+     - Base
+     - Spare mix
+     - Worst setup
+   * - 1
+     - no placement region: slot marks at 94, 70 um, 80 um west of the clip
+       flags' pins
+     - from the all-layer layout on that base, each site twice its own
+       cells and one of every other, registers at the site nearest their
+       all-layer place
+     - -65.5 ps
+   * - 2
+     - capture's write side in the Y channel beside the port (slot marks at
+       about 144, 62 um)
+     - as attempt 1, from the all-layer layout on this base, which put the
+       clip count registers and the compare at the ring stop
+     - -142.4 ps
+   * - 3
+     - as attempt 2
+     - registers at their unit's site
+     - -137.6 ps
+   * - 4
+     - as attempt 2
+     - every site with at least the whole patch's count of each cell
+     - -138.5 ps
+   * - 5 (delivered)
+     - as attempt 2
+     - the core side's threshold register with the clip count
+     - -138.5 ps
+
+The setup search moves one gate of the worst path at a time to a nearer
+spare and keeps a move only if the worst patched input gains. From attempt
+2 on the compare's four gates (OA211, AO221, OA331, AO332) stood at the
+ring stop site, where the all-layer layout had built them beside the
+threshold registers, and no single move shortened the chain; the stepping
+put the threshold registers at the ring stop in every attempt, on the spare
+nearest their ideal place. Attempt 1 kept the best result, but its base
+had the write side 80 um from the port and its mix came from a layout that
+later changes replaced. The miss stands in ``signoff/pending`` for both
+grades. The delivered base is that of attempt 5.
+
+Not tried: a setup search that moves a chain of gates together, spares of
+higher drive for the slot marks' fan-out, and a clip compare registered one
+beat ahead in the patch.
