@@ -175,46 +175,37 @@ clock, the register clock pin nearest that mean (``-reference_pin``). Both
 revisions and both grades share one clock tree, so the chip sees the same
 arrivals in either grade. At the slow corner a snapshot input must arrive
 within the port budget plus the mean ``core_clk`` arrival of the edge at the
-pin, for example 320 + 285 = 605 ps at 1.4 GHz on release 1.1's tree. The
-Liberty views carry the tree in their arcs, so chip timing with the views
+pin. The Liberty views carry the tree in their arcs, so chip timing with the views
 needs no such sum.
 
-Release 1.2 lays the block out again against the 1.6 GHz constraints, so its
-tree and its arrivals are new. Its mean register arrivals behind each clock
-pin, the same in both grades and both revisions, are:
+The layout is built against the 1.6 GHz constraints. Its mean register
+arrivals behind each clock pin, the same in both grades and both revisions,
+are:
 
-.. list-table:: Mean register clock arrival, release 1.2 (sign-off)
+.. list-table:: Mean register clock arrival, release 1.4 (sign-off)
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 30 35 35
 
    * - Clock
      - Slow corner
      - Fast corner
-     - Release 1.1, slow
-     - Release 1.1, fast
    * - ``core_clk``
-     - 272 ps
-     - 165 ps
-     - 285 ps
-     - 172 ps
+     - 266 ps
+     - 161 ps
    * - ``ring_clk``
-     - 204 ps
-     - 129 ps
-     - 214 ps
-     - 134 ps
+     - 202 ps
+     - 120 ps
 
-At the slow corner a snapshot input must thus arrive within 320 + 272 =
-592 ps of the edge at the ``core_clk`` pin at 1.4 GHz, and within 280 + 272
-= 552 ps at 1.6 GHz. The registers on the port paths lie within 17.6 ps of
+At the slow corner a snapshot input must thus arrive within 320 + 266 =
+586 ps of the edge at the ``core_clk`` pin at 1.4 GHz, and within 280 + 266
+= 546 ps at 1.6 GHz. The registers on the port paths lie within 28.3 ps of
 the mean arrival, against the specification's 35.7 ps at 1.4 GHz and
 31.3 ps at 1.6 GHz.
 
-The smallest hold slack at the fast corner is +9.2 ps in the base and
-+1.5 ps in the clipped-snapshot revision, in both grades. The base's
-lies on scan stitches from one flop to the next. The
-clipped-snapshot revision's lies on the scan stitch from a flop that its
-patch added (``u_ring_stop.u_status_sender.reject_pending``) to the next
-flop of its chain, and is the one endpoint under 5 ps.
+The smallest hold slack at the fast corner is +8.4 ps in both revisions
+and both grades. It lies on a scan stitch from one flop to the next of its
+chain (``u_window_fft.u_fft_y.early_q[10]`` to the scan input of
+``u_window_fft.u_fft_y.g_lane[0].u_stage_8.delay[72]``).
 
 A chip-level flat analysis can read hold inside a block a few picoseconds
 worse than the block alone, which the block's fast-corner hold margin is
@@ -425,7 +416,7 @@ memories' activity. In release 1.1 the worst drop lay at the FFT's
 Spare cells and metal-only changes
 ==================================
 
-The base carries 1,091 spare cells for changes that may alter metal and
+The base carries 1,310 spare cells for changes that may alter metal and
 via masks only. All are LVT. ``doc/spare_map.csv`` lists every spare with
 its cell, site, clock branch and place, and ``doc/spare_map.svg`` shows
 them over the memories; both are generated from the base's routed DEF by
@@ -439,16 +430,16 @@ them over the memories; both are generated from the base's routed DEF by
      - Place (um)
      - Content
    * - ``spare_capture_*``
-     - about 160, 55
-     - gates for the capture's slot marks
+     - about 157, 71
+     - 147 gates for the capture's slot marks
    * - ``spare_clip_count_*``
-     - about 180, 90
-     - gates and 22 flip-flops (20 on ``core_clk``, 2 behind the capture's
-       input gate) for the clip count and threshold
+     - about 200, 50
+     - 136 gates and 20 flip-flops (18 on ``core_clk``, 2 behind the
+       capture's input gate) for the clip count and threshold
    * - ``spare_ring_stop_*``
-     - about 214, 113
-     - gates and 22 flip-flops (4 on ``core_clk``, 8 on ``ring_clk``, 10
-       behind the ring register gate) for the ring stop's registers and
+     - about 216, 110
+     - 225 gates and 24 flip-flops (6 on ``core_clk``, 8 on ``ring_clk``,
+       10 behind the ring register gate) for the ring stop's registers and
        the status and configuration transfers
    * - ``spare_scatter_*``
      - every 30 um over the rows
@@ -457,7 +448,7 @@ them over the memories; both are generated from the base's routed DEF by
        on ``core_clk``
    * - ``spare_tie_*``
      - beside the groups
-     - 166 TIELOx1 cells, each holding the inputs of up to six spares low
+     - 197 TIELOx1 cells, each holding the inputs of up to six spares low
 
 A spare gate has its inputs on a tie cell and its output open. A spare
 flip-flop is an SDFHx1 on a leaf of its clock branch, with D tied low,

@@ -112,3 +112,63 @@ grades. The delivered base is that of attempt 5.
 Not tried: a setup search that moves a chain of gates together, spares of
 higher drive for the slot marks' fan-out, and a clip compare registered one
 beat ahead in the patch.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` ran on commit 54f14f9 in the working
+tree, whose build folder held the base and stepping of the same commit. It
+signed off the base under both grades, ran the base's own checks, rebuilt
+the stepping and its views, and was stopped before its two clipped-snapshot
+runs to land within the session. Those two ran beside it with ``signoff run
+... --record`` on a copy of the same commit and build; the stepping DEFs of
+the two folders are byte-identical. ``runs/signoff.csv`` holds the four
+runs' rows.
+
+.. code-block:: text
+
+   SIGNOFF PASS kinkajou: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kinkajou_1600: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kinkajou_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   OPEN  slack        35 of 36 items passed, 1261 s
+           fail setup/func/SS: -0.051478 ns (at least 0), u_capture.beat_clip$_DFF_P_/QN to
+           u_capture.slot_mark[7]$_DFFE_PP_/D; 9 of 30153 endpoints miss, by 0.3592 ns in all [open: ...]
+   SIGNOFF OPEN kinkajou_eco_1600 (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table:: Sign-off figures (release 1.3 in brackets)
+   :header-rows: 1
+
+   * - Figure
+     - Base, 714 ps
+     - Base, 625 ps
+     - Stepping, 714 ps
+     - Stepping, 625 ps
+   * - Setup, SS
+     - +95.1 [+106.9]
+     - +8.7 [+17.9]
+     - +37.5 [+106.9]
+     - -51.5 [+17.9]
+   * - Hold, FF
+     - +8.4 [+9.2]
+     - +8.4
+     - +8.4 [+9.2]
+     - +8.4
+   * - Power
+     - 218.8 mW [218.2]
+     - 237.9 mW [237.4]
+     - 214.7 mW [213.9]
+     - 233.2 mW [232.3]
+   * - IR drop, VDD
+     - 1.22%
+     - 1.35%
+     - 1.19%
+     - 1.32%
+   * - Mutants, control
+     - 27 of 30, 85%
+     - 27 of 30, 85%
+     - 27 of 30, 90%
+     - 27 of 30, 90%
+
+The base meets every limit at both grades and misses the 625 ps aim of
++10 ps by 1.3 ps. The stepping meets setup at 714 ps with 37.5 ps and
+misses it at 625 ps, as listed.

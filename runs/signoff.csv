@@ -1,57 +1,57 @@
 name,figure,value
 kinkajou,bench_snapshot_cycles,128
-kinkajou,cell_area_um2,12303.9
+kinkajou,cell_area_um2,12513.4
 kinkajou,core_area_um2,35377.5
 kinkajou,die_area_um2,37056.4
 kinkajou,excepted_endpoints,1358
 kinkajou,exceptions,15
-kinkajou,hold_slack_ns,0.009176
+kinkajou,hold_slack_ns,0.008387
 kinkajou,max_delays_ns,0.714
 kinkajou,period_ns,0.714
-kinkajou,power_mw,218.207
-kinkajou,setup_slack_ns,0.106932
-kinkajou,synth_cells,71037
-kinkajou,timed_endpoints,60664
-kinkajou,wire_length_um,499723
+kinkajou,power_mw,218.767
+kinkajou,setup_slack_ns,0.095146
+kinkajou,synth_cells,69815
+kinkajou,timed_endpoints,60684
+kinkajou,wire_length_um,513941
 kinkajou_1600,bench_snapshot_cycles,128
-kinkajou_1600,cell_area_um2,12303.9
+kinkajou_1600,cell_area_um2,12513.4
 kinkajou_1600,core_area_um2,35377.5
 kinkajou_1600,die_area_um2,37056.4
 kinkajou_1600,excepted_endpoints,1358
 kinkajou_1600,exceptions,15
-kinkajou_1600,hold_slack_ns,0.009176
+kinkajou_1600,hold_slack_ns,0.008387
 kinkajou_1600,max_delays_ns,1.339
 kinkajou_1600,period_ns,0.625
-kinkajou_1600,power_mw,237.384
-kinkajou_1600,setup_slack_ns,0.017931
-kinkajou_1600,synth_cells,71037
-kinkajou_1600,timed_endpoints,60664
-kinkajou_1600,wire_length_um,499723
+kinkajou_1600,power_mw,237.943
+kinkajou_1600,setup_slack_ns,0.008668
+kinkajou_1600,synth_cells,69815
+kinkajou_1600,timed_endpoints,60684
+kinkajou_1600,wire_length_um,513941
 kinkajou_eco,bench_snapshot_cycles,128
-kinkajou_eco,cell_area_um2,12303.9
+kinkajou_eco,cell_area_um2,12513.4
 kinkajou_eco,core_area_um2,35377.5
 kinkajou_eco,die_area_um2,37056.4
 kinkajou_eco,excepted_endpoints,1394
 kinkajou_eco,exceptions,15
-kinkajou_eco,hold_slack_ns,0.009217
+kinkajou_eco,hold_slack_ns,0.008398
 kinkajou_eco,max_delays_ns,0.714
 kinkajou_eco,period_ns,0.714
-kinkajou_eco,power_mw,213.934
-kinkajou_eco,setup_slack_ns,0.106931
-kinkajou_eco,synth_cells,69490
-kinkajou_eco,timed_endpoints,60708
-kinkajou_eco,wire_length_um,502595
+kinkajou_eco,power_mw,214.678
+kinkajou_eco,setup_slack_ns,0.037522
+kinkajou_eco,synth_cells,70356
+kinkajou_eco,timed_endpoints,60728
+kinkajou_eco,wire_length_um,516728
 kinkajou_eco_1600,bench_snapshot_cycles,128
-kinkajou_eco_1600,cell_area_um2,12303.9
+kinkajou_eco_1600,cell_area_um2,12513.4
 kinkajou_eco_1600,core_area_um2,35377.5
 kinkajou_eco_1600,die_area_um2,37056.4
 kinkajou_eco_1600,excepted_endpoints,1394
 kinkajou_eco_1600,exceptions,15
-kinkajou_eco_1600,hold_slack_ns,0.009217
+kinkajou_eco_1600,hold_slack_ns,0.008398
 kinkajou_eco_1600,max_delays_ns,1.339
 kinkajou_eco_1600,period_ns,0.625
-kinkajou_eco_1600,power_mw,232.275
-kinkajou_eco_1600,setup_slack_ns,0.017932
-kinkajou_eco_1600,synth_cells,69490
-kinkajou_eco_1600,timed_endpoints,60708
-kinkajou_eco_1600,wire_length_um,502595
+kinkajou_eco_1600,power_mw,233.214
+kinkajou_eco_1600,setup_slack_ns,-0.051478
+kinkajou_eco_1600,synth_cells,70356
+kinkajou_eco_1600,timed_endpoints,60728
+kinkajou_eco_1600,wire_length_um,516728
