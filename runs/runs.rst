@@ -586,3 +586,12 @@ record beside this table.
      - 0
      - 86,568 with 1,310 spares, 22 renamed, 150 used
      - 39_release_1_4
+   * - Sign-off of 54f14f9: make signoff on the base in the working tree, the two clipped-snapshot runs beside it on an identical build
+     - SIGNOFF PASS kinkajou, kinkajou_1600, kinkajou_eco; OPEN kinkajou_eco_1600 (slack, listed)
+     - +95.1, +8.7 (base); +37.5, -51.5 (stepping), 714 and 625 ps
+     - 0 (base)
+     - +8.4 (FF)
+     -
+     - 0
+     - 86,568, SLVT 14.2%; 218.8, 237.9, 214.7, 233.2 mW
+     - 39_release_1_4

@@ -14,7 +14,7 @@ two FFT lanes a polarization.
 It comes in two revisions with the same outline, pins, macros, power grid and
 clock tree: the base, and the clipped-snapshot revision, which rejects
 snapshots with too many clipped beats (integration notes, Registers of the
-two revisions). The base carries 1,091 spare cells, and the clipped-snapshot
+two revisions). The base carries 1,310 spare cells, and the clipped-snapshot
 revision is built on the base's routed database as a metal-only stepping:
 the same cells in the same places, fill included, with only wires and vias
 changed (integration notes, Spare cells and metal-only changes).
@@ -23,49 +23,68 @@ changed (integration notes, Spare cells and metal-only changes).
 
 ## Status
 
-Release 1.3 puts spare cells into the base and delivers the clipped-snapshot
-revision as a metal-only change on them, so that the change can be made
-after the base's masks with new metal and via masks alone. The RTL of both
-revisions, the outline, pins, macro places, power grid, clock tree plan and
-both grades are release 1.2's. The spares are sized from the clipped-snapshot
-patch itself and placed where its cones stand, with a scatter over the rest
-of the core (spare cell record). The stepping maps the patch onto free
-spares, gives the used spare flip-flops the patched registers' names, and
-routes only the touched nets (stepping record). The all-layer change of
-release 1.2 (`make eco`) still builds on the new base, under configurations
-of its own, as the fallback. The top bench's config run goes on to a
-transfers test across phases of the two clocks, and every unit bench now
-fails with a non-zero exit and runs in CI (bench phase record).
+The candidate for release 1.4 mends one function fault and three faults of
+the layout scripts and checks of release 1.3, and lays the base out again:
 
-Release 1.3 is commit cc970e2. `make signoff SIGNOFF_ARGS=--record` from
-an empty build folder on a clean checkout of cc970e2 ran 154 minutes and
-exited 0: SIGNOFF PASS in all four configurations (`kinkajou` and
-`kinkajou_1600` 28 checks passed each, `kinkajou_eco` and
-`kinkajou_eco_1600` 29 each), and every own check passed (release 1.3 run
-record). The figures below come from its sign-off reports unless a row
-says otherwise. Commits after cc970e2 change only documents and run
-records.
+- capture reads a committed snapshot in place from the write bank while
+  the source pauses in the middle of the next one, so a period's frame and
+  status no longer wait for the source (specification, Capture, Bank swap;
+  design review R34). The top bench's malformed run goes on to 15 pause
+  trials, the clipped bench has a pause run, and the capture unit bench
+  checks that no capture macro is read and written in one cycle
+  (mid-snapshot pause record);
+- the north pins stand in three groups, the scan ports west, the clocks
+  and resets centred, the ring port east at a 0.384 um pitch, and `make
+  check` holds the edge to that order (north pin groups record);
+- the change route of the stepping and of the all-layer change fails on
+  any router violation, checker marker or unrouted net and writes nothing,
+  and CI runs sign-off's routing check on both clipped-snapshot layouts.
+  The stepping's frozen exceptions name exactly the 22 spares that it
+  renames, and `make eco-check` holds them to its report (change route
+  record);
+- on the new base the tree stage's repair sizes and buffers first and
+  swaps threshold voltages only on paths that still miss, capture's write
+  side is placed beside the snapshot port, the spare mix is generated from
+  the new patch, and the stepping's setup search also moves a path's patch
+  gates together (release 1.4 layout record).
 
-The same release run of 3cb4b6e had passed in the same way before two
-changes: the transfers test became the second part of the bench's config
-run, so that a release counts it in the base (bench phase record), and the
-all-layer change and the stepping came to share their procedures in
-`flow/change.tcl`. Neither changes a layout. The routed DEFs and netlists
-of both revisions are byte-identical in the two runs, and in the earlier
-release run of 6a1482a, which had stopped in the project's scan chain
-tracer; every sign-off figure is the same, and both runs wrote
-`runs/signoff.csv` back unchanged.
+The metal-only stepping misses setup at 625 ps by 51.5 ps on the
+slot marks, and the miss is listed in `signoff/pending`; at 714 ps it
+meets setup (release 1.4 layout record). The all-layer change stays as the
+fallback, and CI builds, routes and times it on the base.
 
-Release 1.2 is commit db930dd, release 1.1 is commit 57a9737 and release
-1.0 is commit 7d5587b. Each was signed off by `make signoff` on a clean
-checkout of its commit (release run records), and each stays buildable
-from it, since every input of a build is committed. Releases are named by
-their commits, which every clone holds.
+`make signoff SIGNOFF_ARGS=--record` ran on commit 54f14f9 in the working
+tree, on the layouts that its build folder held from the same commit:
+SIGNOFF PASS for `kinkajou` and `kinkajou_1600` (28 checks passed each),
+and every own check of the base passed (`make check`, the grid analysis,
+equivalence, scan shift, four-state run, clipped-snapshot bench, gate
+count). It rebuilt the stepping and its views and was stopped there for
+time. The two clipped-snapshot runs were made by the
+same `signoff run` with `--record` on an identical copy of the commit and
+of its build, whose stepping DEF is byte-identical: SIGNOFF PASS for
+`kinkajou_eco` (29 passed) and SIGNOFF OPEN for `kinkajou_eco_1600`
+(28 passed, slack open as listed). `make eco-check`, `eco-equivalence`
+and `eco-scan-sim` then passed on the stepping: the spares exempt from
+`frozen` are the 22 renamed, the routed netlist equals the patched RTL, and
+all 17 chains shift. The figures
+below come from these sign-off reports unless a row says otherwise
+(release 1.4 layout record). Commits after 54f14f9 change only documents
+and run records. This is not yet a release: `make signoff` has not run on
+a clean checkout from an empty build folder.
+
+Release 1.3 is commit cc970e2, release 1.2 is commit db930dd, release 1.1
+is commit 57a9737 and release 1.0 is commit 7d5587b. Each was signed off
+by `make signoff` on a clean checkout of its commit (release run records),
+and each stays buildable from it, since every input of a build is
+committed. Releases are named by their commits, which every clone holds.
+No script or patch of an ECO or metal change fell out of use with the new
+layout: the routed hold fix, the stepping and the all-layer change all run
+on it.
 
 The outline is frozen at 235.818 x 157.14 um (core 231.498 x 152.82 um),
-with the pins and macro places of release 1.0. The power grid and the
-clock tree plan are release 1.1's, with the memories clocked about 50 ps
-ahead of the registers.
+with the macro places of release 1.0 and the north pins of release 1.4.
+The power grid and the clock tree plan are release 1.1's, with the
+memories clocked about 50 ps ahead of the registers.
 
 ## Targets and results
 
@@ -75,31 +94,31 @@ and are estimates, and so are the memories' share of power and IR drop.
 repeated by the project. Power is sign-off's at the TT corner, with the
 activity of the workload's gate-level simulation at the grade's period.
 Each revision has one layout; a figure that does not depend on the period
-is given once. Release 1.2's figures are in brackets, base first.
+is given once. Release 1.3's figures are in brackets.
 
 | Target | Specification | Base, 1.4 GHz | Base, 1.6 GHz | Clipped-snapshot, 1.4 GHz | Clipped-snapshot, 1.6 GHz | Source |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 21 ps uncertainty | 714 ps: at least +20 ps; 625 ps: at least 0, aim +10 ps | +106.9 ps (TT +195.4, FF +230.5) [+108.7] | +17.9 ps (TT +146.4, FF +181.5) [+19.7] | +106.9 ps (TT +196.5, FF +230.4) [+108.7] | +17.9 ps (TT +147.5, FF +181.4) [+19.7] | sign-off slack |
-| Hold at FF, 8 ps uncertainty | at least +5 ps | +9.2 ps [+9.2] | same | +9.2 ps [+1.5] | same | sign-off slack |
-| Hold at SS and TT | positive | +13.6 ps TT, +16.5 ps SS [+14.1, +20.6] | same | +13.6 ps TT, +16.4 ps SS [+8.1, +18.4] | same | sign-off slack |
-| Power at the workload | 1.4 GHz at most 240 mW (goal); 1.6 GHz at most 250 mW | 218.2 mW [218.0] | 237.4 mW [237.1] | 213.9 mW [213.7] | 232.3 mW [232.0] | sign-off power, goals |
-| Scan shift at 100 MHz | slack >= 0 | setup +545.5 ps, hold +9.2 ps [+544.4] | same | setup +244.0 ps, hold +9.2 ps [+292.2] | same | sign-off slack, mode `shift` |
+| Core clock, setup at SS, 5% OCV, 21 ps uncertainty | 714 ps: at least +20 ps; 625 ps: at least 0, aim +10 ps | +95.1 ps (TT +176.6, FF +218.1) [+106.9] | +8.7 ps, aim missed by 1.3 ps (TT +127.6, FF +169.1) [+17.9] | +37.5 ps (TT +175.8, FF +218.3) [+106.9] | -51.5 ps, 9 endpoints on the slot marks, listed in `signoff/pending` (TT +126.8, FF +169.3) [+17.9] | sign-off slack |
+| Hold at FF, 8 ps uncertainty | at least +5 ps | +8.4 ps [+9.2] | same | +8.4 ps [+9.2] | same | sign-off slack |
+| Hold at SS and TT | positive | +14.9 ps TT, +25.6 ps SS [+13.6, +16.5] | same | +14.9 ps TT, +25.6 ps SS [+13.6, +16.4] | same | sign-off slack |
+| Power at the workload | 1.4 GHz at most 240 mW (goal); 1.6 GHz at most 250 mW | 218.8 mW [218.2] | 237.9 mW [237.4] | 214.7 mW [213.9] | 233.2 mW [232.3] | sign-off power, goals |
+| Scan shift at 100 MHz | slack >= 0 | setup +541.8 ps, hold +8.4 ps [+545.5] | same | setup +283.8 ps, hold +8.4 ps [+244.0] | same | sign-off slack, mode `shift` |
 | Ring clock | 8 ns, asynchronous to the core | timed, crossings pass | same | same | same | sign-off slack, crossings |
 | Throughput | at most 128 cycles a snapshot | 128 | 128 | 128 | 128 | sign-off bench, goals |
-| Size | about 82,000 placed cells of logic, spares counted apart | 83,542 in the routed DEF: 82,451 logic and 1,091 spares; 71,037 synthesized [83,773 and 71,037] | same layout | 83,542: 22 spare flip-flops renamed, 153 spares used; 69,490 synthesized [83,899 and 69,490] | same layout | sign-off size, placement; spare cell record |
-| The change | metal-only: 0 cells moved, resized or removed beyond the renamed spares; `frozen` passes with `base_layers` | | | 22 added and 22 removed (renamed spare flip-flops), 0 moved, 0 resized; 39 base gates left unused in place; 409 nets rerouted [all-layer: 165 added, 16 moved] | same layout | `make stepping`, sign-off frozen and goals |
-| SLVT share | at most 25% on the placed and routed DEF; aim 23% routed | 14.7% placed, 22.4% routed [15.2%, 20.9%] | same layout | 22.4% routed [21.0%] | same layout | `make check`, `make eco-check` |
-| Outline and pins | 3:2, long edge south, fixed at freeze | 235.818 x 157.14 um, 648 pins south in order, 177 north | same | unchanged, macros as in the base | same | `make check`, sign-off frozen |
-| Utilization | 62% | 64.8% placed, 66.9% routed [64.9%, 66.9%] | same | 66.9% routed [67.0%] | same | `make check`, sign-off placement |
+| Size | about 82,000 placed cells of logic, spares counted apart | 86,568 in the routed DEF: 85,258 logic and 1,310 spares; 69,815 synthesized [83,542 and 71,037] | same layout | 86,568: 22 spare flip-flops renamed, 150 spares used; 70,356 synthesized [69,490] | same layout | sign-off size, placement; release 1.4 layout record |
+| The change | metal-only: 0 cells moved, resized or removed beyond the renamed spares; `frozen` passes with `base_layers` | | | 22 added and 22 removed (renamed spare flip-flops), 0 moved, 0 resized; 28 base gates left unused in place; 389 nets changed [409] | same layout | `make stepping`, sign-off frozen and goals |
+| SLVT share | at most 25% on the placed and routed DEF; aim 23% routed | 15.5% placed, 14.2% routed [14.7%, 22.4%] | same layout | 14.2% routed [22.4%] | same layout | `make check`, `make eco-check` |
+| Outline and pins | 3:2, long edge south, fixed at freeze; north pins in three groups | 235.818 x 157.14 um, 648 pins south in order, 177 north in three groups | same | unchanged, macros as in the base | same | `make check`, sign-off frozen |
+| Utilization | 62% | 64.7% placed, 67.5% routed [64.8%, 66.9%] | same | 67.5% routed [66.9%] | same | `make check`, sign-off placement |
 | Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, supply pins on M9 | same | same; V7 to M9 unchanged from the base | same | sign-off routing, frozen |
-| Port budgets, port-register skew | 320/285 ps at 1.4 GHz, 280/250 ps at 1.6 GHz; skew at most 5% of the period | in the SDC as given; skew 18.5 ps (limit 35.7) [17.6] | skew 18.5 ps (limit 31.3) | 18.4 ps [17.5] | same | sign-off sdc, clocks |
-| Static IR drop | at most 2.5% a rail | 1.22% VDD (8.5 mV), 1.15% VSS [1.22%] | 1.35% VDD (9.4 mV), 1.27% VSS [1.35%] | 1.19% VDD (8.3 mV), 1.12% VSS [1.19%] | 1.32% VDD (9.2 mV), 1.24% VSS [1.32%] | sign-off ir |
+| Port budgets, port-register skew | 320/285 ps at 1.4 GHz, 280/250 ps at 1.6 GHz; skew at most 5% of the period | in the SDC as given; skew 28.3 ps (limit 35.7) [18.5] | skew 28.3 ps (limit 31.3) | 28.2 ps [18.4] | same | sign-off sdc, clocks |
+| Static IR drop | at most 2.5% a rail | 1.22% VDD (8.6 mV) [1.22%] | 1.35% VDD (9.5 mV) [1.35%] | 1.19% VDD (8.4 mV) [1.19%] | 1.32% VDD (9.3 mV) [1.32%] | sign-off ir |
 | Router violations | none | 0 | 0 | 0 | 0 | sign-off routing |
 | DRC and LVS | no class of error beyond a stock block's | 0 markers outside the stock rules; LVS passes | same | same | same | sign-off drc, lvs |
-| Scan | full scan | 13,922 flip-flops in 17 chains, 81 of them spares, all shift | same | the same chains | same | `make scan-sim`, `make eco-scan-sim` |
+| Scan | full scan | 13,927 flip-flops in 17 chains, 81 of them spares, all shift | same | the same chains | same | `make scan-sim`, `make eco-scan-sim` |
 | Equivalence | netlist equal to RTL | routed netlist equal to RTL (scan_en = 0) | same | equal to the patched RTL | same | `make equivalence`, `make eco-equivalence`, sign-off equiv |
 | Coverage | lines 99.4%, branches 99.1% (clipped 99.6%) | lines 99.4%, branches 99.1% | same | lines 99.4%, branches 99.6% | same | sign-off coverage |
-| Mutants | 27 of 30 at both periods; control 80% (clipped 85%) | 27 of 30 (90.0%), control 80% [27] | 27 of 30 (90.0%), control 80% [26] | 27 of 30 (90.0%), control 85% [27] | 27 of 30 (90.0%), control 85% [26] | sign-off mutants, the transfers test in the config run |
+| Mutants | 27 of 30 at both periods; control 80% (clipped 85%) | 27 of 30 (90.0%), control 85% [27] | 27 of 30 (90.0%), control 85% [27] | 27 of 30 (90.0%), control 90% [27] | 27 of 30 (90.0%), control 90% [27] | sign-off mutants |
 | Memory clock gates | each gate opens only on its memory's enabled cycles | 41 gates, pulses as scheduled | same | same gates | same | `make gate-count` |
 | Bench and free latencies | the bench passes a legal re-pipelining | four legal copies pass at 0.714 and 0.625 ns, both faulty copies fail | same | bench patch passes its runs | same | `make latency-probe` |
 
@@ -122,42 +141,65 @@ Closed:
   the clip flags, and a generated spare-cell map (`doc/spare_map.csv`,
   `doc/spare_map.svg`);
 - the clipped-snapshot change as a metal-only stepping on the routed base,
-  proven equal to the patched RTL, with `frozen` passing on `base_layers`,
-  and the all-layer change kept as the fallback under its own
-  configurations, built and timed in CI;
+  proven equal to the patched RTL, with `frozen` passing on `base_layers`
+  and exceptions held to the spares that it renames, a change route that
+  fails on any router violation, and the all-layer change kept as the
+  fallback under its own configurations, built, routed and timed in CI;
 - the flow's timer in agreement with sign-off, with the remaining gap in
   named, measured repair margins, and threshold voltages chosen after the
   clock tree (timer agreement and grade closure records);
-- the whole sign-off of both revisions under both grades, and the
-  project's own checks (`make check`, the grid analysis, equivalence, scan
+- the whole sign-off of the base under both grades and of the stepping at
+  1.4 GHz, and the project's own checks (`make check`, the grid analysis, equivalence, scan
   shift, four-state run, clipped-snapshot bench, gate count, eco-check,
   eco-equivalence, eco-scan-sim);
 - delivered constraints of `func`, `func_1600` and `shift`, with a view
   check that times all three at both corners and fails on an unconstrained
   endpoint not listed with a reason;
 - a testbench that takes every latency the interface leaves free from the
-  run, transfers across phases of the two clocks in the config run, unit
-  benches that fail on a wrong result, and the latency probe on
-  re-pipelined and faulty copies of the RTL;
+  run, transfers across phases of the two clocks in the config run, a
+  source that pauses in mid-snapshot in the malformed run, unit benches
+  that fail on a wrong result, and the latency probe on re-pipelined and
+  faulty copies of the RTL;
+- north pins in three groups in the documented order, checked on the
+  placed and routed DEF;
 - CI in a clean checkout with an empty HOME, with the unit benches, both
   grades' function checks, and the build, routing check and timing of both
   clipped-snapshot layouts.
 
 Open:
 
-Nothing is listed in `signoff/pending`. These limits of what was checked
-remain:
+`signoff/pending` lists one miss:
 
+- the metal-only stepping misses setup at 625 ps (`kinkajou_eco_1600`,
+  SS) on the slot marks. The patch's clip count and threshold compare runs
+  from `u_capture.beat_clip`, on the capture's gated input branch, through
+  about eight spare gates of drive x1, whose last drives all eight slot
+  marks. Five layouts of the spare sites and mixes and a setup search that
+  moves the path's gates together took it from -289.8 ps to the figure in
+  the table. Not tried: spare buffers put in on the path by the setup
+  search, spares of higher drive for the slot marks' fan-out, and a clip
+  compare registered one beat ahead in the patch (release 1.4 layout
+  record).
+
+These limits of what was checked remain:
+
+- the layouts were signed off in a working tree whose build folder held
+  them, not by `make signoff` from an empty build folder on a clean
+  checkout, and the clipped-snapshot runs beside it (Status);
+- the all-layer change was last built on an earlier layout of this
+  release, not on the delivered base; CI builds, routes and times it on
+  the base it lays out;
 - mutant 20 (the shortened configuration handshake) is caught by the
   config run, one of the base bench's twelve runs, so a `--release` run
   counts it in the base. The clipped-snapshot revision runs the base bench
   as an extra bench, which a `--release` run does not count, and its own
-  bench alone reads 26 of 30 at both periods (bench phase record). In
-  3cb4b6e the transfers test was still an extra bench, so a `--release`
-  run of that commit reads 26 of 30 at 0.625 ns in the base too. At 0.625 ns two of the nine sweep trials catch mutant 20,
-  and no other seed of the config run was tried; the gate-level check of
-  the clipped revision runs only its own four runs, so the config run was
-  not simulated on the stepping's netlists.
+  bench alone read 26 of 30 at both periods with the four runs it had in
+  release 1.3 (bench phase record); with its pause run it was not counted
+  alone. At 0.625 ns two of the
+  nine sweep trials catch mutant 20, and no other seed of the config run
+  was tried; the gate-level check of the clipped revision runs only its
+  own five runs, so the config run was not simulated on the stepping's
+  netlists.
   Survivor 21 keeps the FFT's busy flag one cycle longer, which at the
   ports is the same as a legal design with a slower FFT and a faster
   spectral stage; the FFT unit bench catches it.
@@ -167,18 +209,21 @@ remain:
 - the transfers part checks the order and content of the status words but
   no time bound, which the interface does not give for the base; the
   clipped bench's rejection transfers still run at one phase of the clocks;
-- the clip count's spare site stands where the patch's cones stood in
-  release 1.2's layout, 90 um north of the snapshot port that the plan
-  names, and `u_capture.beat_clip` took a spare 48 um from its ideal place,
-  since its branch has two spare flip-flops, both on that site;
+- `u_capture.beat_clip` takes one of the two spare flip-flops of its
+  gated branch on the clip count site, about 60 um from the capture site
+  where the rest of its cone stands;
 - the spare mix covers the clipped-snapshot patch and common gates; a later
   change that needs a function outside it, or more registers on a gated
   branch than the spares there, cannot be made in metal alone;
 - the stepping's setup search judges slack at the global route, which read
-  the worst patched path 22 ps worse than the extracted wires;
-- the SLVT share moved by two points between two neighbouring layouts of
-  the spare-cell base (22.4% and 24.2%), as it did between candidates in
-  release 1.2; the aim of 23% is met by the delivered base only;
+  the worst patched path about 32 ps worse than the extracted wires;
+- the SLVT share follows the synthesized netlist, which a small RTL change
+  maps anew: the tree stage's former repair gave 21.7% and 25.3% on two
+  RTL versions of this release, and the present one gives 14.2%;
+- two sentences of the interface are looser than the block: a frame
+  "takes at least 256 cycles", while its beat 127 can come 254 cycles
+  after beat 0, and a rejection-only status "is sent at every rejection",
+  while rejections during a transfer in flight share one transfer;
 - the flush run lets a flush outlast the FFT by up to nine cycles;
 - the latency probe's copies were simulated only, and not synthesized;
 - the flow's timer still reads output ports about 36 ps worse than
