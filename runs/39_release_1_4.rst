@@ -119,8 +119,8 @@ Sign-off
 ``make signoff SIGNOFF_ARGS=--record`` ran on commit 54f14f9 in the working
 tree, whose build folder held the base and stepping of the same commit. It
 signed off the base under both grades, ran the base's own checks, rebuilt
-the stepping and its views, and was stopped before its two clipped-snapshot
-runs to land within the session. Those two ran beside it with ``signoff run
+the stepping and its views, and was stopped for time before its two
+clipped-snapshot runs. Those two ran beside it with ``signoff run
 ... --record`` on a copy of the same commit and build; the stepping DEFs of
 the two folders are byte-identical. ``runs/signoff.csv`` holds the four
 runs' rows.
