@@ -177,6 +177,8 @@ stepping: $(ECO_BUILD_DIR)/final.gds $(ECO_BUILD_DIR)/stepping_slack.txt
 
 eco: $(CELLS_BUILD_DIR)/final.gds
 	cat $(CELLS_BUILD_DIR)/eco_report.txt
+	grep -hE '^(hold pins|hold edits|reroute):' $(CELLS_BUILD_DIR)/logs/5_2_hold_pins.log \
+	  $(CELLS_BUILD_DIR)/logs/5_3_hold_route.log | grep -v 'nets:'
 
 $(ECO_BUILD_DIR)/rtl.f: $(ECO_DIR)/patched
 	mkdir -p $(ECO_BUILD_DIR)/logs

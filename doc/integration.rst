@@ -488,8 +488,9 @@ A later metal-only fix uses them as follows.
 ``make stepping`` does this for the clipped-snapshot change
 (``flow/stepping.tcl``), and its report lists the spare behind every patch
 cell and register and every base gate left unused. ``make eco`` builds the
-same change as an all-layer ECO, which adds and places new cells, in its
-own folder and under its own configurations.
+same change as an all-layer ECO, which adds and places new cells and then
+runs the base's routed hold fix on extracted wires, in its own folder and
+under its own configurations.
 
 Hand-off views
 ==============

@@ -415,19 +415,47 @@ repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_buffer_removal -skip
   -skip_pin_swap -skip_size_down
 repair_timing -hold -hold_margin $route_hold_margin -skip_cell_moves -hold_missed_only
 
-# The repair pads only ends that miss. A new register's own inputs get a margin of their own: a
-# scan stitch between two new registers is as short as a path gets, and one lost its few
+# The repair pads only ends that miss. Every register input that the change feeds gets a margin of
+# its own: a new register's inputs, and the data and scan inputs of any register on a net that the
+# change edited or that a cell of the change drives. A scan stitch is as short as a path gets: one
+# between two new registers, and one from a new register into a base register, each lost its few
 # picoseconds of global-route slack in detailed routing.
+set fed_nets [dict create]
+foreach name [dict keys $touched] { dict set fed_nets $name 1 }
+foreach name [dict keys $region] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [$inst findITerm CLK] ne "NULL" || [[$inst getMaster] isBlock]} continue
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { dict set fed_nets [[$output getNet] getName] 1 }
+  }
+}
+set fed_inputs {}
 foreach flop $new_flops {
   foreach pin_name {SI D} {
     set iterm [$flop findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set slack [get_property [sta::db_to_sta_pin $iterm] slack_min]
-    if {$slack >= $eco_hold_margin} continue
-    insert_buffer -buffer_cell $eco_hold_buffer -load_pins [sta::db_to_sta_pin $iterm] \
-      -buffer_name eco_hold -net_name eco_hold_net
-    puts [format "eco: hold buffer before %s/%s, slack %.1f ps" [$flop getName] $pin_name $slack]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { dict set fed_inputs [$flop getName]/$pin_name $iterm }
   }
+}
+foreach name [dict keys $fed_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {$pin_name ni {SI D} || ![$iterm isInputSignal] || [[$iterm getInst] findITerm CLK] eq "NULL"} continue
+    dict set fed_inputs [[$iterm getInst] getName]/$pin_name $iterm
+  }
+}
+puts "eco: [dict size $fed_inputs] register inputs fed by the change"
+foreach {name iterm} $fed_inputs {
+  set slack [get_property [sta::db_to_sta_pin $iterm] slack_min]
+  if {$slack >= $eco_hold_margin} continue
+  set flop [$iterm getInst]
+  set kept [expr {[$flop isDoNotTouch] && $flop ni $held}]
+  $flop setDoNotTouch 0
+  insert_buffer -buffer_cell $eco_hold_buffer -load_pins [sta::db_to_sta_pin $iterm] \
+    -buffer_name eco_hold -net_name eco_hold_net
+  if {$kept} { $flop setDoNotTouch 1 }
+  puts [format "eco: hold buffer before %s, slack %.1f ps" $name $slack]
 }
 foreach inst $held { $inst setDoNotTouch 0 }
 legalize
@@ -459,10 +487,11 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# the routed hold fix of the base flow follows in sessions of its own (flow/hold_pins.tcl, then
+# flow/reroute.tcl), since the global-route estimate misses the routed slack of the shortest paths:
+# a scan stitch from a new register into a base register read +11.0 ps there and -0.3 ps routed
 set build $::env(BUILD_DIR)
-write_db $build/5_route.odb
-write_def $build/final.def
-write_verilog -remove_cells $fill_cells $build/final.v
+write_db $build/5_1_route.odb
 
 # counts against the base
 set cells_added 0
@@ -487,7 +516,7 @@ set cells_removed [llength [lmap name [dict keys $base_cells] {
   set name
 }]]
 
-# timing after, in func mode on extracted wires
+# timing after the change route, before the routed hold fix, in func mode on extracted wires
 set_case_analysis 0 [get_ports scan_en]
 extract_parasitics -for_timing -ext_model_file $rc_rules
 set slack_after [func_slack]
@@ -504,7 +533,7 @@ foreach flop $new_flops {
 }
 out $report "scan chain lengths before: $lengths_before"
 out $report "scan chain lengths after:  $lengths_after"
-foreach label {before after} slack [list $slack_before $slack_after] {
+foreach label {before {after the change route}} slack [list $slack_before $slack_after] {
   lassign $slack slow_setup slow_hold fast_setup fast_hold
   out $report "func slack $label (ps): setup slow $slow_setup, fast $fast_setup; hold slow $slow_hold, fast $fast_hold"
 }

@@ -396,17 +396,19 @@ estimate_parasitics -global_routing
 read_constraints
 report_stage "stepping, mapped" $started
 
-# hold: a register input that the patch feeds and that misses the margin at either corner gets the
-# nearest free spare delay cell or buffer in front of it. Nothing else may be added, so this is the
-# only repair.
+# hold: a register's data or scan input that the patch feeds and that misses the margin at either
+# corner gets the nearest free spare delay cell or buffer in front of it. Nothing else may be added,
+# so this is the only repair.
 set patched_inputs {}
+set hold_inputs {}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm CLK] ne "NULL"} {
-      lappend patched_inputs $iterm
-    }
+    if {![$iterm isInputSignal] || [[$iterm getInst] findITerm CLK] eq "NULL"} continue
+    set pin_name [[$iterm getMTerm] getName]
+    if {$pin_name eq "D"} { lappend patched_inputs $iterm }
+    if {$pin_name in {D SI}} { lappend hold_inputs $iterm }
   }
 }
 
@@ -572,12 +574,13 @@ report_stage "stepping, setup" $started
 set hold_spares {}
 for {set round 0} {$round < $stepping_hold_rounds} {incr round} {
   set short {}
-  foreach iterm $patched_inputs {
+  foreach iterm $hold_inputs {
     set pin [sta::db_to_sta_pin $iterm]
     set slack [get_property $pin slack_min]
     if {$slack >= $stepping_hold_margin} continue
     if {[get_property $pin slack_max] < $stepping_hold_setup_room} {
-      puts [format "stepping: %s/D misses hold by %.1f ps but has no setup room" [[$iterm getInst] getName] $slack]
+      puts [format "stepping: %s/%s misses hold by %.1f ps but has no setup room" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $slack]
       continue
     }
     lappend short [list $iterm $slack]
@@ -612,8 +615,9 @@ for {set round 0} {$round < $stepping_hold_rounds} {incr round} {
     $iterm connect $delayed
     touch $net
     touch $delayed
-    lappend hold_spares [list [$best getName] [$inst getName] $slack]
-    puts [format "stepping: spare %s before %s/D, hold slack %.1f ps" [$best getName] [$inst getName] $slack]
+    lappend hold_spares [list [$best getName] [$inst getName]/[[$iterm getMTerm] getName] $slack]
+    puts [format "stepping: spare %s before %s/%s, hold slack %.1f ps" [$best getName] [$inst getName] \
+      [[$iterm getMTerm] getName] $slack]
   }
   destroy_wires
   global_route -end_incremental
