@@ -25,15 +25,32 @@ $(ECO_BUILD_DIR)/5_route.odb $(ECO_BUILD_DIR)/final.def $(ECO_BUILD_DIR)/final.v
 	  $(LAYOUT_TOOL) -exit flow/stepping.tcl > $(ECO_BUILD_DIR)/logs/5_stepping.log 2>&1 \
 	  || { tail -30 $(ECO_BUILD_DIR)/logs/5_stepping.log; exit 1; }
 
-# the all-layer change, from the same patch, in a folder of its own
-$(CELLS_BUILD_DIR)/5_route.odb $(CELLS_BUILD_DIR)/final.def $(CELLS_BUILD_DIR)/final.v $(CELLS_BUILD_DIR)/eco_report.txt &: \
+# the all-layer change, from the same patch, in a folder of its own, routed without the hold fix
+$(CELLS_BUILD_DIR)/5_1_route.odb $(CELLS_BUILD_DIR)/eco_report.txt &: \
     $(ECO_BUILD_DIR)/patch.txt $(ECO_BUILD_DIR)/base.id $(ECO_BUILD_DIR)/base_slack.txt $(ECO_SCRIPTS)
 	mkdir -p $(CELLS_BUILD_DIR)/logs
-	rm -f $(addprefix $(CELLS_BUILD_DIR)/,5_route.odb final.def final.v eco_report.txt)
+	rm -f $(addprefix $(CELLS_BUILD_DIR)/,5_1_route.odb eco_report.txt hold_pins.txt 5_route.odb final.def final.v)
 	$(LAYOUT_ENV) BUILD_DIR=$(abspath $(CELLS_BUILD_DIR)) BASE_DIR=$(abspath $(BUILD_DIR)) ECO_PATCH=$(abspath $<) \
 	  BASE_SLACK=$(abspath $(ECO_BUILD_DIR))/base_slack.txt \
 	  $(LAYOUT_TOOL) -exit flow/eco.tcl > $(CELLS_BUILD_DIR)/logs/5_eco.log 2>&1 \
 	  || { tail -30 $(CELLS_BUILD_DIR)/logs/5_eco.log; exit 1; }
+
+# then the base flow's routed hold fix on it: the inputs under the margin on extracted wires, a
+# buffer before each and an incremental reroute, which writes the final database, DEF and netlist
+$(CELLS_BUILD_DIR)/hold_pins.txt: $(CELLS_BUILD_DIR)/5_1_route.odb $(HOLD_SCRIPTS)
+	$(LAYOUT_ENV) BUILD_DIR=$(abspath $(CELLS_BUILD_DIR)) \
+	  $(LAYOUT_TOOL) -exit flow/hold_pins.tcl > $(CELLS_BUILD_DIR)/logs/5_2_hold_pins.log 2>&1 \
+	  || { tail -30 $(CELLS_BUILD_DIR)/logs/5_2_hold_pins.log; exit 1; }
+	grep '^hold pins:' $(CELLS_BUILD_DIR)/logs/5_2_hold_pins.log | tail -4
+
+$(CELLS_BUILD_DIR)/5_route.odb $(CELLS_BUILD_DIR)/final.def $(CELLS_BUILD_DIR)/final.v &: \
+    $(CELLS_BUILD_DIR)/hold_pins.txt $(REROUTE_SCRIPTS) flow/hold_edits.tcl
+	rm -f $(addprefix $(CELLS_BUILD_DIR)/,5_route.odb final.def final.v)
+	$(LAYOUT_ENV) BUILD_DIR=$(abspath $(CELLS_BUILD_DIR)) REROUTE_IN=5_1_route.odb \
+	  REROUTE_OUT='5_route.odb final.def final.v' REROUTE_EDITS=$(CURDIR)/flow/hold_edits.tcl \
+	  $(LAYOUT_TOOL) -exit flow/reroute.tcl > $(CELLS_BUILD_DIR)/logs/5_3_hold_route.log 2>&1 \
+	  || { tail -30 $(CELLS_BUILD_DIR)/logs/5_3_hold_route.log; exit 1; }
+	grep -E '^(hold edits|reroute):' $(CELLS_BUILD_DIR)/logs/5_3_hold_route.log | grep -v 'nets:'
 
 # the stepping's slack in a session of its own, on wires extracted as sign-off extracts them
 $(ECO_BUILD_DIR)/stepping_slack.txt: $(ECO_BUILD_DIR)/5_route.odb flow/settings.tcl flow/timing.tcl flow/eco_timing.tcl $(FLOW_SDC)
