@@ -93,25 +93,65 @@ drive x1, and a NOR2x1 that drives all eight slot marks with a slew near
      - as attempt 2
      - every site with at least the whole patch's count of each cell
      - -138.5 ps
-   * - 5 (delivered)
+   * - 5
      - as attempt 2
      - the core side's threshold register with the clip count
      - -138.5 ps
+   * - 6 (delivered)
+     - as attempt 2
+     - as attempt 5; the setup search also moves the worst path's gates
+       together
+     - -63.3 ps (sign-off -51.5 ps)
 
-The setup search moves one gate of the worst path at a time to a nearer
-spare and keeps a move only if the worst patched input gains. From attempt
+The setup search moved one gate of the worst path at a time to a nearer
+spare and kept a move only if the worst patched input gained. From attempt
 2 on the compare's four gates (OA211, AO221, OA331, AO332) stood at the
 ring stop site, where the all-layer layout had built them beside the
 threshold registers, and no single move shortened the chain; the stepping
 put the threshold registers at the ring stop in every attempt, on the spare
 nearest their ideal place. Attempt 1 kept the best result, but its base
 had the write side 80 um from the port and its mix came from a layout that
-later changes replaced. The miss stands in ``signoff/pending`` for both
-grades. The delivered base is that of attempt 5.
+later changes replaced.
 
-Not tried: a setup search that moves a chain of gates together, spares of
+In attempt 6 the search first tries to move the worst path's whole chain of
+patch gates to the free spares of their functions nearest the path's ends,
+and keeps the move if the worst patched input gains. A chain of eight
+gates moved together (-289.8 to -196.5 ps at the global route), and 16
+single moves, the largest that of the AO332 to the capture site (-194.4 to
+-114.1 ps), then took the path to -95.0 ps at the global route, -63.3 ps on
+the flow's extracted wires and -51.5 ps in sign-off. The path still
+starts at ``u_capture.beat_clip``, on one of the two spare flip-flops of
+the gated input branch at the clip count site, about 60 um from the
+capture site, whose clock reaches it 44 ps after the slot marks' clock; its
+two slowest gates are an AO332x1 driving 14 fF and the NOR2x1 that drives
+the eight slot marks (108 and 78 ps). The miss stands in
+``signoff/pending``. The delivered base is that of attempts 2 to 6.
+
+Not tried: spare buffers put in on the path by the setup search, spares of
 higher drive for the slot marks' fan-out, and a clip compare registered one
 beat ahead in the patch.
+
+All-layer change on the delivered base
+--------------------------------------
+
+CI built the all-layer change on the delivered base for the first time
+(commit 483e280), and sign-off's slack on it under
+``kinkajou_eco_cells_1600`` failed hold at FF in both modes by 0.44 ps, on
+the scan stitch from the new register ``u_capture.clip_count[1]`` into the
+base register ``u_spectral.g_lane[1].xi_yr[23]``. The change gave its hold
+margin of 10 ps only to the new registers' own inputs, and the global
+route read this stitch at +11.0 ps, where the routed wires gave -0.3 ps.
+
+The change now holds every register input that it feeds to the margin
+before routing (974 inputs, three buffers), and after its route the base
+flow's routed hold fix runs on it: the inputs under 10 ps on extracted
+wires get a buffer each and an incremental reroute (seven inputs, seven
+buffers, no router violation). The flow then read a worst hold of +10.0 ps
+at FF and setup of +4.5 ps at SS, and sign-off's frozen, slack and routing
+under ``kinkajou_eco_cells_1600`` passed: setup +8.7 ps, hold +8.4 ps, the
+base's own worst paths. The stepping's hold repair likewise takes the scan
+inputs on the nets that the patch touches; none is under the margin, and
+the stepping's DEF is unchanged, byte for byte.
 
 Sign-off
 --------

@@ -186,9 +186,9 @@ These limits of what was checked remain:
 - the layouts were signed off in a working tree whose build folder held
   them, not by `make signoff` from an empty build folder on a clean
   checkout, and the clipped-snapshot runs beside it (Status);
-- the all-layer change was last built on an earlier layout of this
-  release, not on the delivered base; CI builds, routes and times it on
-  the base it lays out;
+- the all-layer change on the delivered base passed only sign-off's
+  frozen, slack and routing checks under `kinkajou_eco_cells_1600`, as CI
+  runs them (release 1.4 layout record), not its whole sign-off;
 - mutant 20 (the shortened configuration handshake) is caught by the
   config run, one of the base bench's twelve runs, so a `--release` run
   counts it in the base. The clipped-snapshot revision runs the base bench
