@@ -417,9 +417,8 @@ repair_timing -hold -hold_margin $route_hold_margin -skip_cell_moves -hold_misse
 
 # The repair pads only ends that miss. Every register input that the change feeds gets a margin of
 # its own: a new register's inputs, and the data and scan inputs of any register on a net that the
-# change edited or that a cell of the change drives. A scan stitch is as short as a path gets: one
-# between two new registers, and one from a new register into a base register, each lost its few
-# picoseconds of global-route slack in detailed routing.
+# change edited or that a cell of the change drives. A scan stitch into or out of a new register is
+# as short as a path gets, and loses a few picoseconds of global-route slack in detailed routing.
 set fed_nets [dict create]
 foreach name [dict keys $touched] { dict set fed_nets $name 1 }
 foreach name [dict keys $region] {
@@ -488,8 +487,8 @@ global_connect
 check_placement
 
 # the routed hold fix of the base flow follows in sessions of its own (flow/hold_pins.tcl, then
-# flow/reroute.tcl), since the global-route estimate misses the routed slack of the shortest paths:
-# a scan stitch from a new register into a base register read +11.0 ps there and -0.3 ps routed
+# flow/reroute.tcl), since the global-route estimate of the shortest paths' hold slack can be over
+# 10 ps better than the routed wires give
 set build $::env(BUILD_DIR)
 write_db $build/5_1_route.odb
 
