@@ -595,3 +595,12 @@ record beside this table.
      - 0
      - 86,568, SLVT 14.2%; 218.8, 237.9, 214.7, 233.2 mW
      - 39_release_1_4
+   * - All-layer change on the delivered base: as CI built it on 483e280, then with the margin on every input that it feeds and the routed hold fix (efda800, d59a214)
+     - routed; sign-off frozen, slack and routing under kinkajou_eco_cells_1600: slack fails on 483e280 (hold FF -0.44 ps), all three pass after the fix
+     - +8.7 (sign-off, 625 ps)
+     - 0
+     - -0.4, then +8.4 (FF, sign-off)
+     -
+     - 0
+     - 86,731 after the change route, 86,738 with the 7 routed hold buffers
+     - 39_release_1_4
