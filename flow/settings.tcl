@@ -188,3 +188,5 @@ set stepping_hold_cells {HB2 HB1 BUF}
 set stepping_setup_rounds 4
 set stepping_setup_ends 4
 set stepping_setup_candidates 3
+# a load farther than this, in um, from its driver on the worst watched path may take a spare buffer
+set stepping_buffer_distance 10

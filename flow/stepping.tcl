@@ -412,8 +412,36 @@ foreach name [dict keys $touched] {
   }
 }
 
+# The patch also loads base nets, and the base paths through them slow down. The setup search
+# watches the patched register inputs and the data inputs of the registers that the base drivers of
+# the touched nets feed.
+set watched_inputs $patched_inputs
+set base_drivers {}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set driver [driver_of $net]
+  if {$driver eq ""} continue
+  set inst_name [[$driver getInst] getName]
+  if {![dict exists $base_cells $inst_name] || [string match $spare_pattern $inst_name]} continue
+  lappend base_drivers [sta::db_to_sta_pin $driver]
+}
+set seen [dict create]
+foreach iterm $patched_inputs { dict set seen $iterm 1 }
+if {[llength $base_drivers]} {
+  foreach pin [get_fanout -from $base_drivers -endpoints_only -flat] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getMTerm] eq "NULL" || [[$iterm getMTerm] getName] ne "D"} continue
+    if {[[$iterm getInst] findITerm CLK] eq "NULL" || [dict exists $seen $iterm]} continue
+    dict set seen $iterm 1
+    lappend watched_inputs $iterm
+  }
+}
+puts "stepping: [llength $patched_inputs] patched register inputs, [llength $watched_inputs] watched with the base\
+  paths that the patch loads from [llength $base_drivers] base drivers"
+
 # setup: a patch gate on the worst path into a patched register input moves to another free spare of
-# its function when that gains slack there and loses none on the worst patched input. Only wires
+# its function when that gains slack there and loses none on the worst watched input. Only wires
 # change, and a trial that does not gain is taken back.
 proc move_spare {name to} {
   global assigned
@@ -452,9 +480,9 @@ proc slack_of {iterm} {
 }
 
 proc worst_patched {} {
-  global patched_inputs
+  global watched_inputs
   set worst ""
-  foreach iterm $patched_inputs {
+  foreach iterm $watched_inputs {
     set slack [slack_of $iterm]
     if {$worst eq "" || $slack < $worst} { set worst $slack }
   }
@@ -515,6 +543,115 @@ proc move_chain {} {
   return 0
 }
 
+# A patch gate or register of x1 drive that feeds loads far from it is slow on the long wire, and so is
+# the path through it; so is a base net that the patch extends to far spares. Each net of the worst
+# watched path that a used spare drives or that the patch touched, with loads more than
+# stepping_buffer_distance from its driver, is tried with the nearest free spare buffer of each drive
+# beside the driver, taking over the far loads; the best trial is kept if the worst watched input
+# gains, and every other trial is taken back.
+set setup_spares {}
+proc wire_buffer {buffer net loads} {
+  set saved [list [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]]
+  set out [odb::dbNet_create [ord::get_db_block] [$buffer getName]_net]
+  foreach pin {A Y} old $saved {
+    set iterm [$buffer findITerm $pin]
+    if {$old ne "NULL"} {
+      touch $old
+      $iterm disconnect
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  foreach load $loads {
+    $load disconnect
+    $load connect $out
+  }
+  touch $net
+  touch $out
+  return $saved
+}
+proc unwire_buffer {buffer net loads saved} {
+  set out [[$buffer findITerm Y] getNet]
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+  foreach pin {A Y} old $saved {
+    set iterm [$buffer findITerm $pin]
+    $iterm disconnect
+    if {$old ne "NULL"} { $iterm connect $old }
+  }
+  if {[$out getWire] ne "NULL"} { odb::dbWire_destroy [$out getWire] }
+  dict unset ::touched [$out getName]
+  odb::dbNet_destroy $out
+}
+proc buffer_far_loads {} {
+  global watched_inputs block assigned free_gates setup_spares moves trials stepping_buffer_distance touched
+  set reach [expr {round($stepping_buffer_distance * [$block getDbUnitsPerMicron])}]
+  set used [dict create]
+  foreach inst [dict values $assigned] { dict set used [$inst getName] 1 }
+  set iterm [lindex [lsort -real -index 1 [lmap pin $watched_inputs { list $pin [slack_of $pin] }]] 0 0]
+  set path_end [lindex [find_timing_paths -to [sta::db_to_sta_pin $iterm] -path_delay max -corner slow] 0]
+  set drivers {}
+  foreach pin [[$path_end path] pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL" || ![$db_pin isOutputSignal]} continue
+    if {[$db_pin getNet] eq "NULL"} continue
+    if {![dict exists $used [[$db_pin getInst] getName]] && ![dict exists $touched [[$db_pin getNet] getName]]} continue
+    if {$db_pin ni $drivers} { lappend drivers $db_pin }
+  }
+  set kept 0
+  foreach driver $drivers {
+    set net [$driver getNet]
+    set here [centre [$driver getInst]]
+    set far {}
+    foreach load [$net getITerms] {
+      if {$load eq $driver || ![$load isInputSignal]} continue
+      if {[distance $here [centre [$load getInst]]] > $reach} { lappend far $load }
+    }
+    if {![llength $far] || ![dict exists $free_gates BUF]} continue
+    # the nearest free buffer of each drive
+    set nearest [dict create]
+    foreach spare [dict get $free_gates BUF] {
+      set master [[$spare getMaster] getName]
+      set cost [distance $here [centre $spare]]
+      if {![dict exists $nearest $master] || $cost < [lindex [dict get $nearest $master] 1]} {
+        dict set nearest $master [list $spare $cost]
+      }
+    }
+    set worst [worst_patched]
+    set best ""
+    foreach entry [dict values $nearest] {
+      set spare [lindex $entry 0]
+      set saved [wire_buffer $spare $net $far]
+      route_estimate
+      incr trials
+      set gain [expr {[worst_patched] - $worst}]
+      if {$gain > 1.0 && ($best eq "" || $gain > $best_gain)} {
+        set best $spare
+        set best_gain $gain
+      }
+      unwire_buffer $spare $net $far $saved
+      route_estimate
+    }
+    if {$best eq ""} continue
+    set saved [wire_buffer $best $net $far]
+    set old_out [lindex $saved 1]
+    if {$old_out ne "NULL" && ![llength [$old_out getITerms]]} {
+      dict unset ::touched [$old_out getName]
+      odb::dbNet_destroy $old_out
+    }
+    route_estimate
+    dict set free_gates BUF [lsearch -all -inline -not -exact [dict get $free_gates BUF] $best]
+    lappend setup_spares [list [$best getName] [$net getName] [llength $far]]
+    incr moves
+    incr kept
+    puts [format "stepping: spare %s (%s) buffers net %s, far loads %d, %.1f to %.1f ps at %s" [$best getName] \
+      [[$best getMaster] getName] [$net getName] [llength $far] $worst [worst_patched] [[$iterm getInst] getName]]
+  }
+  return $kept
+}
+
 global_route -start_incremental
 set moves 0
 set trials 0
@@ -562,12 +699,13 @@ for {set round 0} {$round < $stepping_setup_rounds} {incr round} {
       }
     }
   }
+  incr gained [buffer_far_loads]
   if {$gained == 0} break
 }
 destroy_wires
 global_route -end_incremental
 estimate_parasitics -global_routing
-puts [format "stepping: setup search, %d moves in %d trials, worst patched input %.1f to %.1f ps at the global route" \
+puts [format "stepping: setup search, %d moves in %d trials, worst watched input %.1f to %.1f ps at the global route" \
   $moves $trials $worst_before [worst_patched]]
 report_stage "stepping, setup" $started
 
@@ -634,6 +772,7 @@ check_placement
 set used [dict create]
 foreach inst [dict values $assigned] { dict set used [$inst getName] 1 }
 foreach entry $hold_spares { dict set used [lindex $entry 0] 1 }
+foreach entry $setup_spares { dict set used [lindex $entry 0] 1 }
 foreach inst $held_cells {
   if {![dict exists $used [$inst getName]]} { $inst setDoNotTouch 1 }
 }
@@ -667,7 +806,7 @@ set cells_removed [llength [lmap name [dict keys $base_cells] { if {[dict exists
 
 set report [open $build/eco_report.txt w]
 out $report "cells added $cells_added, removed $cells_removed, resized $cells_resized, moved $cells_moved"
-out $report "spares used [expr {[dict size $assigned] + [llength $hold_spares]}], registers renamed [llength $renamed]"
+out $report "spares used [expr {[dict size $assigned] + [llength $hold_spares] + [llength $setup_spares]}], registers renamed [llength $renamed]"
 out $report "nets rerouted $rerouted"
 foreach pair [lsort -index 1 $renamed] {
   lassign $pair spare name
@@ -685,6 +824,9 @@ dict for {name inst} [lsort -stride 2 -index 0 $assigned] {
     [lindex [dict get $added $name] 1] [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] \
     [expr {$y / 1000.0}] [expr {[distance [list $x $y] [list $ideal_x $ideal_y]] / 1000.0}] \
     [expr {$ideal_x / 1000.0}] [expr {$ideal_y / 1000.0}]]
+}
+foreach entry $setup_spares {
+  out $report [format "setup: spare %s buffers net %s, far loads %d" {*}$entry]
 }
 foreach entry $hold_spares {
   out $report [format "hold: spare %s before %s, slack %.1f ps" {*}$entry]
