@@ -477,8 +477,12 @@ A later metal-only fix uses them as follows.
   the change no longer uses stays placed with its output open, and an
   input whose net lost its driver goes to the nearest spare tie cell.
 - Repair only by the choice of spares and by rewiring: move a gate on a
-  failing path to another spare, put a spare HB cell or buffer before a
-  register input that misses hold.
+  failing path to another spare, put a free spare buffer beside a driver
+  on a failing path to take its loads that stand more than 10 um away
+  (a base net that the change extends to far spares included), put a
+  spare HB cell or buffer before a register input that misses hold.
+  Judge setup on the change's register inputs and on the base paths
+  through the nets that it loads.
 - Destroy the touched nets' wires and route them again, globally and in
   detail, on M2 to M7. The change fails and writes no layout if the route
   leaves a router violation or an open net. Sign-off's ``frozen`` check

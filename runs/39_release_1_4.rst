@@ -97,11 +97,16 @@ drive x1, and a NOR2x1 that drives all eight slot marks with a slew near
      - as attempt 2
      - the core side's threshold register with the clip count
      - -138.5 ps
-   * - 6 (delivered)
+   * - 6
      - as attempt 2
      - as attempt 5; the setup search also moves the worst path's gates
        together
      - -63.3 ps (sign-off -51.5 ps)
+   * - 7 (delivered)
+     - as attempt 2
+     - as attempt 5; the setup search also puts free spare buffers before
+       far loads and watches the base paths that the patch loads
+     - -1.8 ps (sign-off +8.7 ps, a base path)
 
 The setup search moved one gate of the worst path at a time to a nearer
 spare and kept a move only if the worst patched input gained. From attempt
@@ -120,16 +125,40 @@ gates moved together (-289.8 to -196.5 ps at the global route), and 16
 single moves, the largest that of the AO332 to the capture site (-194.4 to
 -114.1 ps), then took the path to -95.0 ps at the global route, -63.3 ps on
 the flow's extracted wires and -51.5 ps in sign-off. The path still
-starts at ``u_capture.beat_clip``, on one of the two spare flip-flops of
+started at ``u_capture.beat_clip``, on one of the two spare flip-flops of
 the gated input branch at the clip count site, about 60 um from the
 capture site, whose clock reaches it 44 ps after the slot marks' clock; its
-two slowest gates are an AO332x1 driving 14 fF and the NOR2x1 that drives
-the eight slot marks (108 and 78 ps). The miss stands in
-``signoff/pending``. The delivered base is that of attempts 2 to 6.
+two slowest gates were an AO332x1 driving 14 fF and the NOR2x1 that drives
+the eight slot marks (108 and 78 ps).
 
-Not tried: spare buffers put in on the path by the setup search, spares of
-higher drive for the slot marks' fan-out, and a clip compare registered one
-beat ahead in the patch.
+The AO332x1 drove, besides the NOR2 4 um away, a gate at the ring stop
+96 um away, and ``u_capture.beat_clip`` drove three gates at the capture
+site. A layout session that put a spare BUFx4 before the AO332's far load
+and a spare BUFx2 beside the register before its three far loads, on the
+same wires estimated from placement, took the slot marks from -129.4 to
+-17.6 ps. Attempt 7 makes that a step of the setup search: for each net on
+the worst watched path that a used spare drives or that the patch touched,
+the nearest free spare buffer of each drive beside the driver takes the
+loads more than 10 um away, and the best trial is kept if the worst
+watched input gains at the global route. Its first run met the slot marks,
+and the flow's extracted wires then read -20.6 ps on a base path,
+``u_capture.write_count[1]`` to ``u_capture.read_pair[1]``, which
+sign-off had read at -3.1 ps under the slot marks in attempt 6: the patch
+hangs four spare gates 15 to 21 um away on each of two nets of that path,
+and the search watched only the patched register inputs. It now also
+watches the data inputs that the base drivers of the touched nets feed
+(853 inputs with the 61 patched). Four spare buffers were kept, on the
+AO332's output, the register's output and the two base nets; the worst
+watched input went from -293.1 to +0.9 ps at the global route, -1.8 ps on
+the flow's extracted wires, the base's own figure there. Sign-off's
+frozen, slack, electrical and routing checks under ``kinkajou_eco_1600``
+then passed: setup +8.7 ps and hold +8.4 ps at 625 ps, both on base paths,
+and the pending row of the miss was removed. ``make eco-check``,
+``eco-equivalence`` and ``eco-scan-sim`` passed on it. The delivered base
+is that of attempts 2 to 7.
+
+Not tried, and no longer needed: spares of higher drive for the slot
+marks' fan-out, and a clip compare registered one beat ahead in the patch.
 
 All-layer change on the delivered base
 --------------------------------------

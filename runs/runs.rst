@@ -604,3 +604,12 @@ record beside this table.
      - 0
      - 86,731 after the change route, 86,738 with the 7 routed hold buffers
      - 39_release_1_4
+   * - Stepping, attempt 7: the setup search buffers far loads with free spare buffers, then also watches the base paths that the patch loads (d2d45a8)
+     - stepping routed; sign-off frozen, slack, electrical and routing under kinkajou_eco_1600
+     - -20.6 (flow, first run, base path); -1.8 (flow), +8.7 (sign-off, 625 ps), a base path
+     - 0 (sign-off)
+     - +8.4 (FF, sign-off)
+     -
+     - 0
+     - 86,568 with 1,310 spares, 22 renamed, 154 used (4 setup buffers)
+     - 39_release_1_4
