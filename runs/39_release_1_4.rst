@@ -240,4 +240,6 @@ runs' rows.
 
 The base meets every limit at both grades and misses the 625 ps aim of
 +10 ps by 1.3 ps. The stepping meets setup at 714 ps with 37.5 ps and
-misses it at 625 ps, as listed.
+misses it at 625 ps, as listed. That stepping was attempt 6; the release run
+(release 1.4 run record) signed off the delivered stepping of attempt 7
+in all four configurations.

@@ -613,3 +613,12 @@ record beside this table.
      - 0
      - 86,568 with 1,310 spares, 22 renamed, 154 used (4 setup buffers)
      - 39_release_1_4
+   * - Release 1.4 run: make signoff SIGNOFF_ARGS=--record on a clean clone of d2d45a8
+     - SIGNOFF PASS in all four configurations; every own check passes
+     - +95.1, +8.7 (base); +95.6, +8.7 (stepping), 714 and 625 ps
+     - 0
+     - +8.4 (FF)
+     -
+     - 0
+     - 86,568 with 1,310 spares, SLVT 14.2%; 218.8, 237.9, 214.7, 233.2 mW
+     - 40_release_1_4_run

@@ -23,8 +23,9 @@ changed (integration notes, Spare cells and metal-only changes).
 
 ## Status
 
-The candidate for release 1.4 mends one function fault and three faults of
-the layout scripts and checks of release 1.3, and lays the base out again:
+Release 1.4 is commit d2d45a8. It mends one function fault and three
+faults of the layout scripts and checks of release 1.3, and lays the base
+out again:
 
 - capture reads a committed snapshot in place from the write bank while
   the source pauses in the middle of the next one, so a period's frame and
@@ -44,33 +45,22 @@ the layout scripts and checks of release 1.3, and lays the base out again:
   record);
 - on the new base the tree stage's repair sizes and buffers first and
   swaps threshold voltages only on paths that still miss, capture's write
-  side is placed beside the snapshot port, the spare mix is generated from
-  the new patch, and the stepping's setup search also moves a path's patch
-  gates together (release 1.4 layout record).
+  side is placed beside the snapshot port, and the spare mix is generated
+  from the new patch. The stepping's setup search moves a path's patch
+  gates together, puts free spare buffers before far loads, and watches
+  the base paths that the patch loads; the all-layer change holds every
+  register input that it feeds to the hold margin and runs the base's
+  routed hold fix after its route (release 1.4 layout record).
 
-The metal-only stepping misses setup at 625 ps by 51.5 ps on the
-slot marks, and the miss is listed in `signoff/pending`; at 714 ps it
-meets setup (release 1.4 layout record). The all-layer change stays as the
-fallback, and CI builds, routes and times it on the base.
-
-`make signoff SIGNOFF_ARGS=--record` ran on commit 54f14f9 in the working
-tree, on the layouts that its build folder held from the same commit:
-SIGNOFF PASS for `kinkajou` and `kinkajou_1600` (28 checks passed each),
-and every own check of the base passed (`make check`, the grid analysis,
-equivalence, scan shift, four-state run, clipped-snapshot bench, gate
-count). It rebuilt the stepping and its views and was stopped there for
-time. The two clipped-snapshot runs were made by the
-same `signoff run` with `--record` on an identical copy of the commit and
-of its build, whose stepping DEF is byte-identical: SIGNOFF PASS for
-`kinkajou_eco` (29 passed) and SIGNOFF OPEN for `kinkajou_eco_1600`
-(28 passed, slack open as listed). `make eco-check`, `eco-equivalence`
-and `eco-scan-sim` then passed on the stepping: the spares exempt from
-`frozen` are the 22 renamed, the routed netlist equals the patched RTL, and
-all 17 chains shift. The figures
-below come from these sign-off reports unless a row says otherwise
-(release 1.4 layout record). Commits after 54f14f9 change only documents
-and run records. This is not yet a release: `make signoff` has not run on
-a clean checkout from an empty build folder.
+`make signoff SIGNOFF_ARGS=--record` ran on a clean clone of d2d45a8 with
+an empty build folder: SIGNOFF PASS for `kinkajou` and `kinkajou_1600`
+(27 checks passed each), `kinkajou_eco` (28 passed) and `kinkajou_eco_1600`
+(28 passed), and every own check passed (release 1.4 run record). The
+clone stood where sign-off finds no locked copy of the limits, so its
+`lock` check was not applicable; `signoff lock` in the working tree at
+the same commit passed (0 of 2 locked files missing or changed). The
+figures below come from this run's reports unless a row says otherwise.
+Commits after d2d45a8 change only documents and run records.
 
 Release 1.3 is commit cc970e2, release 1.2 is commit db930dd, release 1.1
 is commit 57a9737 and release 1.0 is commit 7d5587b. Each was signed off
@@ -98,15 +88,15 @@ is given once. Release 1.3's figures are in brackets.
 
 | Target | Specification | Base, 1.4 GHz | Base, 1.6 GHz | Clipped-snapshot, 1.4 GHz | Clipped-snapshot, 1.6 GHz | Source |
 |---|---|---|---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 21 ps uncertainty | 714 ps: at least +20 ps; 625 ps: at least 0, aim +10 ps | +95.1 ps (TT +176.6, FF +218.1) [+106.9] | +8.7 ps, aim missed by 1.3 ps (TT +127.6, FF +169.1) [+17.9] | +37.5 ps (TT +175.8, FF +218.3) [+106.9] | -51.5 ps, 9 endpoints on the slot marks, listed in `signoff/pending` (TT +126.8, FF +169.3) [+17.9] | sign-off slack |
+| Core clock, setup at SS, 5% OCV, 21 ps uncertainty | 714 ps: at least +20 ps; 625 ps: at least 0, aim +10 ps | +95.1 ps (TT +176.6, FF +218.1) [+106.9] | +8.7 ps, aim missed by 1.3 ps (TT +127.6, FF +169.1) [+17.9] | +95.6 ps (TT +175.6, FF +218.1) [+106.9] | +8.7 ps, aim missed by 1.3 ps, a base path (TT +126.6, FF +169.1) [+17.9] | sign-off slack |
 | Hold at FF, 8 ps uncertainty | at least +5 ps | +8.4 ps [+9.2] | same | +8.4 ps [+9.2] | same | sign-off slack |
-| Hold at SS and TT | positive | +14.9 ps TT, +25.6 ps SS [+13.6, +16.5] | same | +14.9 ps TT, +25.6 ps SS [+13.6, +16.4] | same | sign-off slack |
+| Hold at SS and TT | positive | +14.9 ps TT, +25.6 ps SS [+13.6, +16.5] | same | +15.0 ps TT, +25.7 ps SS [+13.6, +16.4] | same | sign-off slack |
 | Power at the workload | 1.4 GHz at most 240 mW (goal); 1.6 GHz at most 250 mW | 218.8 mW [218.2] | 237.9 mW [237.4] | 214.7 mW [213.9] | 233.2 mW [232.3] | sign-off power, goals |
-| Scan shift at 100 MHz | slack >= 0 | setup +541.8 ps, hold +8.4 ps [+545.5] | same | setup +283.8 ps, hold +8.4 ps [+244.0] | same | sign-off slack, mode `shift` |
+| Scan shift at 100 MHz | slack >= 0 | setup +541.8 ps, hold +8.4 ps [+545.5] | same | setup +289.8 ps, hold +8.4 ps [+244.0] | same | sign-off slack, mode `shift` |
 | Ring clock | 8 ns, asynchronous to the core | timed, crossings pass | same | same | same | sign-off slack, crossings |
 | Throughput | at most 128 cycles a snapshot | 128 | 128 | 128 | 128 | sign-off bench, goals |
-| Size | about 82,000 placed cells of logic, spares counted apart | 86,568 in the routed DEF: 85,258 logic and 1,310 spares; 69,815 synthesized [83,542 and 71,037] | same layout | 86,568: 22 spare flip-flops renamed, 150 spares used; 70,356 synthesized [69,490] | same layout | sign-off size, placement; release 1.4 layout record |
-| The change | metal-only: 0 cells moved, resized or removed beyond the renamed spares; `frozen` passes with `base_layers` | | | 22 added and 22 removed (renamed spare flip-flops), 0 moved, 0 resized; 28 base gates left unused in place; 389 nets changed [409] | same layout | `make stepping`, sign-off frozen and goals |
+| Size | about 82,000 placed cells of logic, spares counted apart | 86,568 in the routed DEF: 85,258 logic and 1,310 spares; 69,815 synthesized [83,542 and 71,037] | same layout | 86,568: 22 spare flip-flops renamed, 154 spares used; 70,356 synthesized [69,490] | same layout | sign-off size, placement; release 1.4 layout record |
+| The change | metal-only: 0 cells moved, resized or removed beyond the renamed spares; `frozen` passes with `base_layers` | | | 22 added and 22 removed (renamed spare flip-flops), 0 moved, 0 resized; 28 base gates left unused in place; 404 nets changed [409] | same layout | `make stepping`, sign-off frozen and goals |
 | SLVT share | at most 25% on the placed and routed DEF; aim 23% routed | 15.5% placed, 14.2% routed [14.7%, 22.4%] | same layout | 14.2% routed [22.4%] | same layout | `make check`, `make eco-check` |
 | Outline and pins | 3:2, long edge south, fixed at freeze; north pins in three groups | 235.818 x 157.14 um, 648 pins south in order, 177 north in three groups | same | unchanged, macros as in the base | same | `make check`, sign-off frozen |
 | Utilization | 62% | 64.7% placed, 67.5% routed [64.8%, 66.9%] | same | 67.5% routed [66.9%] | same | `make check`, sign-off placement |
@@ -144,12 +134,13 @@ Closed:
   proven equal to the patched RTL, with `frozen` passing on `base_layers`
   and exceptions held to the spares that it renames, a change route that
   fails on any router violation, and the all-layer change kept as the
-  fallback under its own configurations, built, routed and timed in CI;
+  fallback under its own configurations, with the base's routed hold fix,
+  built, routed and timed in CI;
 - the flow's timer in agreement with sign-off, with the remaining gap in
   named, measured repair margins, and threshold voltages chosen after the
   clock tree (timer agreement and grade closure records);
-- the whole sign-off of the base under both grades and of the stepping at
-  1.4 GHz, and the project's own checks (`make check`, the grid analysis, equivalence, scan
+- the whole sign-off of the base and of the stepping under both grades,
+  and the project's own checks (`make check`, the grid analysis, equivalence, scan
   shift, four-state run, clipped-snapshot bench, gate count, eco-check,
   eco-equivalence, eco-scan-sim);
 - delivered constraints of `func`, `func_1600` and `shift`, with a view
@@ -168,18 +159,7 @@ Closed:
 
 Open:
 
-`signoff/pending` lists one miss:
-
-- the metal-only stepping misses setup at 625 ps (`kinkajou_eco_1600`,
-  SS) on the slot marks. The patch's clip count and threshold compare runs
-  from `u_capture.beat_clip`, on the capture's gated input branch, through
-  about eight spare gates of drive x1, whose last drives all eight slot
-  marks. Five layouts of the spare sites and mixes and a setup search that
-  moves the path's gates together took it from -289.8 ps to the figure in
-  the table. Not tried: spare buffers put in on the path by the setup
-  search, spares of higher drive for the slot marks' fan-out, and a clip
-  compare registered one beat ahead in the patch (release 1.4 layout
-  record).
+`signoff/pending` is empty: no miss is listed.
 
 These limits of what was checked remain:
 
@@ -211,12 +191,15 @@ These limits of what was checked remain:
   clipped bench's rejection transfers still run at one phase of the clocks;
 - `u_capture.beat_clip` takes one of the two spare flip-flops of its
   gated branch on the clip count site, about 60 um from the capture site
-  where the rest of its cone stands;
+  where the rest of its cone stands, and a spare buffer beside it drives
+  its three loads there;
 - the spare mix covers the clipped-snapshot patch and common gates; a later
   change that needs a function outside it, or more registers on a gated
   branch than the spares there, cannot be made in metal alone;
 - the stepping's setup search judges slack at the global route, which read
-  the worst patched path about 32 ps worse than the extracted wires;
+  the worst watched input at +0.9 ps where the flow's extracted wires gave
+  -1.8 ps and sign-off +8.7 ps, and watches only the base paths through
+  nets that the patch touched;
 - the SLVT share follows the synthesized netlist, which a small RTL change
   maps anew: the tree stage's former repair gave 21.7% and 25.3% on two
   RTL versions of this release, and the present one gives 14.2%;
