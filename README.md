@@ -163,9 +163,9 @@ Open:
 
 These limits of what was checked remain:
 
-- the layouts were signed off in a working tree whose build folder held
-  them, not by `make signoff` from an empty build folder on a clean
-  checkout, and the clipped-snapshot runs beside it (Status);
+- the release run's `lock` check was not applicable where its clone
+  stood; `signoff lock` passed in the working tree at the same commit
+  (Status);
 - the all-layer change on the delivered base passed only sign-off's
   frozen, slack and routing checks under `kinkajou_eco_cells_1600`, as CI
   runs them (release 1.4 layout record), not its whole sign-off;
