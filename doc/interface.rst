@@ -217,10 +217,11 @@ toward a period.
 
 ``snap_ready`` is low while the core is in reset, after a core reset until
 the configuration has arrived from the ring, and when no capture slot is
-free. While the source pauses in the middle of a snapshot and a committed
-snapshot waits behind it, ``snap_ready`` is also low from the time the
-waiting snapshot is due to be read until its read starts, and then in one
-cycle in eight while it is read. It never depends on the result port. With a continuous source, from
+free. When a committed snapshot is due to be read while the next one is
+partly sent (after a pause in mid-snapshot, and while snapshots sent back to
+back fill the first bank of an empty capture), ``snap_ready`` is also low
+from then until its read starts, and then in one cycle in eight while it is
+read. It never depends on the result port. With a continuous source, from
 the second bank swap on, it accepts four snapshots in 64 consecutive cycles
 and then stalls for 448 cycles. The cycles at which it falls and rises
 within that pattern are not specified, so a testbench must not rely on

@@ -170,13 +170,14 @@ only once the port is closed. At the next swap the read bank's reads begin
 after the slots already read in place. No read of a committed snapshot
 therefore waits for beats that the source has not sent.
 
-With a continuous source and ``res_ready`` high, the first snapshot is
-committed into the empty write bank and the banks swap at once. The next four
-snapshots fill the other bank while the first is read, and from the second
-swap on the pattern is whole-bank ping-pong. Four snapshots are accepted
-16 cycles apart (64 beats), then the port stalls for 448 cycles while the read
-bank's four snapshots are read at 128 cycles each. The sustained rate is
-512 / 4 = 128 cycles a snapshot.
+With a continuous source and ``res_ready`` high, the first four snapshots
+fill one bank while the first of them is read in place, the banks swap once
+that bank is full and the first has been read, and the next four fill the
+other bank while the remaining three are read. From the second swap on the
+pattern is whole-bank ping-pong. Four snapshots are accepted 16 cycles
+apart (64 beats), then the port stalls for 448 cycles while the read bank's
+four snapshots are read at 128 cycles each. The sustained rate is 512 / 4 =
+128 cycles a snapshot.
 
 Read-out and the 128-cycle grid
 -------------------------------

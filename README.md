@@ -28,8 +28,8 @@ faults of the layout scripts and checks of release 1.3, and lays the base
 out again:
 
 - capture reads a committed snapshot in place from the write bank while
-  the source pauses in the middle of the next one, so a period's frame and
-  status no longer wait for the source (specification, Capture, Bank swap;
+  the next one is partly sent, so a period's frame and status no longer
+  wait for a source that pauses in mid-snapshot (specification, Capture, Bank swap;
   design review R34). The top bench's malformed run goes on to 15 pause
   trials, the clipped bench has a pause run, and the capture unit bench
   checks that no capture macro is read and written in one cycle
